@@ -1,0 +1,19 @@
+# columbine_dcr: RTL, bench, flow and sign-off
+
+SIGNOFF_CONFIG := signoff/columbine_dcr.toml
+
+.PHONY: all test lock-check signoff-function early
+
+all: test
+
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+-include tests/unit/unit.mk
+
+# the test command that CI runs
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,415 @@
+Columbine-DCR plan
+==================
+
+Columbine-DCR is the QZSS L1S disaster-report wake decoder of a handheld GNSS receiver. It takes 3-bit
+zero-IF I/Q samples from the RF front end, acquires a QZS satellite from a 2 ms snapshot, tracks up
+to four satellites, decodes the rate 1/2 convolutional code, frames the 250-bit L1S messages, queues
+DC Reports (message types 43 and 44) and raises ``wake_irq`` when a report names a subscribed region.
+It is one flat block, ``columbine_dcr``, in sky130hd at 78 MHz, with seven SRAM macros. This document
+is the specification. The ports, registers and reset rules are in the interface document, and every
+rule there is part of the specification.
+
+Data flow
+---------
+
+Samples are captured on both edges of ``FE_CLK``, cross into ``core_clk`` through a Gray-pointer
+FIFO and are decimated by 16 to 2.046 Msps. The decimated stream feeds the snapshot memory and the
+four tracking channels. An acquisition replays the 4,092-sample snapshot once a pass through a bank
+of ``NUM_CORRELATORS`` code-phase correlators, squares their 1 ms dumps into the power map and keeps
+the largest entry. A tracking channel wipes off carrier and code from the live stream and dumps early,
+prompt and late sums every millisecond into a shared loop filter. The prompt sums of one channel form
+soft symbols, which the Viterbi decoder turns into bits. The framer finds CRC-checked messages, the
+matcher compares DC Reports with the region table, and the queue keeps them for software.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Job
+   * - ``fe_capture``, ``fe_fifo``
+     - ``u_fe_capture``, ``u_fe_fifo``
+     - fe_clk, core_clk
+     - DDR capture, eight-entry FIFO of 6-bit samples
+   * - ``fe_decimator``
+     - ``u_fe_decimator``
+     - core_clk
+     - 16:1 decimation, requantization, sample counter
+   * - ``snapshot_ctrl``
+     - ``u_snapshot``
+     - core_clk
+     - snapshot capture, five samples a word, replay one sample a cycle
+   * - ``acq_ctrl``
+     - ``u_acq``
+     - core_clk
+     - bin and pass sequencing, carrier wipe-off, code generators, code delay line, broadcast
+   * - ``corr_bank``, ``correlator``
+     - ``u_corr_bank``
+     - core_clk, gated
+     - the correlators, their dumps and the dump chain
+   * - ``power_unit``
+     - ``u_power``
+     - core_clk
+     - squaring, map read-add-write, peak search
+   * - ``trk_channel``
+     - ``u_trk0`` to ``u_trk3``
+     - core_clk, gated each
+     - carrier and code NCOs, Gold code, early, prompt and late sums
+   * - ``loop_filter``
+     - ``u_loop_filter``
+     - core_clk
+     - carrier and code loop updates for all channels
+   * - ``symbol_select``
+     - ``u_symbol_select``
+     - core_clk
+     - symbol edge search, soft symbols, injection FIFO
+   * - ``viterbi_acs``, ``viterbi_traceback``
+     - ``u_viterbi_acs``, ``u_viterbi_traceback``
+     - core_clk
+     - branch pairing, add-compare-select, survivor history, traceback
+   * - ``frame_sync``, ``msg_queue``, ``region_match``
+     - ``u_frame_sync``, ``u_msg_queue``, ``u_region_match``
+     - core_clk
+     - preamble and CRC-24Q, queue, region matching and ``WAKE``
+   * - ``axi_slave``, ``reg_bank``, ``mem_window``
+     - ``u_axi_slave``, ``u_reg_bank``, ``u_mem_window``
+     - axi_clk, core_clk
+     - AXI4-Lite slave, configuration registers, core registers and memory window
+
+Number formats
+--------------
+
+A 3-bit sample or symbol code ``c`` stands for the value ``2c - 7``. Arithmetic is two's complement.
+``sh(x, k)`` for a signed 5-bit ``k`` is ``x`` shifted left by ``k`` when ``k`` is 0 or more, and
+shifted right arithmetically (rounding toward minus infinity) by ``-k`` otherwise. Carrier phase
+tables, used by acquisition and tracking alike, are indexed by the top three bits ``j`` of a phase
+accumulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - C(j)
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - S(j)
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+They are twice the cosine and sine of ``(j + 1/2) pi/4``, rounded. Wiping a sample ``(I, Q)`` gives
+``WI = I C(j) + Q S(j)`` and ``WQ = Q C(j) - I S(j)``, each within plus or minus 28.
+
+Front end
+---------
+
+The capture flops take I on the rising edge and Q on the falling edge of ``FE_CLK``, and each
+``{I, Q}`` pair of one cycle is written into the FIFO at the next rising edge. The FIFO has eight
+entries with Gray-coded pointers, each passed through a two-flop synchronizer. The core side reads at
+most one sample a cycle. Since ``core_clk`` is more than twice ``FE_CLK``, the FIFO never fills.
+
+The decimator sums groups of 16 samples, ``SI`` and ``SQ`` in the range -112 to 112. Each sum is
+requantized with threshold ``T`` (``REQUANT_THRESHOLD``): with ``a = |S|``, the level is 3 if
+``a >= 3T``, 2 if ``a >= 2T``, 1 if ``a >= T`` and 0 otherwise, and the code is ``4 + level`` for
+``S >= 0`` and ``3 - level`` otherwise. The k-th decimated sample after ``FE_ENABLE`` rises carries
+the count ``k mod 2046``, and ``SAMPLE_COUNT`` shows the count of the next sample.
+
+Snapshot
+--------
+
+A snapshot capture writes the next 4,092 decimated samples after ``SNAP_START``, so 2 ms of signal.
+``SNAP_T0`` takes the count of the first. Sample ``n`` goes to word ``floor(n/5)``, slot
+``s = n mod 5``, with its I code in bits ``6s+5`` to ``6s+3`` and its Q code in bits ``6s+2`` to
+``6s``. Bits 31 and 30 are zero, as are the unused slots 2 to 4 of word 818. Words 0 to 511 are in
+``u_snap0`` and 512 to 818 in ``u_snap1``. Software can load the same layout through the window.
+
+Acquisition
+-----------
+
+The code is the 1,023-chip Gold code of the L1 C/A form. G1 and G2 are ten-stage shift registers.
+G1 starts at all ones with feedback from stages 3 and 10, and G2 starts at ``ACQ_CODE`` (or
+``CH_CODE``), bit ``i`` holding stage ``i + 1``, with feedback from stages 2, 3, 6, 8, 9 and 10. At
+each step every stage moves one place up and stage 1 takes the feedback. Chip ``m`` (m = 0 to 1022)
+is stage 10 of G1 exclusive-or stage 10 of G2 after ``m`` steps. A chip of 0 stands for +1 and a
+chip of 1 for -1.
+
+A search covers ``B = max(BIN_COUNT, 1)`` Doppler bins. Bin ``i`` uses the 24-bit carrier word
+``f = ACQ_DOPPLER_START + i ACQ_DOPPLER_STEP`` (modulo 2^24), and sample ``n`` of the snapshot is
+wiped with ``j`` taken from bits 23 to 21 of ``(n f) mod 2^24``. A bin takes
+``P = ceil(2046 / NUM_CORRELATORS)`` passes, and pass ``p`` tests the half-chip code phases
+``phi = p NUM_CORRELATORS + k`` for ``k = 0`` to ``NUM_CORRELATORS - 1``. The replica for phase
+``phi`` at sample ``n`` is chip ``floor(((n - phi) mod 2046) / 2)``.
+
+For dump ``h`` (0 for samples 0 to 2045, 1 for 2046 to 4091), correlator ``k`` forms
+``AI = sum WI r`` and ``AQ = sum WQ r`` over the dump's samples, with ``r`` the replica's sign. Each
+fits in 17 bits. The power unit forms ``P_h = rnd(AI^2 + AQ^2)``, where ``rnd`` adds
+``2^(s-1)`` and shifts right by ``s = POWER_SHIFT``, or does nothing when ``s`` is 0. The map entry is
+``M(phi) = min(65535, min(65535, P_0) + P_1)``. Without the shift, noise alone
+gives ``AI^2 + AQ^2`` of the order of 10^5 and would saturate most entries. Phases of 2,046
+and above, which the last pass reaches, are neither written nor searched. Entry ``phi`` is in power map
+word ``floor(phi/2)``, bits 15 to 0 for even ``phi`` and 31 to 16 for odd. Words 0 to 511 are in
+``u_pmap0`` and 512 to 1022 in ``u_pmap1``. The map holds the last bin of a search.
+
+The peak is the first entry, in order of bin and then phase, that is larger than every entry before
+it. ``ACQ_START`` clears ``PEAK_POWER``, ``PEAK_PHASE`` and ``PEAK_BIN`` to zero, and an entry
+replaces the peak only when it is strictly larger.
+
+The replay reads one snapshot word every five cycles and puts out one sample a cycle. The wiped
+sample passes two register stages to the correlators, with one register copy for each group of 16.
+The code reaches correlator ``k`` through a delay line of half-chip taps. During a pass a second
+generator fills a shadow line with the first ``NUM_CORRELATORS`` values of the next pass, and the
+lines and generator states swap in one cycle at the pass boundary. At samples 2,046 and 4,092 every
+correlator copies its sums into its dump register and clears them. The dump registers form a chain
+that shifts one correlator a cycle into the power unit, in increasing phase order, during the next
+millisecond. The power unit pairs the two phases of a word and does one read-add-write a word in at
+most four cycles (read, registered data, add and saturate, write). No word is read again while its
+write is in flight. The search ends after the last bin's final writes and peak update, sets
+``ACQ_DONE`` and clears ``ACQ_BUSY``.
+
+A pass takes 4,092 cycles of samples plus its pipeline overhead of at most 88 cycles, so at most
+4,180 cycles, and 22 passes make a bin at ``NUM_CORRELATORS = 96`` (91,960 cycles, 1.18 ms). Before
+the first pass of a search the main line is preloaded, which takes at most 1,200 cycles.
+``ACQ_PASS_CYCLES`` is the longest time from the start of a pass to the start of the next, or to the
+end of the search. The power unit needs ``2 NUM_CORRELATORS`` cycles for a dump, well inside a
+millisecond.
+
+Tracking
+--------
+
+``CH_START`` arms a channel with its ``CH_CODE``, ``CH_CARRIER``, ``CH_CODE_RATE`` and
+``CH_START`` registers. The armed channel starts at the first decimated sample whose count equals
+``START_COUNT`` while its ``TRK_ENABLE`` bit is 1, with its 32-bit carrier phase at 0, its code phase
+at chip 0 with a 32-bit fraction of 0, its sums and ``CH_EPOCHS`` at 0, its carrier word ``F`` and
+integrator at ``CH_CARRIER``, and its code word ``R`` and integrator at ``CH_CODE_RATE``.
+
+Software links acquisition to tracking with the sample count. A peak at phase ``phi`` in a snapshot
+taken from count ``SNAP_T0`` puts code chip 0 at the sample of count ``(SNAP_T0 + phi) mod 2046``, so
+that value is the channel's ``START_COUNT``.
+
+For each sample the channel wipes the carrier with ``j`` from bits 31 to 29 of its carrier phase.
+With chip index ``m`` and fraction ``u`` of the code phase, the prompt chip is ``m``. When ``u`` is
+2^31 or more, early is chip ``m + 1`` and late is chip ``m``; otherwise early is chip ``m`` and late is
+chip ``m - 1`` (indices modulo 1,023). The six sums ``EI, EQ, PI, PQ, LI, LQ`` add ``WI`` and ``WQ``
+times each chip's sign and wrap at 18 bits. The carrier phase then advances by ``F`` (modulo 2^32) and
+the code phase by ``R``. When the chip index reaches 1,023 it drops by 1,023, the sample just added
+ends the epoch, the six sums are dumped into the channel's registers and cleared, and ``CH_EPOCHS``
+advances.
+
+After each dump of a channel whose ``LOOP_ENABLE`` bit is 1, the loop filter computes
+
+- ``dc = PI >= 0 ? PQ : -PQ``
+- ``dd = (|EI| + |EQ|) - (|LI| + |LQ|)``
+- carrier integrator ``+= sh(dc, CARRIER_INT)``, then ``F = integrator + sh(dc, CARRIER_PROP)``
+- code integrator ``+= sh(dd, CODE_INT)``, then ``R = integrator + sh(dd, CODE_PROP)``
+
+all modulo 2^32, and the new words act from the next sample. The loop filter serves the channels in
+turn and finishes all four within 30 cycles, before the next decimated sample arrives 38 cycles later.
+
+Symbols
+-------
+
+The symbol selector takes the prompt sums ``x_e`` of channel ``DEC_CHANNEL``, where ``e`` is the
+channel's epoch index (0 for its first dump). For each dump, in this order:
+
+1. If ``e`` is not the first epoch since ``DEC_RESTART`` and the sign of ``x_e`` differs from that
+   of ``x_(e-1)``, the even or odd change counter, by the parity of ``e``, advances.
+2. The mean ``m`` (18 bits, 0 after ``DEC_RESTART``) becomes ``m + ((|x_e| - m) >> 4)``, shifted
+   arithmetically.
+3. If ``e`` has the other parity than ``SYMBOL_PARITY`` and ``x_(e-1)`` is known, the symbol
+   ``s = x_(e-1) + x_e`` is put out. With ``a = |s|``, its level is 3 if ``a >= m + (m >> 1)``, 2 if
+   ``a >= m``, 1 if ``a >= m >> 1`` and 0 otherwise, and its code is ``4 + level`` for ``s >= 0`` and
+   ``3 - level`` otherwise.
+4. After every 100th epoch (``(e + 1) mod 100 = 0``), ``SYMBOL_PARITY`` becomes 1 if the odd counter
+   exceeds the even one and 0 otherwise, and both counters clear.
+
+A symbol spans two 1 ms epochs, and a data edge can fall only where a symbol starts, so the parity
+that sees more sign changes is the symbol's first epoch. With ``DEC_INJECT`` set, symbols come from the
+``INJECT`` FIFO instead. Either way they are 3-bit codes.
+
+Viterbi decoder
+---------------
+
+The code is the rate 1/2, constraint length 7 convolutional code with generators 171 and 133 octal,
+as in Fundamentals of GPS Receivers, section 12.3.2.1, Table 12.12 and Fig. 12.5. The encoder
+register holds ``u_n`` in bit 6 down to ``u_(n-6)`` in bit 0. The first symbol of a branch is the
+parity of the register masked with 171 octal, the second with 133 octal. The state is the six previous
+inputs, ``u_(n-1)`` in bit 5.
+
+Symbols are paired into branches ``(a, b)``. A flip counter counts arriving symbols and is cleared by
+a CRC pass and by ``DEC_RESTART``. When it reaches ``FLIP_SYMBOLS`` it clears, ``BRANCH_OFFSET`` and
+``FLIPS`` change, and the pairing moves by one symbol: a held first half is dropped and the arriving
+symbol becomes the first half, or, with no held half, the arriving symbol is dropped. The default of
+2,000 symbols is 4 s, which covers a partial message, a whole message of 1 s and the longest
+traceback that the survivor memory allows, so a correct offset is never flipped away before its first
+CRC can pass.
+
+The branch metric of a branch with expected bits ``(g1, g2)`` is ``d(a, g1) + d(b, g2)``, where
+``d(c, 0) = 7 - c`` and ``d(c, 1) = c``, so at most 14. The path metrics are 8 bits and wrap. For next
+state ``t`` with input ``u = t >> 5``, the candidates are ``s_x = ((t & 31) << 1) | x`` for x = 0
+and 1. The add-compare-select takes ``x = 1`` only when ``(m_0 - m_1) mod 256`` is between 1 and
+127, where ``m_x`` is the path metric of ``s_x`` plus the branch metric of that transition, so a tie
+takes ``x = 0``. Every path metric starts at 0 after ``DEC_RESTART``. The spread of the path metrics
+stays at most 6 x 14 = 84, under 128, so the modulo comparison always picks the smaller metric. One
+butterfly, the two next states ``t`` and ``t + 32`` from the pair of states ``2i`` and ``2i + 1``, is
+computed each cycle.
+
+Step ``n`` writes its 64 decision bits to survivor word ``2 (n mod 256)`` (states 0 to 31) and the
+next word (states 32 to 63). After step ``n``, once ``n >= D`` with
+``D = min(max(TRACEBACK_DEPTH, 35), 200)``, the traceback starts at the state with the smallest path
+metric (the lowest such state, by the same modulo comparison), and ``D`` times takes its decision bit
+``x`` at the step and moves to ``((state & 31) << 1) | x`` at the step before. The decoded bit of step
+``n - D`` is bit 5 of the state reached. The depth of at least 35 steps is the five constraint lengths
+of Fundamentals of GPS Receivers, section 12.4.4.
+
+Framing
+-------
+
+The framer keeps the last 250 decoded bits, ``w_0`` the oldest, and checks them after each new bit
+once 250 bits have arrived since ``DEC_RESTART``. It tries the bits as received and then inverted. A
+message is found when bits 0 to 7 are one of the preambles 0x53, 0x9A and 0xC6 (bit 0 most
+significant) and the CRC-24Q of bits 0 to 225 equals bits 226 to 249. CRC-24Q has the generator
+0x1864CFB, an initial value of 0, no reflection and no final inversion. The framer keeps the CRC of
+its window up to date with each new bit, so every check takes one cycle. A found message advances
+``CRC_PASSES``, sets ``CRC_PASS``, updates ``LAST_MESSAGE`` and clears the flip counter. The message
+type is bits 8 to 13. A message of type 43 or 44 is copied, polarity corrected, into a held register
+for the matcher and the queue.
+
+The matcher reads the 256 region table entries in turn and compares each with the held copy, as the
+interface document defines. The report then goes to the queue, and after its last word is written or
+its drop counted, ``WAKE`` is set if it matched. A report takes under 300 cycles, far less than the
+250 bits before the next message can end.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 12.820 ns
+     - 0.4 / 0.05 ns
+     - func
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 25.640 ns
+     - 0.8 / 0.05 ns
+     - func
+   * - ``fe_clk``
+     - ``FE_CLK``
+     - 30.547 ns
+     - 0.6 / 0.05 ns
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40.0 ns
+     - 0.4 / 0.05 ns
+     - shift
+
+``axi_clk`` is the chip's divide-by-two of ``core_clk``, so it enters on its own port with exactly
+twice the period and the two are timed together both ways, with 12.82 ns for the worst edge pair.
+Configuration registers in ``axi_clk`` are levels that core logic reads directly. Every request from
+the bus side to the core is a level held until the core acknowledges it, and the core acts on it in
+the one cycle in which it sees the request without its own acknowledgement, so an ``axi_clk``
+register that is seen at two ``core_clk`` edges acts once. Every core signal that the bus side reads
+is a level that holds for at least two ``core_clk`` cycles. ``fe_clk`` meets the other clocks only in
+the FIFO and the reset synchronizers, which are bounded by ``set_max_delay -ignore_clock_latency`` of
+12.8 ns with ``set_false_path -hold``. Each functional clock passes a clock mux at its root that takes
+``scan_clk`` in ``test_mode``.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are synchronized on assertion and on release by two plain flops in
+their own domain, so every register of the two related domains clears just after an edge of its own
+clock, and the other domain never samples a register in mid-clear. The core reset request then passes
+four more ``core_clk`` stages before core logic enters reset, and the bus side reads the request
+directly, which gives the slave at least one ``axi_clk`` edge to take its ready outputs low. The bus
+side reads the core logic reset and the core reads the bus logic reset as ordinary timed signals,
+since the clocks are related. ``fe_rst_n`` asserts asynchronously and releases through a synchronizer
+in ``fe_clk``. The FIFO's write side is held in reset while the core is in reset, through a
+synchronizer in ``fe_clk``, and its read side while the front end is in reset, through one in
+``core_clk``. In ``test_mode`` every synchronized reset is bypassed by its port.
+
+Because every request from the bus to the core is a handshake of levels, a reset of either domain
+alone leaves no stale event behind. A bus reset withdraws the request, and the core drops its
+acknowledgement. A core reset drops the acknowledgement, and the bus side, which sees the core reset
+before core logic enters it, answers its request with ``SLVERR`` and withdraws it.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - West to east
+     - Orientation
+   * - north row, flush with the north core edge
+     - keep-out, ``u_snap0``, ``u_snap1``, ``u_surv``
+     - pins face south
+   * - south row, flush with the south core edge
+     - ``u_pmap0``, ``u_pmap1``, ``u_msgq``
+     - pins face north
+   * - east core edge, 60 um above the south row
+     - ``u_region``
+     - pins face north
+
+The 300 by 300 um keep-out at the northwest corner holds the RF synthesizer PLL and is blocked for
+cells, for routing on met1 to met5 and for straps. Macros stand 60 um apart and 60 um from the
+keep-out. The front end sits in the pocket south of the keep-out with its pins on the west edge. The
+correlator bank lies between the snapshot and power-map macros, the tracking channels and loop filter
+east of it, the decoder below ``u_surv``, and the framer, queue and matcher between ``u_msgq`` and
+``u_region``. The AXI slave is at the east edge between ``u_region`` and ``u_surv``, with the AXI
+pins on the east edge above ``u_region``. The other pins are on the south edge, with ``core_clk`` and
+``axi_clk`` in the channel nearest the middle and ``fe_rst_n`` westernmost.
+
+Power grid
+----------
+
+met1 rails carry the cells. Vertical met4 and horizontal met5 straps form the grid, and the met5
+straps, on the chip grid's layer, are the block's supply pins. Macros are joined by met5 straps over
+their met4 pins. Signal and clock routing stay on met1 to met4. The static drop must stay within 3% of
+the supply on each rail with every SRAM drawing 2.5 mA.
+
+Clock trees and scan
+--------------------
+
+``core_clk`` is rooted in the south channel nearest the middle and reaches every register and SRAM
+clock pin within 3.5 ns, with at most 0.6 ns of skew. ``axi_clk`` is balanced to the mean insertion
+of ``core_clk``. The ``fe_clk`` tree serves only the front-end pocket, within 3.0 ns. The six capture
+flops are clocked from one buffer right after the clock mux, outside tree balancing, and each
+``FE_D`` lane has a matched delay, so that data minus clock arrival at each capture flop is within
+1.0 ns at both corners and the lanes are within 0.3 ns of each other. The correlator bank has one clock
+gate for each group of 16 correlators on the bank enable, each tracking channel has its own, and
+``scan_en`` is every gate's test enable.
+
+Every flop is a scan flop, in eight chains of nearly equal length that start and end on ``core_clk``
+flops. A lockup latch is placed wherever a chain passes to another clock tree or from a rising-edge to
+a falling-edge flop. Each synchronizer is stitched as one unit, entered at its first stage and left
+from its last.

@@ -1,0 +1,15 @@
+module clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sky130_fd_sc_hd__mux2_2 u_mux (
+    .A0 (func_clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
