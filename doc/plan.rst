@@ -118,7 +118,7 @@ accumulator:
      - -1
 
 They are twice the cosine and sine of ``(j + 1/2) pi/4``, rounded. Wiping a sample ``(I, Q)`` gives
-``WI = I C(j) + Q S(j)`` and ``WQ = Q C(j) - I S(j)``, each within plus or minus 28.
+``WI = I C(j) + Q S(j)`` and ``WQ = Q C(j) - I S(j)``, each within plus or minus 21.
 
 Front end
 ---------
@@ -132,7 +132,8 @@ The decimator sums groups of 16 samples, ``SI`` and ``SQ`` in the range -112 to 
 requantized with threshold ``T`` (``REQUANT_THRESHOLD``): with ``a = |S|``, the level is 3 if
 ``a >= 3T``, 2 if ``a >= 2T``, 1 if ``a >= T`` and 0 otherwise, and the code is ``4 + level`` for
 ``S >= 0`` and ``3 - level`` otherwise. The k-th decimated sample after ``FE_ENABLE`` rises carries
-the count ``k mod 2046``, and ``SAMPLE_COUNT`` shows the count of the next sample.
+the count ``k mod 2046``, counting the first as 0, and ``SAMPLE_COUNT`` shows the count of the next
+sample.
 
 Snapshot
 --------
@@ -210,10 +211,11 @@ For each sample the channel wipes the carrier with ``j`` from bits 31 to 29 of i
 With chip index ``m`` and fraction ``u`` of the code phase, the prompt chip is ``m``. When ``u`` is
 2^31 or more, early is chip ``m + 1`` and late is chip ``m``; otherwise early is chip ``m`` and late is
 chip ``m - 1`` (indices modulo 1,023). The six sums ``EI, EQ, PI, PQ, LI, LQ`` add ``WI`` and ``WQ``
-times each chip's sign and wrap at 18 bits. The carrier phase then advances by ``F`` (modulo 2^32) and
-the code phase by ``R``. When the chip index reaches 1,023 it drops by 1,023, the sample just added
-ends the epoch, the six sums are dumped into the channel's registers and cleared, and ``CH_EPOCHS``
-advances.
+times each chip's sign and wrap at 18 bits as two's complement numbers. The carrier phase then
+advances by ``F`` (modulo 2^32) and the code phase by ``R``, which is unsigned, so the code phase
+gains ``R / 2^32`` chips a sample. When the chip index reaches 1,023 it drops by 1,023, the sample
+just added ends the epoch, the six sums are dumped into the channel's registers and cleared, and
+``CH_EPOCHS`` advances.
 
 After each dump of a channel whose ``LOOP_ENABLE`` bit is 1, the loop filter computes
 
@@ -228,8 +230,11 @@ turn and finishes all four within 30 cycles, before the next decimated sample ar
 Symbols
 -------
 
-The symbol selector takes the prompt sums ``x_e`` of channel ``DEC_CHANNEL``, where ``e`` is the
-channel's epoch index (0 for its first dump). For each dump, in this order:
+The symbol selector takes the prompt in-phase sums ``x_e`` (``PI``) of channel ``DEC_CHANNEL``,
+where ``e`` is the channel's epoch index (0 for its first dump). The sign of a sum is its sign bit, so
+0 counts as positive. ``DEC_RESTART`` clears the mean, both change counters and ``SYMBOL_PARITY``,
+and ``x_(e-1)`` is known only for a dump that follows another since ``DEC_RESTART``. For each dump,
+in this order:
 
 1. If ``e`` is not the first epoch since ``DEC_RESTART`` and the sign of ``x_e`` differs from that
    of ``x_(e-1)``, the even or odd change counter, by the parity of ``e``, advances.
@@ -258,10 +263,13 @@ inputs, ``u_(n-1)`` in bit 5.
 Symbols are paired into branches ``(a, b)``. A flip counter counts arriving symbols and is cleared by
 a CRC pass and by ``DEC_RESTART``. When it reaches ``FLIP_SYMBOLS`` it clears, ``BRANCH_OFFSET`` and
 ``FLIPS`` change, and the pairing moves by one symbol: a held first half is dropped and the arriving
-symbol becomes the first half, or, with no held half, the arriving symbol is dropped. The default of
-2,000 symbols is 4 s, which covers a partial message, a whole message of 1 s and the longest
-traceback that the survivor memory allows, so a correct offset is never flipped away before its first
-CRC can pass.
+symbol becomes the first half, or, with no held half, the arriving symbol is dropped. The move applies
+to the symbol that brings the counter to ``FLIP_SYMBOLS``. The decoder finishes a symbol's branch,
+traceback and framer check before it takes the next symbol, so a CRC pass clears the counter before
+the next symbol counts. ``DEC_RESTART`` clears ``BRANCH_OFFSET`` and the held half. The default of
+2,000 symbols is 4 s, which covers a partial message, a whole message of 1 s and the longest traceback
+that the survivor memory allows, so a correct offset is never flipped away before its first CRC can
+pass.
 
 The branch metric of a branch with expected bits ``(g1, g2)`` is ``d(a, g1) + d(b, g2)``, where
 ``d(c, 0) = 7 - c`` and ``d(c, 1) = c``, so at most 14. The path metrics are 8 bits and wrap. For next
@@ -273,8 +281,9 @@ stays at most 6 x 14 = 84, under 128, so the modulo comparison always picks the 
 butterfly, the two next states ``t`` and ``t + 32`` from the pair of states ``2i`` and ``2i + 1``, is
 computed each cycle.
 
-Step ``n`` writes its 64 decision bits to survivor word ``2 (n mod 256)`` (states 0 to 31) and the
-next word (states 32 to 63). After step ``n``, once ``n >= D`` with
+Steps are numbered from 0 at ``DEC_RESTART``. Step ``n`` writes its 64 decision bits to survivor
+word ``2 (n mod 256)`` (states 0 to 31) and the next word (states 32 to 63), the bit of state ``t``
+in bit ``t mod 32``. After step ``n``, once ``n >= D`` with
 ``D = min(max(TRACEBACK_DEPTH, 35), 200)``, the traceback starts at the state with the smallest path
 metric (the lowest such state, by the same modulo comparison), and ``D`` times takes its decision bit
 ``x`` at the step and moves to ``((state & 31) << 1) | x`` at the step before. The decoded bit of step
@@ -295,8 +304,12 @@ type is bits 8 to 13. A message of type 43 or 44 is copied, polarity corrected, 
 for the matcher and the queue.
 
 The matcher reads the 256 region table entries in turn and compares each with the held copy, as the
-interface document defines. The report then goes to the queue, and after its last word is written or
-its drop counted, ``WAKE`` is set if it matched. A report takes under 300 cycles, far less than the
+interface document defines. A field holds when its bits, read as an unsigned number, equal all 16 bits
+of ``VALUE``, so ``VALUE`` bits above the field's width must be 0. The report then goes to the queue,
+and after its last word is written or its drop counted, ``WAKE`` is set if it matched. Queue slot
+``h`` holds its report in ``u_msgq`` words ``8h`` to ``8h + 7``, and ``HEAD`` is the slot of the
+oldest report. Every ``QUEUE_DATA`` read of a non-empty queue sets ``LOCKED``, the first after reset
+included, and a pop restarts the reads at word 0. A report takes under 300 cycles, far less than the
 250 bits before the next message can end.
 
 Clocks

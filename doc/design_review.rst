@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after a second reading
+of the plan. Each finding below gives a case that failed on the plan as it then stood, its severity,
+the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs
+(for example ``test=decode``). A run that needs a routed database is named as the run that will cover
+it, and the runs table in runs/ says whether it has been made.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A symbol spans two 1 ms epochs and the decoder pairs symbols into branches. Starting one epoch
+       late mixes halves of two symbols, and a one-symbol pairing offset gives no code branch at all,
+       so no message passes CRC-24Q.
+     - high
+     - The symbol selector finds the symbol edge from prompt sign changes at even and odd epochs over
+       100 ms. The decoder moves its branch pairing by one symbol after ``FLIP_SYMBOLS`` symbols
+       without a CRC pass. ``SYMBOL_PARITY`` and ``BRANCH_OFFSET`` are in ``STATUS``.
+     - bench ``test=decode`` (pairing one symbol off, ends in a decoded message); unit test
+       ``make unit-symbols`` (symbol edges at odd epochs)
+   * - O2
+     - With 3-bit samples, ``AI^2 + AQ^2`` over 1 ms is of the order of 10^5, so most 16-bit map
+       entries saturate and every bin's peak ties.
+     - high
+     - A programmable right shift after squaring (``POWER_SHIFT``, default 8, rounded half up).
+     - bench ``test=acq`` (noise-only and signal bins against the model, no saturated entry)
+   * - O3
+     - An ``axi_clk`` request flop is high for two ``core_clk`` edges, so a window write lands twice
+       and auto-increment skips a word.
+     - medium
+     - Every request from the bus to the core is a level handshake that the core acts on once.
+     - bench ``test=acq`` (snapshot load and read-back word by word), ``test=decode`` (each injected
+       symbol decoded once)
+   * - O4
+     - At 96 correlators the last pass covers phases 2,016 to 2,111, and phases of 2,048 and above
+       would wrap onto words 0 to 31 and bias the peak.
+     - medium
+     - Phases of 2,046 and above are neither written nor searched.
+     - bench ``test=acq`` (signals near phase 0 and near 2,045)
+   * - O5
+     - Unquantized soft symbols of about 13 bits let the path-metric spread pass 128, so modulo
+       comparison picks wrong survivors.
+     - medium
+     - 3-bit symbols, scaled from a running mean of the prompt magnitude, and injected symbols of the
+       same width. The spread stays at most 84.
+     - bench ``test=decode`` (full-scale injected symbols); the model's self-check records the worst
+       spread
+   * - L1
+     - An asynchronously asserted bus reset clears bus registers at an arbitrary point of the core
+       clock's cycle while core logic samples them.
+     - high
+     - Core and bus resets are synchronized on assertion and release. The front-end reset stays
+       asynchronous on assertion.
+     - bench ``test=resets`` (each reset alone in mid-traffic, an access in the first cycle after)
+   * - L2
+     - A window read accepted just before ``core_rst_n`` never gets ``rvalid``, and AXI4-Lite has no
+       abort.
+     - high
+     - The bus side answers such a request with ``SLVERR`` and zero data.
+     - bench ``test=resets`` (core reset during a window read and a window write)
+   * - L3
+     - 64 reports for other regions fill the queue, and a subscribed report then finds it full and is
+       never matched.
+     - high
+     - Matching from the framer's held copy as soon as the CRC checks, whatever the queue holds.
+     - bench ``test=queue``
+   * - L4
+     - sky130 scan flops keep their D checks with ``scan_en`` at 1, so functional ports have no delay
+       in shift and fail the constrained and crossings checks.
+     - medium
+     - Every timed port has 10.0 ns on ``scan_clk`` in shift.
+     - ``signoff run --early`` on the placed database in CI
+   * - L5
+     - A chain can pass from a synchronizer's first stage to a lockup latch.
+     - medium
+     - Each synchronizer is stitched as one unit.
+     - the scan check script and sign-off's crossings check after scan stitching (first routed run)
+   * - B1
+     - The port buffer, clock mux and two clock buffer levels put the capture clock 1.15 ns (rising)
+       and 1.46 ns (falling) after ``FE_CLK``, against 0.18 to 0.24 ns of data path, so the lane
+       skew misses -1.0 ns at ss.
+     - high
+     - Capture flops on one buffer right after the clock mux, outside balancing, and matched delays
+       in each lane. ``FE_D`` input -max rounded up to 12.274 ns.
+     - the lane skew script at ss and ff after clock tree synthesis (first routed run)
+   * - B2
+     - The pocket is 2.8 mm from the clock root, and a stock trunk gives about 3.3 ns of insertion
+       with OCV against 3.5 ns.
+     - medium
+     - No core_clk sinks in the far pocket, macro clock pins toward the root, a planned trunk with an
+       insertion estimate before tree synthesis.
+     - the clock insertion and skew script at ss and ff after tree synthesis (first routed run)
+   * - B3
+     - The SRAMs' 0.04 ns address and mask transition limit cannot be met at ss, so repair stops and
+       the slew check fails.
+     - medium
+     - A run-time copy of the Liberty view without the limit, 0.06 ns in the SDC with a reason, the
+       pins listed as macro pins, a buf_8 at each pin.
+     - sign-off's electrical check at ss on the routed design (first routed run)
+   * - B4
+     - ``fe_rst_n`` comes from the south edge, 2 mm from the pocket, which breaks either the 50 um
+       port-register rule or the lane skew.
+     - medium
+     - Asynchronous resets are exempt, run as buffered nets bounded by ``set_max_delay``, and
+       ``fe_rst_n`` takes the westernmost south slot.
+     - the floorplan check script in CI; the lane skew script (first routed run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a 2 s flip timeout, a correct offset set just after a message start is flipped away at
+       2.00 s, before the next message's CRC passes at 2.04 s. About 14% of starting phases never
+       decode.
+     - high
+     - The offset flips only after ``FLIP_SYMBOLS`` symbols (default 2,000, 4 s) without a CRC pass,
+       counted from the last pass or flip.
+     - the model's self-check over all starting phases; bench ``test=decode`` (no flip with the
+       correct offset over 2,000 symbols)
+   * - R2
+     - 64 unmatched reports fill the queue during a long sleep, and the subscribed report that wakes
+       the host is then dropped.
+     - high
+     - A full queue discards its oldest entry, unless software is reading it, and keeps the new
+       report. Discards and drops are counted.
+     - bench ``test=queue``
+   * - R3
+     - A peak phase is relative to the first snapshot sample, but nothing links the snapshot to the
+       live samples that a channel tracks, so a channel starts up to 1,023 chips off.
+     - high
+     - A decimated sample counter modulo 2,046, latched as ``SNAP_T0`` at the first snapshot sample,
+       and each channel starts at a programmed count.
+     - bench ``test=track`` (channel started at ``SNAP_T0`` plus the peak phase)
+   * - R4
+     - With toggle events, a reset of one domain alone leaves a toggle and its copy unequal, so a
+       pending wake is cleared or a queue pop acts that nobody sent.
+     - medium
+     - Every request from the bus to the core is a handshake of levels, which either reset withdraws
+       cleanly.
+     - bench ``test=resets`` (each reset alone after odd and even request counts)
+   * - R5
+     - ``WAKE`` rises before the report is queued, so a fast host clears it, finds an empty queue
+       and sleeps again.
+     - medium
+     - ``WAKE`` is set only after the report's last word is written and the count updated, or its
+       drop counted. A set wins over a clear in the same cycle.
+     - bench ``test=decode`` (queue count already updated when ``wake_irq`` is first seen)
+   * - R6
+     - The bus side learns of a core reset two ``axi_clk`` edges after core logic entered it, so a
+       write can still be accepted into a core in reset.
+     - medium
+     - Core logic enters reset four ``core_clk`` cycles after the reset request, which the bus side
+       reads directly to take its ready outputs low.
+     - bench ``test=resets`` (no transfer accepted once core logic is in reset)
