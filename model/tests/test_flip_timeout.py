@@ -27,12 +27,12 @@ class FlipTimeoutTest(unittest.TestCase):
     codes = message_stream(6, seed=11)
 
     def test_every_start_phase_decodes_without_a_flip(self):
-        for start in range(0, 1000, 25):
+        for start in range(0, 1000, 20):
             with self.subTest(start=start):
                 count, flips = first_pass_symbol(self.codes, start, 2000)
                 self.assertIsNotNone(count)
                 self.assertEqual(flips, 0)
 
     def test_a_two_second_timeout_loses_late_phases(self):
-        lost = [start for start in range(0, 1000, 25) if first_pass_symbol(self.codes, start, 1000)[1]]
+        lost = [start for start in range(0, 1000, 20) if first_pass_symbol(self.codes, start, 1000)[1]]
         self.assertTrue(lost)
