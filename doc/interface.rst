@@ -138,6 +138,14 @@ while the bus logic or the core logic is in reset, and rise in the second ``axi_
 are out of reset at the latest. A request accepted in the first cycle after a reset ends is served
 normally.
 
+A request to the core that is waiting when the core reset synchronizer asserts is answered with
+``SLVERR``, unless the core acknowledged it first. From that cycle the core starts no new access, so
+a request answered with ``SLVERR`` has written no memory. A bus reset withdraws the request in flight.
+An access that the core has already begun is finished without an answer: a window access already made
+still advances ``WINDOW_ADDRESS``, a ``QUEUE_DATA`` read already passed to the queue still advances its
+word, and a ``COMMAND`` write still issues its bits. A window access or an ``INJECT`` write that is
+still waiting for its port or for FIFO space is dropped.
+
 The safe points are: the decimator and the sample counter stop at once (``FE_ENABLE`` low); a
 snapshot capture ends with ``SNAP_ERROR`` when ``FE_ENABLE`` falls; an acquisition stops at the end of
 the current pass, leaves ``ACQ_DONE`` clear and keeps its figures; a tracking channel stops at its next
@@ -150,9 +158,11 @@ AXI4-Lite slave
 The slave serves one transfer at a time. ``awready`` and ``wready`` are high together while the slave
 is idle and out of reset, and the write address and write data may arrive in either order. ``arready``
 is high while the slave is idle, out of reset and holds neither half of a write. When a whole write and
-a read address arrive in the same cycle, the write is served first and the read follows it. ``bvalid``
-and ``rvalid`` stay high until ``bready`` and ``rready``. The slave accepts nothing new until the
-response has been taken.
+a read address arrive in the same cycle, the write is served first and the read follows it. A read
+address that arrives with only one half of a write, or before it, is served first, and the write
+follows once its other half has arrived, since ``awready`` and ``wready`` stay low while a read address
+waits. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``. The slave accepts nothing
+new until the response has been taken.
 
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are ignored. An address that the map
 does not list answers ``SLVERR`` with zero read data and changes nothing. A write to a read-only
@@ -387,7 +397,9 @@ A ``COMMAND`` bit acts once for each write that holds it. ``ACQ_START`` is ignor
 describes. ``QUEUE_POP`` removes the oldest report if the queue holds one, and clears ``LOCKED``.
 ``DEC_RESTART`` clears the decoder's path metrics, survivor position, pairing, framer window, and the
 ``DECODED_BITS`` and ``FLIPS`` counters. Bits of one write act in the order ``QUEUE_POP``,
-``DEC_RESTART``, ``SNAP_START``, ``ACQ_START``, ``CH_START``.
+``DEC_RESTART``, ``SNAP_START``, ``ACQ_START``, ``CH_START``, one ``core_clk`` cycle apart, and the
+write is answered after the last of them. The conditions of ``ACQ_START`` and ``SNAP_START`` are taken
+in the cycle in which the bit acts.
 
 Memory window
 ~~~~~~~~~~~~~
@@ -395,8 +407,9 @@ Memory window
 ``WINDOW_SELECT`` and ``WINDOW_ADDRESS`` choose a word. The snapshot and the power map each span two
 macros: addresses 0 to 511 are in the first and 512 to 1023 in the second. The survivor history and
 the message queue have 512 words and the region table 256, so higher address bits are ignored there.
-A ``WINDOW_DATA`` access to select values 5 to 7 answers ``SLVERR``. After every ``WINDOW_DATA``
-read or write, ``WINDOW_ADDRESS`` advances by one and wraps from 1023 to 0.
+A ``WINDOW_DATA`` access to select values 5 to 7 answers ``SLVERR`` with zero read data and leaves
+``WINDOW_ADDRESS`` as it was. After every other ``WINDOW_DATA`` read or write, ``WINDOW_ADDRESS``
+advances by one and wraps from 1023 to 0.
 
 A window access shares the memory's single port with the engine that owns it, and the engine always
 goes first. The access is made in the first cycle in which the engine leaves the port free, so an
@@ -405,6 +418,13 @@ cycles of a pass, the power map in at least half of all cycles, and the other me
 few hundred cycles after each decoded bit or report. Writes into a memory that an engine is using
 change the engine's results, and software must avoid them. A window read returns the word as it was in
 the cycle of the access.
+
+Symbol injection
+~~~~~~~~~~~~~~~~
+
+An ``INJECT`` write is answered once its code has entered the eight-entry FIFO, so a write to a full
+FIFO waits until the decoder takes a symbol. While ``DEC_ENABLE`` or ``DEC_INJECT`` is 0 the FIFO is
+not drained, and software must write at most eight symbols.
 
 Message queue
 ~~~~~~~~~~~~~
@@ -415,7 +435,9 @@ Word 7 holds bits 224 to 249 in [31:6], and bit [5] is 1 when the message was re
 
 Each ``QUEUE_DATA`` read returns the next word of the oldest entry, starting at word 0, and wraps
 after word 7. The first read after a pop sets ``LOCKED``, which marks the oldest entry as the one being
-read. A read of an empty queue returns zero and sets nothing.
+read. A read of an empty queue returns zero and sets nothing. A read waits while a report is being
+written into the queue, which takes ten ``core_clk`` cycles, and a report that arrives in the cycle of
+a read is stored first.
 
 When a report arrives and the queue is full, the oldest entry is discarded and counted in
 ``QUEUE_DISCARDS`` if it is not locked, and the new report is stored. If the oldest entry is locked,

@@ -133,7 +133,8 @@ requantized with threshold ``T`` (``REQUANT_THRESHOLD``): with ``a = |S|``, the 
 ``a >= 3T``, 2 if ``a >= 2T``, 1 if ``a >= T`` and 0 otherwise, and the code is ``4 + level`` for
 ``S >= 0`` and ``3 - level`` otherwise. The k-th decimated sample after ``FE_ENABLE`` rises carries
 the count ``k mod 2046``, counting the first as 0, and ``SAMPLE_COUNT`` shows the count of the next
-sample.
+sample. ``SAMPLE_COUNT`` holds while ``FE_ENABLE`` is 0, and a core reset restarts the group and the
+count as a rise of ``FE_ENABLE`` does.
 
 Snapshot
 --------
@@ -143,6 +144,11 @@ A snapshot capture writes the next 4,092 decimated samples after ``SNAP_START``,
 ``s = n mod 5``, with its I code in bits ``6s+5`` to ``6s+3`` and its Q code in bits ``6s+2`` to
 ``6s``. Bits 31 and 30 are zero, as are the unused slots 2 to 4 of word 818. Words 0 to 511 are in
 ``u_snap0`` and 512 to 818 in ``u_snap1``. Software can load the same layout through the window.
+
+``SNAP_DONE`` is set when the last word has been written. A capture that sees ``FE_ENABLE`` low or
+the front end in reset ends at once with ``SNAP_ERROR``, and the words already written stay. A capture
+may run during a search, since its writes use cycles that the replay leaves free, but the search then
+correlates a mix of old and new samples.
 
 Acquisition
 -----------
@@ -181,8 +187,8 @@ The code reaches correlator ``k`` through a delay line of half-chip taps. During
 generator fills a shadow line with the first ``NUM_CORRELATORS`` values of the next pass, and the
 lines and generator states swap in one cycle at the pass boundary. At samples 2,046 and 4,092 every
 correlator copies its sums into its dump register and clears them. The dump registers form a chain
-that shifts one correlator a cycle into the power unit, in increasing phase order, during the next
-millisecond. The power unit pairs the two phases of a word and does one read-add-write a word in at
+that shifts one correlator every two cycles into the power unit, in increasing phase order, during the
+next millisecond. The power unit pairs the two phases of a word and does one read-add-write a word in at
 most four cycles (read, registered data, add and saturate, write). No word is read again while its
 write is in flight. The search ends after the last bin's final writes and peak update, sets
 ``ACQ_DONE`` and clears ``ACQ_BUSY``.
@@ -190,9 +196,17 @@ write is in flight. The search ends after the last bin's final writes and peak u
 A pass takes 4,092 cycles of samples plus its pipeline overhead of at most 88 cycles, so at most
 4,180 cycles, and 22 passes make a bin at ``NUM_CORRELATORS = 96`` (91,960 cycles, 1.18 ms). Before
 the first pass of a search the main line is preloaded, which takes at most 1,200 cycles.
-``ACQ_PASS_CYCLES`` is the longest time from the start of a pass to the start of the next, or to the
-end of the search. The power unit needs ``2 NUM_CORRELATORS`` cycles for a dump, well inside a
-millisecond.
+A pass starts when its replay is requested, and the replay of the next pass follows the last word
+read without a break, so passes start 4,095 cycles apart. ``ACQ_PASS_CYCLES`` is the longest time from
+the start of a pass to the start of the next or, for the last pass, to its final dump. The power unit
+needs ``2 NUM_CORRELATORS`` cycles for a dump, well inside a millisecond, so the search ends about
+that long after the final dump.
+
+Whether another pass follows is decided when the replay of a pass reaches sample 4,080. If
+``ACQ_ENABLE`` is 0 then and the pass is not the last of the search, the pass still completes with
+its map writes and peak update, ``ACQ_BUSY`` clears and ``ACQ_DONE`` stays clear. If it is 0 during the preload, the search ends at
+once. ``ACQ_DOPPLER_START`` is read at ``ACQ_START``, while ``ACQ_CODE``, ``ACQ_DOPPLER_STEP``,
+``BIN_COUNT`` and ``POWER_SHIFT`` are read as the search runs and must not change during it.
 
 Tracking
 --------
@@ -300,17 +314,20 @@ significant) and the CRC-24Q of bits 0 to 225 equals bits 226 to 249. CRC-24Q ha
 0x1864CFB, an initial value of 0, no reflection and no final inversion. The framer keeps the CRC of
 its window up to date with each new bit, so every check takes one cycle. A found message advances
 ``CRC_PASSES``, sets ``CRC_PASS``, updates ``LAST_MESSAGE`` and clears the flip counter. The message
-type is bits 8 to 13. A message of type 43 or 44 is copied, polarity corrected, into a held register
-for the matcher and the queue.
+type is bits 8 to 13. While a message of type 43 or 44 is matched and queued, the framer holds its
+window for the matcher and the queue, which correct the polarity as they read it. Decoded bits that
+arrive meanwhile wait in a 16-bit buffer and are then taken one every other cycle, so no window goes
+unchecked. The decoder puts out at most one bit every 32 cycles and a report holds the window for
+under 270 cycles, so the buffer never fills. Bits still waiting when ``DEC_RESTART`` arrives are
+discarded.
 
-The matcher reads the 256 region table entries in turn and compares each with the held copy, as the
+The matcher reads the 256 region table entries in turn and compares each with the held window, as the
 interface document defines. A field holds when its bits, read as an unsigned number, equal all 16 bits
 of ``VALUE``, so ``VALUE`` bits above the field's width must be 0. The report then goes to the queue,
 and after its last word is written or its drop counted, ``WAKE`` is set if it matched. Queue slot
 ``h`` holds its report in ``u_msgq`` words ``8h`` to ``8h + 7``, and ``HEAD`` is the slot of the
 oldest report. Every ``QUEUE_DATA`` read of a non-empty queue sets ``LOCKED``, the first after reset
-included, and a pop restarts the reads at word 0. A report takes under 300 cycles, far less than the
-250 bits before the next message can end.
+included, and a pop restarts the reads at word 0.
 
 Clocks
 ------
@@ -367,7 +384,10 @@ side reads the core logic reset and the core reads the bus logic reset as ordina
 since the clocks are related. ``fe_rst_n`` asserts asynchronously and releases through a synchronizer
 in ``fe_clk``. The FIFO's write side is held in reset while the core is in reset, through a
 synchronizer in ``fe_clk``, and its read side while the front end is in reset, through one in
-``core_clk``. In ``test_mode`` every synchronized reset is bypassed by its port.
+``core_clk``. The ``core_clk`` copy is two plain flops, so the read side and the ``fe_in_reset``
+level that ends a snapshot capture change only on ``core_clk`` edges. The ``fe_clk`` copy takes the
+core logic reset and asserts at once, since ``FE_CLK`` may be stopped. In ``test_mode`` every
+synchronized reset is bypassed by its port.
 
 Because every request from the bus to the core is a handshake of levels, a reset of either domain
 alone leaves no stale event behind. A bus reset withdraws the request, and the core drops its
