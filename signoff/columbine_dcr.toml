@@ -1,0 +1,72 @@
+include = "signoff/columbine_dcr.limits.toml"
+design = "design.json"
+# axi_clk is core_clk divided by two, rising edges aligned at the pins, and the SDC times the two together
+related_clocks = [["axi_clk", "core_clk"]]
+
+[files]
+synth = "build/flow/results/sky130hd/columbine_dcr/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/columbine_dcr/base/6_final.odb"
+gds = "build/flow/results/sky130hd/columbine_dcr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's views are typical only. The run-time copies, written by flow/sram_views.tcl, carry an
+# antenna gate area on every input pin and a 0.06 ns transition limit on the address and mask pins.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[timing.macro_pin]]
+name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*"]
+reason = "the kit's 0.04 ns limit on SRAM address and mask pins is met by no sky130hd cell at ss; a buf_8 at each pin holds them to 0.06 ns, which the run-time view states"
+
+[[timing.offset]]
+name = ["u_fe_capture/*"]
+reason = "pin-timed DDR capture: the six FE capture flops are clocked from one buffer after the clock mux, outside tree balancing, and each lane's data delay is matched to that clock at the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_fifo.write_gray", "u_fe_fifo.write_pointer[3]", "u_fe_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers between fe_clk and core_clk, each bit into a two-flop synchronizer; synthesis merges the top Gray bit with the binary one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_fifo.storage"]
+reason = "FIFO words written in fe_clk are read in core_clk only once the synchronized write pointer shows them filled"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each reaching only its own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_delay.stage[3]"]
+modes = ["func"]
+reason = "the core reset reaches the FIFO write side through a reset synchronizer in fe_clk, which asserts at once and releases on fe_clk"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sky130_fd_sc_hd__dlxtn) where a chain passes between clock trees or from a rising to a falling edge"
