@@ -6,10 +6,10 @@ SIGNOFF_CONFIG := signoff/columbine_dcr.toml
 
 all: test
 
--include model/model.mk
--include tb/bench.mk
--include flow/flow.mk
--include tests/unit/unit.mk
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+include tests/unit/unit.mk
 
 # the test command that CI runs
 test:

@@ -211,11 +211,12 @@ once. ``ACQ_DOPPLER_START`` is read at ``ACQ_START``, while ``ACQ_CODE``, ``ACQ_
 Tracking
 --------
 
-``CH_START`` arms a channel with its ``CH_CODE``, ``CH_CARRIER``, ``CH_CODE_RATE`` and
-``CH_START`` registers. The armed channel starts at the first decimated sample whose count equals
-``START_COUNT`` while its ``TRK_ENABLE`` bit is 1, with its 32-bit carrier phase at 0, its code phase
-at chip 0 with a 32-bit fraction of 0, its sums and ``CH_EPOCHS`` at 0, its carrier word ``F`` and
-integrator at ``CH_CARRIER``, and its code word ``R`` and integrator at ``CH_CODE_RATE``.
+``CH_START`` arms a channel with its ``CH_CODE``, ``CH_CARRIER``, ``CH_CODE_RATE`` and ``CH_START``
+registers, which it copies at once, and stops the channel if it is running. The armed channel starts
+at the first decimated sample whose count equals ``START_COUNT`` while its ``TRK_ENABLE`` bit is 1,
+with its 32-bit carrier phase at 0, its code phase at chip 0 with a 32-bit fraction of 0, its sums and
+``CH_EPOCHS`` at 0, its carrier word ``F`` and integrator at ``CH_CARRIER``, and its code word ``R``
+and integrator at ``CH_CODE_RATE``.
 
 Software links acquisition to tracking with the sample count. A peak at phase ``phi`` in a snapshot
 taken from count ``SNAP_T0`` puts code chip 0 at the sample of count ``(SNAP_T0 + phi) mod 2046``, so
@@ -238,8 +239,13 @@ After each dump of a channel whose ``LOOP_ENABLE`` bit is 1, the loop filter com
 - carrier integrator ``+= sh(dc, CARRIER_INT)``, then ``F = integrator + sh(dc, CARRIER_PROP)``
 - code integrator ``+= sh(dd, CODE_INT)``, then ``R = integrator + sh(dd, CODE_PROP)``
 
-all modulo 2^32, and the new words act from the next sample. The loop filter serves the channels in
-turn and finishes all four within 30 cycles, before the next decimated sample arrives 38 cycles later.
+all modulo 2^32, and the new words act from the next sample. A channel works each sample in a burst of
+12 gated cycles, adds its words to the phases in the fifth to eighth of them and dumps 13 cycles after
+the sample. Its clock gate opens only for these bursts and for the cycle of ``CH_START``, and the
+words, which the loop filter writes, are on the free-running clock. The loop filter serves pending
+channels in order of index, one every four cycles, and writes the words of the last of four channels
+21 cycles after their dumps, so all four are in place before the next decimated sample, at least 37
+cycles after the last, reaches its fifth cycle.
 
 Symbols
 -------
@@ -263,7 +269,10 @@ in this order:
 
 A symbol spans two 1 ms epochs, and a data edge can fall only where a symbol starts, so the parity
 that sees more sign changes is the symbol's first epoch. With ``DEC_INJECT`` set, symbols come from the
-``INJECT`` FIFO instead. Either way they are 3-bit codes.
+``INJECT`` FIFO instead. Either way they are 3-bit codes. The steps run on every dump of the selected
+channel whatever ``DEC_ENABLE`` holds. While ``DEC_ENABLE`` is 0 the channel's symbols are dropped and
+injected ones wait in the FIFO. A channel symbol waits in a one-entry register until the decoder takes
+it.
 
 Viterbi decoder
 ---------------
@@ -280,7 +289,9 @@ a CRC pass and by ``DEC_RESTART``. When it reaches ``FLIP_SYMBOLS`` it clears, `
 symbol becomes the first half, or, with no held half, the arriving symbol is dropped. The move applies
 to the symbol that brings the counter to ``FLIP_SYMBOLS``. The decoder finishes a symbol's branch,
 traceback and framer check before it takes the next symbol, so a CRC pass clears the counter before
-the next symbol counts. ``DEC_RESTART`` clears ``BRANCH_OFFSET`` and the held half. The default of
+the next symbol counts. It takes no symbol in the four cycles after it puts out a bit, and the framer
+signals a CRC pass within three cycles of the bit that completes the message. ``DEC_RESTART`` clears
+``BRANCH_OFFSET`` and the held half. The default of
 2,000 symbols is 4 s, which covers a partial message, a whole message of 1 s and the longest traceback
 that the survivor memory allows, so a correct offset is never flipped away before its first CRC can
 pass.
@@ -291,9 +302,16 @@ state ``t`` with input ``u = t >> 5``, the candidates are ``s_x = ((t & 31) << 1
 and 1. The add-compare-select takes ``x = 1`` only when ``(m_0 - m_1) mod 256`` is between 1 and
 127, where ``m_x`` is the path metric of ``s_x`` plus the branch metric of that transition, so a tie
 takes ``x = 0``. Every path metric starts at 0 after ``DEC_RESTART``. The spread of the path metrics
-stays at most 6 x 14 = 84, under 128, so the modulo comparison always picks the smaller metric. One
-butterfly, the two next states ``t`` and ``t + 32`` from the pair of states ``2i`` and ``2i + 1``, is
-computed each cycle.
+stays at most 6 x 14 = 84, under 128, so the modulo comparison always picks the smaller metric.
+
+One butterfly, the two next states ``i`` and ``i + 32`` from the pair of states ``2i`` and ``2i + 1``,
+is computed in one cycle. The 64 metrics sit in a ring of registers that rotates one slot a cycle, and
+at step ``n`` the metric of state ``t`` is in slot ``t`` rotated left by ``n mod 6`` bits. A butterfly
+reads the slot at the head and the slot ``2^(n mod 6)`` behind it and writes its two results back in
+their place, which puts every state in its slot for the next step. A step therefore takes one turn of
+64 cycles, with a butterfly in the 32 cycles that bring a pair to the head, and a second turn finds the
+best state. With the traceback a branch takes under 400 cycles, against about 156,000 between branches
+from a channel. After ``DEC_RESTART`` the metrics clear in one turn, in which no symbol is taken.
 
 Steps are numbered from 0 at ``DEC_RESTART``. Step ``n`` writes its 64 decision bits to survivor
 word ``2 (n mod 256)`` (states 0 to 31) and the next word (states 32 to 63), the bit of state ``t``

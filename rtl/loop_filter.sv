@@ -25,7 +25,7 @@ module loop_filter (
   output logic [31:0]      loop_word
 );
 
-  // A job runs in two four-cycle windows. The front sums the code error over the four slots and
+  // a job runs in two four-cycle windows. The front sums the code error over the four slots and
   // forms the carrier error, then the back issues one shift and add a slot while the front takes
   // the next channel. Slot s of the back is: 0 carrier integrator, 1 carrier word, 2 code
   // integrator, 3 code word. The code error of a job is complete at the end of slot 1 of its back
@@ -126,6 +126,7 @@ module loop_filter (
   logic [9:0]  front_high;
   logic [9:0]  front_high_next;
   logic [17:0] carrier_input;
+  logic [3:0]  prompt_negative;
   logic [19:0] carrier_next;
 
   always_comb begin
@@ -159,9 +160,13 @@ module loop_filter (
     end
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_prompt_sign
+    assign prompt_negative[c] = prompt_i[c][17];
+  end
+
   assign carrier_input = prompt_q[front_channel];
-  assign carrier_next  = prompt_i[front_channel][17] ? 20'd0 - {{2{carrier_input[17]}}, carrier_input}
-                                                    : {{2{carrier_input[17]}}, carrier_input};
+  assign carrier_next  = prompt_negative[front_channel] ? 20'd0 - {{2{carrier_input[17]}}, carrier_input}
+                                                        : {{2{carrier_input[17]}}, carrier_input};
 
   always_ff @(posedge clk) begin
     if (slot_last) begin

@@ -21,7 +21,7 @@ module symbol_select (
   input  logic             symbol_ready
 );
 
-  // The arithmetic is bit-serial. The accumulator, the mean and the previous prompt sum are 20-bit
+  // the arithmetic is bit-serial. The accumulator, the mean and the previous prompt sum are 20-bit
   // rings that rotate on every cycle, least significant bit at the head, so each pass of 20 cycles
   // from bit 0 leaves them in place and they need no enables.
   typedef enum logic [3:0] {
@@ -46,6 +46,7 @@ module symbol_select (
   logic          dump_waiting;
   logic [1:0]    channel;
   logic [17:0]   prompt;
+  logic [6:0]    phase;
   logic          odd_epoch;
   logic          window_end;
   logic [19:0]   accumulator;
@@ -61,8 +62,9 @@ module symbol_select (
   logic          symbol_due;
 
   assign prompt     = prompt_i[channel];
-  assign odd_epoch  = epoch_phase[channel][0];
-  assign window_end = (epoch_phase[channel] == 7'd99);
+  assign phase      = epoch_phase[channel];
+  assign odd_epoch  = phase[0];
+  assign window_end = (phase == 7'd99);
   assign pass_start = (bit_index == 5'd0);
   assign pass_end   = (bit_index == 5'd19);
 
@@ -238,8 +240,10 @@ module symbol_select (
           end
         end
         SUM_PAIR: begin
-          if (pass_end) begin
-            state <= symbol_due ? ABS_SUM : FINISH;
+          if (pass_end && symbol_due) begin
+            state <= ABS_SUM;
+          end else if (pass_end) begin
+            state <= FINISH;
           end
         end
         ABS_SUM: begin

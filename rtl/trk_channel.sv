@@ -32,9 +32,9 @@ module trk_channel (
   output logic [31:0] code_word
 );
 
-  // A sample is worked in a burst of 12 gated edges. The sum and phase registers are rings that
+  // a sample is worked in a burst of 12 gated edges. The sum and phase registers are rings that
   // rotate on every gated edge, so they need no enables, and the gate opens only for whole bursts
-  // and for the single arming edge after which the first burst rewrites every ring.
+  // and for the single arming edge, after which the first burst rewrites every ring.
   localparam logic [3:0] LAST_EDGE = 4'd12;
 
   logic        gated_clk;
@@ -137,6 +137,7 @@ module trk_channel (
   logic [2:0] code_q;
   logic [4:0] wipe_i_half;
   logic [4:0] wipe_q_half;
+  logic       current_chip;
   logic       next_chip;
   logic       previous_chip;
 
@@ -146,7 +147,7 @@ module trk_channel (
   assign code_q      = sample_code[2:0];
 
   // WI = I C(j) + Q S(j) and WQ = Q C(j) - I S(j) pair one code doubled with one code once, and
-  // negating a sample value is inverting its code. With the codes a and b so chosen, the
+  // negating a sample value is inverting its code, so with the codes a and b so chosen the
   // wiped value is 2 (2a + b) - 21, odd, and only its upper five bits are kept.
   always_comb begin
     case (phase_index)
@@ -168,6 +169,7 @@ module trk_channel (
                      + {2'b00, (swap ? code_q : code_i) ^ {3{negate[0]}}} + 5'd21;
 
   // chip m is stage 10, chip m + 1 stage 9, and chip m - 1 the stage 10 that the last step shifted out
+  assign current_chip  = g1[9] ^ g2[9];
   assign next_chip     = g1[8] ^ g2[8];
   assign previous_chip = (g1[0] ^ g1[3]) ^ (g2[0] ^ g2[2] ^ g2[3] ^ g2[6] ^ g2[8] ^ g2[9]);
 
@@ -175,9 +177,9 @@ module trk_channel (
     if (take_sample) begin
       wiped_i     <= wipe_i_half;
       wiped_q     <= wipe_q_half;
-      prompt_chip <= g1[9] ^ g2[9];
-      early_chip  <= upper_half ? next_chip : (g1[9] ^ g2[9]);
-      late_chip   <= upper_half ? (g1[9] ^ g2[9]) : previous_chip;
+      prompt_chip <= current_chip;
+      early_chip  <= upper_half ? next_chip : current_chip;
+      late_chip   <= upper_half ? current_chip : previous_chip;
     end
   end
 
@@ -194,15 +196,20 @@ module trk_channel (
   logic [8:0] base_digit;
   logic [9:0] digit_total;
 
-  assign next_digit = take_sample ? 4'd0 : burst_count;
+  logic       next_quadrature;
+  logic [1:0] next_replica;
+
+  assign next_digit      = take_sample ? 4'd0 : burst_count;
+  assign next_quadrature = next_digit[1];
+  assign next_replica    = next_digit[3:2];
 
   always_comb begin
     if (take_sample) begin
       next_half   = wipe_i_half;
-      next_negate = upper_half ? next_chip : (g1[9] ^ g2[9]);
+      next_negate = upper_half ? next_chip : current_chip;
     end else begin
-      next_half = next_digit[1] ? wiped_q : wiped_i;
-      case (next_digit[3:2])
+      next_half = next_quadrature ? wiped_q : wiped_i;
+      case (next_replica)
         2'd0:    next_negate = early_chip;
         2'd1:    next_negate = prompt_chip;
         default: next_negate = late_chip;
@@ -316,12 +323,15 @@ module trk_channel (
 
   // dump registers take the ring as it comes home after the last edge
   logic [8:0] home_digit [12];
+  logic [8:0] last_digit;
+
+  assign last_digit = digit_total[8:0];
 
   always_comb begin
     for (int k = 0; k < 11; k++) begin
       home_digit[k] = sum_digit[k + 1];
     end
-    home_digit[11] = digit_total[8:0];
+    home_digit[11] = last_digit;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -192,7 +192,6 @@ module viterbi_acs (
   logic [5:0] next_phase;
   logic [5:0] next_state;
   logic [4:0] pair_index;
-  logic [4:0] next_pair;
   logic       expect_first;
   logic       expect_second;
   logic [2:0] next_a;
@@ -219,9 +218,8 @@ module viterbi_acs (
   // the first cycle of a step uses the branch that is being formed
   assign next_a        = (state == IDLE) ? held_code : branch_a;
   assign next_b        = (state == IDLE) ? symbol_code : branch_b;
-  assign next_pair     = next_state[5:1];
-  assign expect_first  = next_pair[4] ^ next_pair[3] ^ next_pair[2];
-  assign expect_second = next_pair[3] ^ next_pair[2] ^ next_pair[0];
+  assign expect_first  = ^(next_state & 6'b111000);
+  assign expect_second = ^(next_state & 6'b011010);
   assign next_same     = {1'b0, next_a ^ {3{!expect_first}}} + {1'b0, next_b ^ {3{!expect_second}}};
 
   always_ff @(posedge clk) begin

@@ -136,7 +136,11 @@ module viterbi_traceback (
           if (position == 8'd255) begin
             wrapped <= 1'b1;
           end
-          state <= deep_enough ? TRACE : GUARD;
+          if (deep_enough) begin
+            state <= TRACE;
+          end else begin
+            state <= GUARD;
+          end
         end
         TRACE: begin
           surv_cs    <= 1'b1;
