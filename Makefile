@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/unit/unit.mk
+include tests/sim.mk
 
 # the test command that CI runs
 test:
