@@ -101,7 +101,10 @@ every ``FE_CLK`` edge at the pins.
 Samples cross into ``core_clk`` through an eight-entry FIFO. While ``FE_ENABLE`` is 1 the decimator
 takes every sample and forms one decimated sample from each 16, so the decimated rate is 2.046 Msps.
 The first group of 16 starts with the first sample that the core side reads after ``FE_ENABLE``
-rises. While ``FE_ENABLE`` is 0, samples read from the FIFO are discarded.
+rises. While ``FE_ENABLE`` is 0, samples read from the FIFO are discarded. A front-end reset leaves
+the group in progress, which goes on with the first sample written after the reset. In functional use
+that sample is the one whose I is taken at the third rising edge of ``FE_CLK`` after ``fe_rst_n`` is
+released, since the first two release the reset synchronizer.
 
 Clocks and resets
 -----------------

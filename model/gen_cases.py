@@ -98,6 +98,11 @@ def decimated_stream(fe_i, fe_q, delivered, threshold=frontend.DEFAULT_THRESHOLD
     return frontend.decimate(looped(fe_i, delivered), looped(fe_q, delivered), threshold)
 
 
+# a front-end reset loses the pair pending in the capture flops and the two pairs of the FE_CLK
+# edges that release the synchronizer
+RESET_LOSS = 3
+
+
 # tracking channel set-up shared by the tracking and workload runs
 
 def carrier_word(doppler):
@@ -111,14 +116,16 @@ CHANNELS = (
     (0x2C5, 260, carrier_word(-3000.0), 0x80000000),
     (0x3F0, 390, carrier_word(0.0 + 60.0), 0x80000000 - 0x2000),
 )
+# the workload's channel 0 starts where its first branch holds a level 2 symbol (m <= |s| < 1.5 m)
+WORKLOAD_CHANNELS = ((0x0DF, 31) + CHANNELS[0][2:],) + CHANNELS[1:]
 LOOP_GAINS = tracking.LoopGains(carrier_prop=3, carrier_int=-3, code_prop=6, code_int=-2)
 
 
-def channel_params(params, prefix, i_codes, q_codes, loop_enable):
+def channel_params(params, prefix, i_codes, q_codes, loop_enable, channels=CHANNELS):
     """Channel set-up and the state of every channel at the end; returns each channel's dumps."""
     counts = frontend.sample_counts(len(i_codes))
     all_dumps = []
-    for c, (g2_state, start, carrier, rate) in enumerate(CHANNELS):
+    for c, (g2_state, start, carrier, rate) in enumerate(channels):
         gains = LOOP_GAINS if loop_enable >> c & 1 else None
         channel, dumps = tracking.track(i_codes, q_codes, counts, start, g2_state, carrier, rate, gains)
         all_dumps.append(dumps)
@@ -153,13 +160,16 @@ def tracking_case(fe_i, fe_q):
 def frontend_case(fe_i, fe_q):
     params = Params("fe.txt")
     threshold = 12
+    reset_stop = 16 * 150 + 9
     snap_stop = 16 * 300 + 5
     final_stop = 16 * (300 + 4092 + 5) + 7
-    i_codes, q_codes = decimated_stream(fe_i, fe_q, final_stop, threshold)
-    first = snap_stop // 16
+    kept = np.r_[0:reset_stop, reset_stop + RESET_LOSS:final_stop] % len(fe_i)
+    i_codes, q_codes = frontend.decimate(fe_i[kept], fe_q[kept], threshold)
+    first = (snap_stop - RESET_LOSS) // 16
     words = snapshot.pack_snapshot(i_codes[first:first + snapshot.SNAPSHOT_SAMPLES],
                                    q_codes[first:first + snapshot.SNAPSHOT_SAMPLES])
     params["threshold"] = threshold
+    params["reset_stop"] = reset_stop
     params["snap_stop"] = snap_stop
     params["snap_count"] = first % frontend.COUNT_MODULUS
     params["snap_t0"] = first % frontend.COUNT_MODULUS
@@ -214,15 +224,17 @@ def workload_case(fe_i, fe_q):
     params["control"] = (0xF << 8) | (loop_enable << 12)
     params["stop"] = delivered
     params["sample_count"] = len(i_codes) % frontend.COUNT_MODULUS
-    dumps = channel_params(params, "", i_codes, q_codes, loop_enable)
+    dumps = channel_params(params, "", i_codes, q_codes, loop_enable, WORKLOAD_CHANNELS)
 
     # channel 0's prompt sums also feed the decoder, which takes a few branches
     selector = cb.symbols.SymbolSelector()
     chain = viterbi.DecoderChain()
-    for code in selector.run(dumps[0]):
+    codes = selector.run(dumps[0])
+    for code in codes:
         chain.push(code)
     steps = chain.viterbi.steps
     assert steps >= 1 and chain.decoded_bits == 0
+    assert any(code in (1, 6) for code in codes[:2 * steps]) and any(codes[:2 * steps])
     params["survivor_words"] = 2 * steps
     params["symbol_parity"] = selector.parity
     params.write()
@@ -283,6 +295,35 @@ class Decoder:
         params[f"{prefix}discards"] = queue.discards
         params[f"{prefix}drops"] = queue.drops
         params[f"{prefix}match"] = self.path.match
+
+
+class HighestTie(viterbi.Viterbi):
+    """The decoder with the traceback started at the highest of the states that tie for best."""
+
+    def best_state(self):
+        best = self.metrics[super().best_state()]
+        return max(state for state in range(viterbi.STATES) if self.metrics[state] == best)
+
+
+def decodes(codes, config, decoder_class):
+    chain = viterbi.DecoderChain(flip_symbols=config >> 16)
+    chain.viterbi = decoder_class(config & 0xFF)
+    return chain.run(codes)
+
+
+def tie_message_codes(config, generator):
+    lead = 8
+    weak_bits = 4
+    while True:
+        message = message_with_fields(28, 2, [], generator)
+        pad = [generator.randint(0, 1) for _ in range(lead)]
+        tail = [generator.randint(0, 1) for _ in range(40)]
+        symbols = viterbi.encode(pad + message + tail)
+        weak = 2 * (lead + MESSAGE_BITS - weak_bits)
+        codes = (viterbi.symbol_codes(symbols[:weak], level=3)
+                 + noisy_codes(symbols[weak:], 1.0, 1.5, generator))
+        if len(decodes(codes, config, viterbi.Viterbi)) == 1 and not decodes(codes, config, HighestTie):
+            return codes
 
 
 def decoder_case():
@@ -372,11 +413,26 @@ def decoder_case():
     decoder.status(params, "c_")
     assert decoder.chain.viterbi.worst_spread <= 84
 
+    survivor = list(decoder.chain.viterbi.survivor)
+
+    # D: a message whose last four bits arrive as weak noisy symbols, drawn until two states share
+    # the smallest metric at a step that decodes one of them and only the lower state's traceback
+    # gives the message
+    config_d = 35
+    codes_d = tie_message_codes(config_d, generator)
+    decoder.configure(config_d)
+    decoder.restart()
+    found = decoder.push_all(codes_d, len(codes_a) + len(codes_b) + len(codes_c))
+    assert len(found) == 1 and found[0][3] is None
+    params["d_config"] = config_d
+    params["d_symbols"] = len(codes_d)
+    decoder.status(params, "d_")
+
     params.write()
     write_hex("dec_region.hex", table)
-    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c, digits=1)
+    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c + codes_d, digits=1)
     write_hex("dec_queue.hex", queue_words)
-    write_hex("dec_survivor.hex", decoder.chain.viterbi.survivor)
+    write_hex("dec_survivor.hex", survivor)
 
 
 def reset_case():

@@ -554,6 +554,17 @@ module columbine_dcr_tb;
 
     reg_write(EVENTS, ACQ_DONE);
     expect_reg("EVENTS after clearing ACQ_DONE", EVENTS, 0);
+
+    // a new search starts from a cleared peak
+    check_true("the search found a peak to clear", p("peak_power") != 0 && p("peak_phase") != 0);
+    reg_write(COMMAND, ACQ_START);
+    expect_reg("PEAK_POWER after the next ACQ_START", PEAK_POWER, 0);
+    expect_reg("PEAK_PHASE after the next ACQ_START", PEAK_PHASE, 0);
+    expect_reg("PEAK_BIN after the next ACQ_START", PEAK_BIN, 0);
+    expect_reg("ACQ_PASSES after the next ACQ_START", ACQ_PASSES, 0);
+    reg_write(CONTROL, 0);
+    wait_for("search stop with ACQ_ENABLE cleared", STATUS, ACQ_BUSY, 0, 6000, data);
+    expect_reg("EVENTS after the stopped search", EVENTS, 0);
   endtask
 
   // 2. front-end capture through the FIFO and decimator into the snapshot
@@ -603,10 +614,21 @@ module columbine_dcr_tb;
     axi_wait(1);
     expect_reg("SAMPLE_COUNT while FE_ENABLE is 0", SAMPLE_COUNT, count_held);
 
-    // decimation realigned to stream sample 0 with FE_CLK stopped, then an exact capture
+    // Decimation realigned to stream sample 0 with FE_CLK stopped, then a front-end reset with
+    // FE_CLK stopped and FE_ENABLE held, and an exact capture. The reset loses the pending pair and
+    // the pairs of the two FE_CLK edges that release it, and the group in progress goes on.
     u_fe.align();
     core_wait(64);
     reg_write(CONTROL, FE_ENABLE);
+    u_fe.run_to(p("reset_stop"));
+    core_wait(64);
+    reg_read(SAMPLE_COUNT, count_held);
+    fe_rst_n = 1'b0;
+    core_wait(8);
+    fe_rst_n = 1'b1;
+    core_wait(8);
+    expect_reg("SAMPLE_COUNT across a front-end reset with FE_CLK stopped", SAMPLE_COUNT, count_held);
+    expect_reg("EVENTS after a front-end reset outside a capture", EVENTS, 0);
     u_fe.run_to(p("snap_stop"));
     core_wait(64);
     expect_reg("SAMPLE_COUNT before SNAP_START", SAMPLE_COUNT, p("snap_count"));
@@ -729,6 +751,17 @@ module columbine_dcr_tb;
 
     $readmemh("tests/cases/dec_survivor.hex", words_a);
     window_compare("survivor history", 0, SURVIVOR, 0, 512);
+    reg_write(EVENTS, CRC_PASS);
+
+    // D: weak last bits, where two states tie for the smallest metric and only the traceback from
+    // the lower one gives the message
+    base += p("c_symbols");
+    reg_write(DEC_CONFIG, p("d_config"));
+    reg_write(COMMAND, DEC_RESTART);
+    inject(base, p("d_symbols"));
+    wait_for("message D decoded", DECODED_BITS, 32'hFFFF_FFFF, p("d_decoded_bits"), 20000, data);
+    check_decoder("message D", "d_");
+    expect_reg("message D EVENTS", EVENTS, CRC_PASS);
   endtask
 
   // 5. each reset alone, in mid-traffic, with an access in the first cycle after it ends
