@@ -30,6 +30,18 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { slow = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# The scan ports serve shift mode only. In functional mode the first and last flop of every chain
+# still toggle, so the ports keep the shift budget against core_clk.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
 [[timing.macro_pin]]
 name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*"]
 reason = "the kit's 0.04 ns limit on SRAM address and mask pins is met by no sky130hd cell at ss; a buf_8 at each pin holds them to 0.06 ns, which the run-time view states"

@@ -1,0 +1,45 @@
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# shift mode
+# test_mode at 1 puts scan_clk on all three clock roots and hands every reset to its port.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en at 1 selects the scan input of every scan flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram_masters [get_lib_cells */sky130_sram_*]
+# The SRAMs have a typical view only, so their own delays take twice the margin.
+set_timing_derate -early -cell_delay 0.90 $sram_masters
+set_timing_derate -late -cell_delay 1.10 $sram_masters
+
+# ports
+# Every port that reaches a register is timed on scan_clk, the functional ones too, because the scan
+# flops keep their D checks while scan_en is 1. The functional clock inputs reach nothing past their
+# clock muxes in this mode.
+set scan_outside [at_mean_arrival scan_clk]
+set clock_ports [get_ports {core_clk axi_clk FE_CLK scan_clk}]
+set mode_ports [get_ports {test_mode scan_en}]
+set timed_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact [concat $clock_ports $mode_ports] $port] < 0} {
+    lappend timed_inputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 10.0 $timed_inputs
+set_input_delay {*}$scan_outside -min 0.0 $timed_inputs
+set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+

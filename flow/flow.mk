@@ -1,0 +1,149 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_WORK := build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/columbine_dcr/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_SRAM_VIEWS = $(FLOW_WORK)/views
+FLOW_SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The RTL comes from rtl/ unless FLOW_RTL names other files, as for a bring-up stand-in.
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) VERILOG_FILES="$(FLOW_RTL)"
+
+FLOW_CONFIG = flow/flow.mk flow/config.mk
+FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc
+FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/sram_views.tcl $(FLOW_RTL)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/floorplan.tcl flow/plan.tcl flow/pdn.tcl
+FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/legalize.tcl flow/plan.tcl
+
+.PHONY: synth floorplan place ci-flow ci-flow-fails flow-images flow-timing check-floorplan check-floorplan-fails FORCE
+
+# Each stage keeps a digest of what it was built from: its own inputs and the digest of the stage
+# before it. The digest file is rewritten only when the digest changes, so make reruns a stage
+# when the content of an input changes and not when a date does. $(1) stage, $(2) files, $(3) earlier
+# digest, $(4) the stage's result.
+define flow_digest
+$(FLOW_STAMPS)/$(1).digest: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); echo "$(FLOW_RTL)"; } | sha256sum > $$@.new
+	@if [ -f $(4) ] && cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_digest,views,flow/sram_views.tcl,,$(FLOW_SRAM_VIEWS)/views.done))
+$(eval $(call flow_digest,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_digest,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_STAMPS)/synth.netlist,$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_digest,gpl,$(FLOW_PLACE_INPUTS),$(FLOW_STAMPS)/floorplan.done,$(FLOW_RESULTS)/3_3_place_gp.odb))
+$(eval $(call flow_digest,place,$(FLOW_PLACE_INPUTS),$(FLOW_STAMPS)/gpl.done,$(FLOW_RESULTS)/3_place.odb))
+
+# sram views
+$(FLOW_SRAM_VIEWS)/views.done: $(FLOW_STAMPS)/views.digest
+	tclsh flow/sram_views.tcl $(FLOW_SRAM_VIEWS) $(FLOW_SRAM_MACROS)
+	cp $< $@
+
+# synthesis
+# The netlist's own digest starts the floorplan's, so a change to the RTL that leaves the netlist as it
+# was stops here.
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.digest $(FLOW_SRAM_VIEWS)/views.done
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(FLOW_STAMPS)/synth.netlist: $(FLOW_STAMPS)/synth.done
+	@sha256sum $(FLOW_RESULTS)/1_2_yosys.v | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(FLOW_STAMPS)/synth.done
+
+# floorplan, macros, taps and grid
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.digest
+	$(ORFS) do-floorplan
+	cp $< $@
+
+floorplan: $(FLOW_STAMPS)/floorplan.done
+
+# global placement
+$(FLOW_STAMPS)/gpl.done: $(FLOW_STAMPS)/gpl.digest
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# repair and detailed placement
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.digest
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+place: $(FLOW_STAMPS)/place.done
+
+# placement pictures
+flow-images:
+	@mkdir -p $(FLOW_WORK)/images
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/images/$(FLOW_VARIANT)_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/images.tcl > $(FLOW_LOGS)/images.log 2>&1 || { tail -20 $(FLOW_LOGS)/images.log; exit 1; }
+	@ls $(FLOW_WORK)/images/$(FLOW_VARIANT)_place*.png
+
+# timing of the placed design at both corners
+FLOW_TIMING_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_VIEWS)/$(macro).lib)
+FLOW_TIMING_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_VIEWS)/$(macro).lib)
+flow-timing:
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SLOW_LIBS="$(FLOW_TIMING_SLOW)" FLOW_FAST_LIBS="$(FLOW_TIMING_FAST)" \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(FLOW_LOGS)/timing.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/timing.log; exit 1; }
+	@grep '^timing:' $(FLOW_LOGS)/timing.log
+
+# floorplan and scan check on the placed design
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan:
+	@mkdir -p $(FLOW_LOGS)
+	CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check:' $(FLOW_LOGS)/check_floorplan.log || tail -20 $(FLOW_LOGS)/check_floorplan.log; exit $$status
+
+# the same check on a spoiled copy must fail, on each item that was spoiled
+check-floorplan-fails:
+	@mkdir -p $(FLOW_LOGS)
+	CHECK_ODB=$(FLOW_CHECK_ODB) BAD_ODB=$(FLOW_WORK)/check_floorplan_bad.odb \
+	  openroad -no_splash -exit tests/cases/floorplan_bad/break.tcl > $(FLOW_LOGS)/check_floorplan_break.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/check_floorplan_break.log; exit 1; }
+	CHECK_ODB=$(FLOW_WORK)/check_floorplan_bad.odb CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep '^check: FAIL' $(FLOW_LOGS)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan passed a spoiled floorplan"; exit 1; fi; \
+	  for item in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	    grep -q "^check: FAIL $$item:" $(FLOW_LOGS)/check_floorplan_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	  done; echo "check-floorplan failed on every spoiled item"
+
+# ci: through global placement, then the flow's own checks on the placed database in each mode
+FLOW_CI_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_VIEWS)/$(macro).lib)
+ci-flow: $(FLOW_STAMPS)/gpl.done
+	@status=0; for mode in func shift; do \
+	  FLOW_MODE=$$mode FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_LIBS="$(FLOW_CI_LIBS)" \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/ci_checks.tcl > $(FLOW_LOGS)/ci_$$mode.log 2>&1 || status=1; \
+	  grep '^ci:' $(FLOW_LOGS)/ci_$$mode.log | grep -v PASS; \
+	  grep '^ci: PASS' $(FLOW_LOGS)/ci_$$mode.log | wc -l | sed "s/^/ci: $$mode passed /"; \
+	  if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*not found' $(FLOW_LOGS)/ci_$$mode.log; then \
+	    echo "ci: FAIL $$mode: a constraint matches nothing"; status=1; fi; \
+	  grep -q "^ci: $$mode [0-9]* failed" $(FLOW_LOGS)/ci_$$mode.log || { tail -5 $(FLOW_LOGS)/ci_$$mode.log; status=1; }; \
+	done; exit $$status
+
+# the same checks on a spoiled copy must fail, on each item that was spoiled
+ci-flow-fails: $(FLOW_STAMPS)/gpl.done
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_WORK)/ci_bad.odb \
+	  openroad -no_splash -exit tests/cases/ci_bad/break.tcl > $(FLOW_LOGS)/ci_break.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/ci_break.log; exit 1; }
+	@FLOW_MODE=func FLOW_ODB=$(FLOW_WORK)/ci_bad.odb FLOW_LIBS="$(FLOW_CI_LIBS)" FLOW_SDC=tests/cases/ci_bad/func.sdc \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/ci_checks.tcl > $(FLOW_LOGS)/ci_bad.log 2>&1; \
+	  status=$$?; grep -E '^ci: FAIL' $(FLOW_LOGS)/ci_bad.log; \
+	  if grep -qE '^\[(WARNING|ERROR) STA-[0-9]+\].*not found' $(FLOW_LOGS)/ci_bad.log; then \
+	    echo "ci: FAIL func: a constraint matches nothing"; fi > $(FLOW_LOGS)/ci_bad_names.log; cat $(FLOW_LOGS)/ci_bad_names.log; \
+	  if [ $$status -eq 0 ]; then echo "ci checks passed a spoiled design"; exit 1; fi; \
+	  while read -r item; do \
+	    cat $(FLOW_LOGS)/ci_bad.log $(FLOW_LOGS)/ci_bad_names.log | grep -q "^ci: FAIL func.*$$item" || { echo "not caught: $$item"; exit 1; }; \
+	  done < tests/cases/ci_bad/expected.txt; echo "ci checks failed on every spoiled item"
+
+FORCE:

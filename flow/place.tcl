@@ -1,0 +1,145 @@
+# sram address and mask drivers
+# Each SRAM address and mask pin gets a buf_8 beside it, the only cell that meets the pins' 0.06 ns
+# transition at ss. They are added after global placement, since timing-driven placement removes
+# buffers first and cannot buffer a net that has a dont_touch load (RSZ-3006).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {4 * $dbu}]
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr0|wmask0)\[} $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box yMin] <= [$macro_box yMin]} {
+      set y [expr {$y - $offset}]
+    } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {$y + $offset}]
+    } elseif {[$pin_box xMin] <= [$macro_box xMin]} {
+      set x [expr {$x - $offset}]
+    } else {
+      set x [expr {$x + $offset}]
+    }
+    set name [regsub {\[(\d+)\]} $pin {_\1}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list "[$inst getName]/$pin"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_driver -net_name ${name}_drive
+    lappend sram_buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+  }
+}
+puts "sram pin drivers: [llength $sram_buffers]"
+
+# port buffers
+# buffer_ports leaves out the clock inputs and the inputs under case analysis. Those get a buffer here,
+# at the pin, so that every port has one.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lappend loads $iterm
+  }
+  if {[llength $loads] == 1 && [string match {*__*buf*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set name [regsub {\[(\d+)\]} [$bterm getName] {_\1}]
+  set cell sky130_fd_sc_hd__buf_4
+  if {[$bterm getName] in $clock_ports} {
+    set cell sky130_fd_sc_hd__clkbuf_8
+  }
+  set pin_box [$bterm getBBox]
+  insert_buffer -buffer_cell $cell -net [$net getName] \
+    -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  incr added
+}
+puts "port buffers added: $added"
+
+# ports at their pins
+# Every port buffer is moved to its pin, and with it the register that the port feeds or that drives
+# it, and a clock port's single load, its clock mux. Each synchronous port register then sits within
+# 50 um of its pin, and detailed placement legalizes them all.
+proc inward {bterm depth} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set depth [expr {round($depth * [$block getDbUnitsPerMicron])}]
+  if {$x - [$die xMin] < 2000} {
+    set x [expr {[$core xMin] + $depth}]
+  } elseif {[$die xMax] - $x < 2000} {
+    set x [expr {[$core xMax] - $depth}]
+  } elseif {$y - [$die yMin] < 2000} {
+    set y [expr {[$core yMin] + $depth}]
+  } else {
+    set y [expr {[$core yMax] - $depth}]
+  }
+  return [list $x $y]
+}
+
+proc move_to {inst point} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$point
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set buffer [[lindex $pins 0] getInst]
+  if {![string match {*__*buf*} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  move_to $buffer [inward $bterm 2]
+  incr moved
+  set far_side {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    set out [[$buffer findITerm X] getNet]
+    if {$out ne "NULL"} {
+      set far_side [lmap pin [$out getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
+    }
+  } else {
+    set in [[$buffer findITerm A] getNet]
+    if {$in ne "NULL" && [$in getFirstOutput] ne "NULL"} {
+      set far_side [list [[$in getFirstOutput] getInst]]
+    }
+  }
+  foreach inst $far_side {
+    set master [$inst getMaster]
+    if {[$master isSequential] || ([llength $far_side] == 1 && [$bterm getName] in $clock_ports)} {
+      move_to $inst [inward $bterm 10]
+    }
+  }
+}
+puts "ports drawn to their pins: $moved"
+
+# supplies of the new cells
+global_connect
