@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is func mode at ss_100C_1v60 (setup) and
+ff_n40C_1v95 (hold), in ns, with ideal clocks before the clock tree. Utilization is of the core less
+the keep-out. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - synth-96
+     - synthesis (yosys, flat)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,604 cells
+     - first_synthesis.rst
+   * - place-noabc
+     - detailed placement
+     - +2.199
+     - 0
+     - +0.154
+     - 17 (trial)
+     - 
+     - 65,306 cells, 51.7%
+     - placement.rst
+   * - place-abc
+     - detailed placement
+     - +2.208
+     - 0
+     - +0.154
+     - 
+     - 
+     - 55,908 cells, 51.1%
+     - placement.rst
