@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/columbine_dcr.toml
 
-.PHONY: all test lock-check signoff-function early
+.PHONY: all test signoff
 
 all: test
 
@@ -12,9 +12,9 @@ include flow/flow.mk
 include tests/unit/unit.mk
 include tests/sim.mk
 
-# the test command that CI runs
+# the test command: lock, bench on the RTL and its mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
