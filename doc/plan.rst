@@ -341,8 +341,9 @@ discarded.
 
 The matcher reads the 256 region table entries in turn and compares each with the held window, as the
 interface document defines. A field holds when its bits, read as an unsigned number, equal all 16 bits
-of ``VALUE``, so ``VALUE`` bits above the field's width must be 0. The report then goes to the queue,
-and after its last word is written or its drop counted, ``WAKE`` is set if it matched. Queue slot
+of ``VALUE``, so ``VALUE`` bits above the field's width must be 0. The report is written into the
+queue while the matcher runs, and ``WAKE`` is set, if the report matched, once the matcher has
+finished and the report's last word is written or its drop counted. Queue slot
 ``h`` holds its report in ``u_msgq`` words ``8h`` to ``8h + 7``, and ``HEAD`` is the slot of the
 oldest report. Every ``QUEUE_DATA`` read of a non-empty queue sets ``LOCKED``, the first after reset
 included, and a pop restarts the reads at word 0.
