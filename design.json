@@ -91,7 +91,8 @@
       "+test=reset",
       "+test=axi",
       "+test=queue",
-      "+test=workload"
+      "+test=workload",
+      "+test=link"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and again after a second reading
 of the plan. Each finding below gives a case that failed on the plan as it then stood, its severity,
 the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs
-(for example ``test=decode``). A run that needs a routed database is named as the run that will cover
+(for example ``test=dec``). A run that needs a routed database is named as the run that will cover
 it, and the runs table in runs/ says whether it has been made.
 
 First review
@@ -27,34 +27,35 @@ First review
      - The symbol selector finds the symbol edge from prompt sign changes at even and odd epochs over
        100 ms. The decoder moves its branch pairing by one symbol after ``FLIP_SYMBOLS`` symbols
        without a CRC pass. ``SYMBOL_PARITY`` and ``BRANCH_OFFSET`` are in ``STATUS``.
-     - bench ``test=decode`` (pairing one symbol off, ends in a decoded message); unit test
+     - bench ``test=dec`` (pairing one symbol off, ends in a decoded message); unit test
        ``make unit-symbols`` (symbol edges at odd epochs)
    * - O2
      - With 3-bit samples, ``AI^2 + AQ^2`` over 1 ms is of the order of 10^5, so most 16-bit map
        entries saturate and every bin's peak ties.
      - high
      - A programmable right shift after squaring (``POWER_SHIFT``, default 8, rounded half up).
-     - bench ``test=acq`` (noise-only and signal bins against the model, no saturated entry)
+     - bench ``test=acq`` (a signal bin against the model, no saturated entry) and
+       ``test=workload`` (a noise-only bin)
    * - O3
      - An ``axi_clk`` request flop is high for two ``core_clk`` edges, so a window write lands twice
        and auto-increment skips a word.
      - medium
      - Every request from the bus to the core is a level handshake that the core acts on once.
-     - bench ``test=acq`` (snapshot load and read-back word by word), ``test=decode`` (each injected
+     - bench ``test=acq`` (snapshot load and read-back word by word), ``test=dec`` (each injected
        symbol decoded once)
    * - O4
      - At 96 correlators the last pass covers phases 2,016 to 2,111, and phases of 2,048 and above
        would wrap onto words 0 to 31 and bias the peak.
      - medium
      - Phases of 2,046 and above are neither written nor searched.
-     - bench ``test=acq`` (signals near phase 0 and near 2,045)
+     - bench ``test=acq`` (a signal at phase 2,044) and ``test=workload`` (a signal at phase 21)
    * - O5
      - Unquantized soft symbols of about 13 bits let the path-metric spread pass 128, so modulo
        comparison picks wrong survivors.
      - medium
      - 3-bit symbols, scaled from a running mean of the prompt magnitude, and injected symbols of the
        same width. The spread stays at most 84.
-     - bench ``test=decode`` (full-scale injected symbols); the model's self-check records the worst
+     - bench ``test=dec`` (full-scale injected symbols); the model's self-check records the worst
        spread
    * - L1
      - An asynchronously asserted bus reset clears bus registers at an arbitrary point of the core
@@ -62,13 +63,13 @@ First review
      - high
      - Core and bus resets are synchronized on assertion and release. The front-end reset stays
        asynchronous on assertion.
-     - bench ``test=resets`` (each reset alone in mid-traffic, an access in the first cycle after)
+     - bench ``test=reset`` (each reset alone in mid-traffic, an access in the first cycle after)
    * - L2
      - A window read accepted just before ``core_rst_n`` never gets ``rvalid``, and AXI4-Lite has no
        abort.
      - high
      - The bus side answers such a request with ``SLVERR`` and zero data.
-     - bench ``test=resets`` (core reset during a window read and a window write)
+     - bench ``test=reset`` (core reset during a window read and a window write)
    * - L3
      - 64 reports for other regions fill the queue, and a subscribed report then finds it full and is
        never matched.
@@ -135,8 +136,9 @@ Second review
      - high
      - The offset flips only after ``FLIP_SYMBOLS`` symbols (default 2,000, 4 s) without a CRC pass,
        counted from the last pass or flip.
-     - the model's self-check over all starting phases; bench ``test=decode`` (no flip with the
-       correct offset over 2,000 symbols)
+     - the model's self-check over starting phases (every one decodes at 4 s, some are lost at
+       2 s); bench ``test=dec`` (2,114 symbols from the slowest starting phase, no flip, the
+       following messages pass)
    * - R2
      - 64 unmatched reports fill the queue during a long sleep, and the subscribed report that wakes
        the host is then dropped.
@@ -150,25 +152,26 @@ Second review
      - high
      - A decimated sample counter modulo 2,046, latched as ``SNAP_T0`` at the first snapshot sample,
        and each channel starts at a programmed count.
-     - bench ``test=track`` (channel started at ``SNAP_T0`` plus the peak phase)
+     - bench ``test=link`` (a snapshot captured through the front end, searched, and a channel
+       started at ``SNAP_T0`` plus the peak phase, whose prompt dump matches the model)
    * - R4
      - With toggle events, a reset of one domain alone leaves a toggle and its copy unequal, so a
        pending wake is cleared or a queue pop acts that nobody sent.
      - medium
      - Every request from the bus to the core is a handshake of levels, which either reset withdraws
        cleanly.
-     - bench ``test=resets`` (each reset alone after odd and even request counts)
+     - bench ``test=reset`` (each reset alone after odd and even request counts)
    * - R5
      - ``WAKE`` rises before the report is queued, so a fast host clears it, finds an empty queue
        and sleeps again.
      - medium
      - ``WAKE`` is set only after the report's last word is written and the count updated, or its
        drop counted. A set wins over a clear in the same cycle.
-     - bench ``test=decode`` (queue count already updated when ``wake_irq`` is first seen)
+     - bench ``test=dec`` (queue count already updated when ``wake_irq`` is first seen)
    * - R6
      - The bus side learns of a core reset two ``axi_clk`` edges after core logic entered it, so a
        write can still be accepted into a core in reset.
      - medium
      - Core logic enters reset four ``core_clk`` cycles after the reset request, which the bus side
        reads directly to take its ready outputs low.
-     - bench ``test=resets`` (no transfer accepted once core logic is in reset)
+     - bench ``test=reset`` (no transfer accepted once core logic is in reset)

@@ -74,13 +74,13 @@ SATELLITES = (
 )
 
 
-def fe_stream():
-    generator = np.random.default_rng(21)
+def fe_stream(satellites=SATELLITES, seed=21):
+    generator = np.random.default_rng(seed)
     k = np.arange(FE_STREAM_SAMPLES, dtype=np.float64)
     decimated_time = k / frontend.DECIMATION
     i_values = generator.normal(0.0, 2.5, FE_STREAM_SAMPLES)
     q_values = generator.normal(0.0, 2.5, FE_STREAM_SAMPLES)
-    for g2_state, start, doppler, amplitude in SATELLITES:
+    for g2_state, start, doppler, amplitude in satellites:
         chip = np.floor((decimated_time - start) * 0.5).astype(np.int64) % 1023
         code = cb.gold.gold_signs(g2_state)[chip]
         theta = 2 * np.pi * doppler * k / FE_RATE + 0.3 * start
@@ -241,7 +241,74 @@ def workload_case(fe_i, fe_q):
     write_hex("workload_survivor.hex", chain.viterbi.survivor[:2 * steps])
 
 
+# acquisition to tracking: one satellite on a 1 ms loop, captured, searched and tracked from the ports
+
+# G2 state, count of the sample where chip 0 starts, Doppler in Hz, amplitude; the start is placed
+# so that the channel, armed just after a one-bin search, waits only a few samples for it
+LINK_SATELLITE = (0x2C5, 1500, -2000.0, 0.15)
+LINK_STREAM_SEED = 23
+# the bench commands the capture halfway through this decimated sample's group of 16
+LINK_SNAP_COUNT = 4
+LINK_SNAP_SPREAD = 2
+
+
+def link_case():
+    params = Params("link.txt")
+    g2_state, start, doppler, _ = LINK_SATELLITE
+    fe_i, fe_q = fe_stream((LINK_SATELLITE,), LINK_STREAM_SEED)
+    write_hex("link_stream.hex", (fe_i << 3) | fe_q, digits=2)
+
+    # the loop is exactly 2,046 decimated samples, so the sample of count k is period sample k
+    i_period, q_period = frontend.decimate(fe_i, fe_q)
+    word = int(round(doppler / DECIMATED_RATE * 2 ** 24)) & acquisition.CARRIER_MASK
+    params["code"] = g2_state
+    params["doppler_start"] = word
+    params["doppler_step"] = 0
+    params["acq_config"] = 1 | (acquisition.DEFAULT_POWER_SHIFT << 8)
+    params["snap_count"] = LINK_SNAP_COUNT
+
+    # The latency from FE_D to a decimated sample is not specified to the cycle, so the snapshot may
+    # start a sample or two either side of the commanded one; the bench picks the case by SNAP_T0.
+    offsets = range(-LINK_SNAP_SPREAD, LINK_SNAP_SPREAD + 1)
+    for index, offset in enumerate(offsets):
+        t0 = (LINK_SNAP_COUNT + offset) % frontend.COUNT_MODULUS
+        taken = (t0 + np.arange(snapshot.SNAPSHOT_SAMPLES)) % frontend.COUNT_MODULUS
+        result = acquisition.search(i_period[taken], q_period[taken], g2_state, word, 0, 1,
+                                    num_correlators=CORRELATORS)
+        entries = result.bin_entries[0]
+        assert result.peak_phase == (start - t0) % frontend.COUNT_MODULUS, result.peak_phase
+        assert entries.max() < acquisition.ENTRY_LIMIT
+        assert np.sort(entries)[-2] * 2 < result.peak_power
+        params[f"t0_{index}"] = t0
+        params[f"peak_power_{index}"] = result.peak_power
+        params[f"peak_phase_{index}"] = result.peak_phase
+        params[f"peak_bin_{index}"] = result.peak_bin
+        params[f"passes_{index}"] = result.passes
+    params["cases"] = len(offsets)
+
+    # whichever snapshot was taken, the channel starts at chip 0 of the live signal
+    carrier = tracking.acquisition_to_tracking_word(word)
+    i_codes = np.tile(i_period, 2)
+    q_codes = np.tile(q_period, 2)
+    counts = frontend.sample_counts(len(i_codes))
+    _, dumps = tracking.track(i_codes, q_codes, counts, start, g2_state, carrier)
+    first = dumps[0]
+    early = first.early_i ** 2 + first.early_q ** 2
+    prompt = first.prompt_i ** 2 + first.prompt_q ** 2
+    late = first.late_i ** 2 + first.late_q ** 2
+    assert prompt > 2 * early and prompt > 2 * late
+    params["start_count"] = start
+    params["carrier_word"] = carrier
+    for name, value in zip(("early_i", "early_q", "prompt_i", "prompt_q", "late_i", "late_q"), first.sums()):
+        params[name] = sign32(value)
+    params["code_word"] = first.code_word
+    params.write()
+
+
 # messages, symbols and the report path
+
+DEC_CONFIG_RESET = 0x07D00030
+
 
 def message_with_fields(msg_type, preamble_index, fields, generator, inverted=False):
     data = [generator.randint(0, 1) for _ in range(cb.framing.DATA_BITS)]
@@ -428,9 +495,42 @@ def decoder_case():
     params["d_symbols"] = len(codes_d)
     decoder.status(params, "d_")
 
+    # E: a continuous stream of reports at the reset DEC_CONFIG (FLIP_SYMBOLS 2,000, depth 48),
+    # joined on the correct pairing at the start that waits longest for its first CRC pass, which is
+    # the second bit of a message; a two second timeout flips that pairing away before the pass
+    config_e = DEC_CONFIG_RESET
+    depth_e = viterbi.effective_depth(config_e & 0xFF)
+    bits_e = []
+    for index in range(4):
+        bits_e += message_with_fields(43 + (index & 1), index % 3, [], generator)
+    symbols_e = viterbi.encode(bits_e + pad(depth_e + 10))
+
+    def first_pass(start, flip_symbols):
+        chain = viterbi.DecoderChain(depth_e, flip_symbols)
+        for count, code in enumerate(viterbi.symbol_codes(symbols_e[start:], level=3), 1):
+            if chain.push(code) is not None:
+                return count, chain.flips
+        return None, chain.flips
+
+    start_e = max(range(0, MESSAGE_BITS * 2, 2), key=lambda start: first_pass(start, 2000)[0])
+    assert start_e == 2 and first_pass(start_e, 1000)[1] > 0
+    codes_e = viterbi.symbol_codes(symbols_e[start_e:], level=3)
+    assert len(codes_e) >= 2000
+    before_pass = first_pass(start_e, 2000)[0] - 1
+    decoder.configure(config_e)
+    decoder.restart()
+    decoder.push_all(codes_e[:before_pass])
+    params["e_before_pass"] = before_pass
+    decoder.status(params, "e_before_")
+    found = decoder.push_all(codes_e[before_pass:])
+    assert len(found) == 3 and decoder.chain.flips == 0 and not decoder.path.wake
+    params["e_config"] = config_e
+    params["e_symbols"] = len(codes_e)
+    decoder.status(params, "e_")
+
     params.write()
     write_hex("dec_region.hex", table)
-    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c + codes_d, digits=1)
+    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c + codes_d + codes_e, digits=1)
     write_hex("dec_queue.hex", queue_words)
     write_hex("dec_survivor.hex", survivor)
 
@@ -625,6 +725,7 @@ def main():
     tracking_case(fe_i, fe_q)
     acquisition_case()
     workload_case(fe_i, fe_q)
+    link_case()
     decoder_case()
     reset_case()
     queue_case()

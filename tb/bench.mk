@@ -1,6 +1,6 @@
 BENCH_BUILD := build/bench
 BENCH_TOP := columbine_dcr_tb
-BENCH_RUNS := acq fe trk dec reset axi queue workload
+BENCH_RUNS := acq fe trk dec reset axi queue workload link
 BENCH_PERIOD_NS := 12.82
 
 # the RTL list is design.json's once it names files

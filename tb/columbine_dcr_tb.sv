@@ -688,7 +688,7 @@ module columbine_dcr_tb;
     $readmemh("tests/cases/dec_region.hex", words_a);
     $readmemh("tests/cases/dec_symbols.hex", symbols);
     $readmemh("tests/cases/dec_queue.hex", words_b);
-    watchdog_limit = 4.0e6;
+    watchdog_limit = 8.0e6;
     bring_up();
 
     // the front end has no part here, and its clock costs simulation time
@@ -762,6 +762,21 @@ module columbine_dcr_tb;
     wait_for("message D decoded", DECODED_BITS, 32'hFFFF_FFFF, p("d_decoded_bits"), 20000, data);
     check_decoder("message D", "d_");
     expect_reg("message D EVENTS", EVENTS, CRC_PASS);
+    reg_write(EVENTS, CRC_PASS);
+
+    // E: reports joined on the second bit of a message at the reset DEC_CONFIG; the correct pairing
+    // must hold past 1,000 symbols to the first CRC pass, and never flip in over 2,000 symbols
+    base += p("d_symbols");
+    reg_write(DEC_CONFIG, p("e_config"));
+    reg_write(COMMAND, DEC_RESTART);
+    inject(base, p("e_before_pass"));
+    wait_for("stream E before its first pass", DECODED_BITS, 32'hFFFF_FFFF, p("e_before_decoded_bits"), 20000, data);
+    check_decoder("stream E before its first pass", "e_before_");
+    expect_reg("stream E EVENTS before its first pass", EVENTS, 0);
+    inject(base + p("e_before_pass"), p("e_symbols") - p("e_before_pass"));
+    wait_for("stream E decoded", DECODED_BITS, 32'hFFFF_FFFF, p("e_decoded_bits"), 20000, data);
+    check_decoder("stream E", "e_");
+    expect_reg("stream E EVENTS", EVENTS, CRC_PASS);
   endtask
 
   // 5. each reset alone, in mid-traffic, with an access in the first cycle after it ends
@@ -1605,6 +1620,102 @@ module columbine_dcr_tb;
     window_compare("survivor history from channel 0", 0, SURVIVOR, 0, p("survivor_words"));
   endtask
 
+  // 9. acquisition to tracking on the live signal: capture, a one-bin search, then a channel started
+  // at SNAP_T0 plus the peak phase with the bin's carrier, FE_CLK running throughout
+  task automatic run_link();
+    logic [31:0] data;
+    logic [31:0] control;
+    logic [31:0] snap_t0;
+    logic [31:0] peak_phase;
+    logic [31:0] peak_bin;
+    logic [31:0] start_count;
+    logic [31:0] carrier;
+    logic [31:0] count;
+    logic [31:0] sums [6];
+    longint unsigned snap_at;
+    longint early_power;
+    longint prompt_power;
+    longint late_power;
+    int found;
+    string fields [6];
+
+    load_params("tests/cases/link.txt");
+    u_fe.load("tests/cases/link_stream.hex", FE_STREAM_SAMPLES);
+    watchdog_limit = 7.0e6;
+    bring_up();
+
+    reg_write(ACQ_CODE, p("code"));
+    reg_write(ACQ_DOPPLER_START, p("doppler_start"));
+    reg_write(ACQ_DOPPLER_STEP, p("doppler_step"));
+    reg_write(ACQ_CONFIG, p("acq_config"));
+    reg_write(ch_config(0, 0), p("code"));
+    control = ACQ_ENABLE | 32'h100;
+    reg_write(CONTROL, control);
+    u_fe.align();
+    core_wait(64);
+    reg_write(CONTROL, control | FE_ENABLE);
+    u_fe.start();
+
+    // capture commanded halfway through a group, so that its first sample is known to a sample or two
+    snap_at = 16 * p("snap_count") + 8;
+    while (u_fe.presented < snap_at) u_fe.cycles(1);
+    axi_wait(1);
+    // Polling slows the simulation, so each wait first sits out the least time the spec allows.
+    reg_write(COMMAND, SNAP_START);
+    core_wait(155000);
+    wait_for("capture", EVENTS, SNAP_DONE | SNAP_ERROR, SNAP_DONE, 10000, data);
+    reg_write(COMMAND, ACQ_START);
+    core_wait(130000);
+    wait_for("search", EVENTS, ACQ_DONE, ACQ_DONE, 10000, data);
+
+    // hand over from the ports alone
+    reg_read(SNAP_T0, snap_t0);
+    reg_read(PEAK_PHASE, peak_phase);
+    reg_read(PEAK_BIN, peak_bin);
+    start_count = (snap_t0 + peak_phase) % 2046;
+    carrier = {24'(p("doppler_start") + peak_bin * p("doppler_step")), 8'd0};
+    reg_write(ch_config(0, 4), carrier);
+    reg_write(ch_config(0, 12), start_count);
+    reg_write(COMMAND, 32'h10);
+    reg_read(SAMPLE_COUNT, count);
+    $display("link: SNAP_T0 %0d, PEAK_PHASE %0d, START_COUNT %0d, armed at count %0d", snap_t0, peak_phase,
+             start_count, count);
+    core_wait(37 * ((start_count + 2046 - count) % 2046 + 2046));
+
+    // the search against the model, for the snapshot start that SNAP_T0 shows
+    found = -1;
+    for (int i = 0; i < p("cases"); i++)
+      if (p($sformatf("t0_%0d", i)) == snap_t0) found = i;
+    check_true($sformatf("SNAP_T0 %0d within two samples of the commanded count %0d", snap_t0, p("snap_count")),
+               found >= 0);
+    if (found >= 0) begin
+      expect_reg("PEAK_POWER", PEAK_POWER, p($sformatf("peak_power_%0d", found)));
+      check("PEAK_PHASE", p($sformatf("peak_phase_%0d", found)), peak_phase);
+      check("PEAK_BIN", p($sformatf("peak_bin_%0d", found)), peak_bin);
+      expect_reg("ACQ_PASSES", ACQ_PASSES, p($sformatf("passes_%0d", found)));
+    end
+    check("START_COUNT from SNAP_T0 and PEAK_PHASE", p("start_count"), start_count);
+    check("tracking carrier word from the bin's", p("carrier_word"), carrier);
+
+    // one epoch on the live signal: the model's dump, and prompt power well above early and late
+    wait_for("first epoch", ch_status(0, 0), 32'hFFFF_FFFF, 1, 10000, data);
+    expect_reg("TRK_RUNNING", STATUS, 32'h100, 32'hF00);
+    fields = '{"early_i", "early_q", "prompt_i", "prompt_q", "late_i", "late_q"};
+    for (int k = 0; k < 6; k++) begin
+      reg_read(ch_status(0, 4 + 4 * k), sums[k]);
+      check({"first dump ", fields[k]}, p(fields[k]), sums[k]);
+    end
+    expect_reg("CH_CARRIER_WORD", ch_status(0, 28), p("carrier_word"));
+    expect_reg("CH_CODE_WORD", ch_status(0, 32), p("code_word"));
+    early_power = longint'($signed(sums[0])) ** 2 + longint'($signed(sums[1])) ** 2;
+    prompt_power = longint'($signed(sums[2])) ** 2 + longint'($signed(sums[3])) ** 2;
+    late_power = longint'($signed(sums[4])) ** 2 + longint'($signed(sums[5])) ** 2;
+    $display("link: early, prompt and late power %0d, %0d, %0d", early_power, prompt_power, late_power);
+    check_true($sformatf("prompt power %0d over twice early %0d and late %0d", prompt_power, early_power, late_power),
+               prompt_power > 2 * early_power && prompt_power > 2 * late_power);
+    u_fe.stop();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
@@ -1616,6 +1727,7 @@ module columbine_dcr_tb;
       "axi":      run_axi();
       "queue":    run_queue();
       "workload": run_workload();
+      "link":     run_link();
       default:    fail($sformatf("unknown +test=%s", test_name));
     endcase
     finish_run();
