@@ -29,17 +29,17 @@ export SKIP_REPORT_METRICS = 1
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
+# ABC's area mapping gave 14% fewer placed cells than -noabc at the same slack, nearer the planned count.
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
 # ABC maps with the typical Liberty, about 1.95 times faster than ss, so it aims at the period over that.
 export ABC_CLOCK_PERIOD_IN_PS = 6600
 
 # floorplan
 # The core less the keep-out is sized for 46% utilization. Core edges sit on the row grid, chosen so
 # that the SRAM top edges fall 0.8 um above a 6.9 um global-routing cell boundary.
-export DIE_AREA = 0 0 2800 1856
-export CORE_AREA = 19.78 19.04 2779.78 1836.0
+export DIE_AREA = 0 0 2977.12 1932
+export CORE_AREA = 19.78 19.04 2957.34 1912.16
 export KEEPOUT_SIZE = 300
 export MACRO_SPACING = 60
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
@@ -59,10 +59,15 @@ export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/legalize.tcl
+export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# The flow's own antenna repair has no ratio margin, so flow/antennas.tcl repairs in its place.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/legalize.tcl

@@ -1,10 +1,179 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# sram clock pins on the register tree
+# Each SRAM clock pin joins the leaf net below its old root whose driver stands nearest the pin.
+set leaves {}
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  if {![dict exists $leaves $root]} {
+    set found {}
+    set nets [list [$block findNet $root]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *clkp* [$master getName]]} {
+          lappend found $net
+        } elseif {[regexp {__(clk)?(buf|inv)} [$master getName]]} {
+          set output [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        }
+      }
+    }
+    dict set leaves $root [lsort -unique $found]
+  }
+  set pin [[$block findInst $name] findITerm clk0]
+  lassign [centre $pin] x y
+  set best ""
+  foreach net [dict get $leaves $root] {
+    lassign [centre [[$net getFirstOutput] getInst]] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "sram clock: %s on %s, driver %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+estimate_parasitics -placement
+
+# clock roots
+# Each clock mux drives a clkbuf_16 beside it, and that buffer the long wire to the tree's root buffer,
+# which the tree builder places at the middle of the sinks.
+foreach inst [$block getInsts] {
+  if {![string match u_*_clk_mux/* [$inst getName]] || ![string match *__mux2* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  insert_buffer -net [[[$inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [lindex [split [$inst getName] /] 0]_root
+}
+global_connect
+
+estimate_parasitics -placement
+
+# front-end capture clock
+set mux [$block findInst $::capture_clock_mux]
+set capture_buffer [$block findInst fe_capture_clock_buffer]
+[$capture_buffer findITerm A] connect [[$mux findITerm X] getNet]
+set_dont_touch [get_cells fe_capture_clock_buffer]
+set_dont_touch [get_nets fe_capture_clock]
+
 # port budgets on the built tree
 # The SDC counts port budgets from the registers' mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again here and timing is repaired after that.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_SDC)
+
+# axi_clk balance
+# axi_clk is timed with core_clk both ways, so delay cells go in at its root until its mean insertion
+# at the slow corner is within half a cell of core_clk's.
+set axi_net [[[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst] findITerm X]
+set axi_mux [[lindex [lmap iterm [[$axi_net getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set axi_root [[$axi_mux findITerm X] getNet]
+lassign [centre $axi_mux] x y
+set step 0.0
+set inserted 0
+while {$inserted < 20} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+  if {$inserted > 0} {
+    set step [expr {$last_gap - $gap}]
+  }
+  if {$gap < 0.5 * $step} {
+    break
+  }
+  insert_buffer -net [$axi_root getName] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name axi_clk_balance_$inserted
+  incr inserted
+  set last_gap $gap
+  estimate_parasitics -placement
+}
+puts [format "axi_clk balance: %d delay cells, %.3f ns from core_clk's mean" $inserted $gap]
+
+# front-end lane delays
+# Every FE_D lane gets the same chain of dont_touch delay cells ahead of its two capture flops, as
+# many as bring the lanes' mean data arrival at the slow corner nearest the capture clock's.
+proc lane_offset {port corner} {
+  set offsets {}
+  foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 8 -endpoint_path_count 2 -scenes $corner] {
+    set points [get_property $path points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    lappend offsets [expr {$data - [sta::time_sta_ui [$path target_clk_delay]]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+set lanes {}
+foreach bterm [$block getBTerms] {
+  if {[string match FE_D* [$bterm getName]]} {
+    lappend lanes [$bterm getName] [[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm X]
+  }
+}
+set step 0.0
+set added 0
+while {$added < 8} {
+  set offset [expr {[tcl::mathop::+ {*}[lmap {port pin} $lanes {lane_offset $port slow}]] / ([llength $lanes] / 2)}]
+  if {$added > 0} {
+    set step [expr {$offset - $last_offset}]
+  }
+  if {$offset > -0.5 * $step} {
+    break
+  }
+  set cells {}
+  foreach {port pin} $lanes {
+    set net [$pin getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [centre [[lindex $loads 0] getInst]] x y
+    set name [regsub {\[(\d+)\]} $port {_\1}]_delay_$added
+    lappend cells [insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name]
+  }
+  global_connect
+  foreach cell $cells {
+    set_dont_touch $cell
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+  }
+  incr added
+  set last_offset $offset
+  estimate_parasitics -placement
+}
+foreach {port pin} $lanes {
+  set_dont_touch [get_cells [[$pin getInst] getName]]
+  puts [format "front-end lane %s: %d delay cells, data minus clock %.3f ns at ss, %.3f ns at ff" \
+    $port $added [lane_offset $port slow] [lane_offset $port fast]]
+}
+
 repair_timing_helper
 source flow/legalize.tcl
 detailed_placement
 check_placement -verbose
+
+# insertion at each clock's registers and srams
+estimate_parasitics -placement
+dict for {clock pins} [::clock_arrival::latencies] {
+  set times {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner [sta::time_sta_ui $time]
+    }
+  }
+  dict for {corner values} $times {
+    puts [format "clock %s %s: %d sinks, insertion %.3f to %.3f ns, mean %.3f" $clock $corner [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}

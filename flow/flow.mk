@@ -15,13 +15,18 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) VERILOG_FILES="$(FLOW_RTL)"
 
-FLOW_CONFIG = flow/flow.mk flow/config.mk
+FLOW_CONFIG = flow/config.mk
 FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc
 FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/sram_views.tcl $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/floorplan.tcl flow/plan.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/legalize.tcl flow/plan.tcl
+FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/scan.tcl flow/legalize.tcl flow/plan.tcl
+FLOW_CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/cts_prepare.tcl flow/cts.tcl flow/legalize.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_CONFIG) flow/global_route.tcl flow/antennas.tcl flow/legalize.tcl
+FLOW_GDS_INPUTS = $(FLOW_CONFIG)
+# detailed routing takes twice the threads of the other stages
+FLOW_ROUTE_CORES ?= 8
 
-.PHONY: synth floorplan place ci-flow ci-flow-fails flow-images flow-timing check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts route gds signoff ci-flow ci-flow-fails flow-images flow-timing check-floorplan check-floorplan-fails FORCE
 
 # Each stage keeps a digest of what it was built from: its own inputs and the digest of the stage
 # before it. The digest file is rewritten only when the digest changes, so make reruns a stage
@@ -39,6 +44,9 @@ $(eval $(call flow_digest,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.od
 $(eval $(call flow_digest,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_STAMPS)/synth.netlist,$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call flow_digest,gpl,$(FLOW_PLACE_INPUTS),$(FLOW_STAMPS)/floorplan.done,$(FLOW_RESULTS)/3_3_place_gp.odb))
 $(eval $(call flow_digest,place,$(FLOW_PLACE_INPUTS),$(FLOW_STAMPS)/gpl.done,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call flow_digest,cts,$(FLOW_CTS_INPUTS),$(FLOW_STAMPS)/place.done,$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call flow_digest,route,$(FLOW_ROUTE_INPUTS),$(FLOW_STAMPS)/cts.done,$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call flow_digest,gds,$(FLOW_GDS_INPUTS),$(FLOW_STAMPS)/route.done,$(FLOW_RESULTS)/6_final.gds))
 
 # sram views
 $(FLOW_SRAM_VIEWS)/views.done: $(FLOW_STAMPS)/views.digest
@@ -76,6 +84,36 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.digest
 	cp $< $@
 
 place: $(FLOW_STAMPS)/place.done
+
+# clock trees, scan clock pins and timing repair
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.digest
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $< $@
+
+cts: $(FLOW_STAMPS)/cts.done
+
+# global route, antennas, detailed route and filler cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+route: $(FLOW_STAMPS)/route.done
+
+# final database, netlist, parasitics and the merged gds
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.digest
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $< $@
+
+gds: $(FLOW_STAMPS)/gds.done
+
+# every result, the sign-off run over all checks, modes and corners, then the project's own checks
+# on the final layout
+signoff: $(FLOW_STAMPS)/gds.done
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	  $(MAKE) --no-print-directory scan-sim || status=1; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  exit $$status
 
 # placement pictures
 flow-images:

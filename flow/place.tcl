@@ -75,6 +75,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $added"
 
+# scan chains
+# The chains are stitched here, once every flop has its place and before the port registers are
+# drawn to their pins, so that each chain's first and last flop follow their scan ports.
+source flow/scan.tcl
+
 # ports at their pins
 # Every port buffer is moved to its pin, and with it the register that the port feeds or that drives
 # it, and a clock port's single load, its clock mux. Each synchronous port register then sits within
@@ -104,6 +109,9 @@ proc move_to {inst point} {
   $inst setLocation {*}$point
 }
 
+# The static test controls and the asynchronous resets have no port register. The resets run as
+# buffered nets to synchronizers that stay with the logic of their own clock.
+set unregistered_ports {test_mode scan_en core_rst_n axi_rst_n fe_rst_n}
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -131,6 +139,9 @@ foreach bterm [$block getBTerms] {
     if {$in ne "NULL" && [$in getFirstOutput] ne "NULL"} {
       set far_side [list [[$in getFirstOutput] getInst]]
     }
+  }
+  if {[$bterm getName] in $unregistered_ports} {
+    set far_side {}
   }
   foreach inst $far_side {
     set master [$inst getMaster]

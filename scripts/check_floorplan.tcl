@@ -365,39 +365,63 @@ foreach inst [$block getInsts] {
 if {$stitched == 0} {
   puts "check: NOTE chains: not stitched yet"
 } else {
-  set lengths {}
-  foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {expr {[string match scan_in* [$b getName]] ? $b : [continue]}}]] {
-    set length 0
-    set net [$bterm getNet]
-    set seen {}
-    while {$net ne "NULL" && $length < 100000} {
-      set next "NULL"
+  # From each net the trace looks through buffers, since repair adds some on the chain, for the one
+  # scan input, lockup latch or scan_out port that it feeds.
+  proc next_in_chain {net} {
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin in {SCD D} && [$inst getName] ni $seen} {
-          lappend seen [$inst getName]
-          if {$pin eq "SCD"} {
-            incr length
-          }
-          foreach output {Q GCLK} {
-            set q [$inst findITerm $output]
-            if {$q ne "NULL"} {
-              set next [$q getNet]
-              break
-            }
-          }
-        } elseif {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match *buf* [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm X] getNet]
+        if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
+          lappend found [list $pin $inst]
+        } elseif {[$iterm isInputSignal] && $pin eq "A" && [$inst findITerm X] ne "NULL" && [regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
         }
       }
-      set net $next
+    }
+    return $found
+  }
+
+  set lengths {}
+  set problems {}
+  foreach name [lsort -dictionary [lmap b [$block getBTerms] {expr {[string match scan_in* [$b getName]] ? [$b getName] : [continue]}}]] {
+    set bterm [$block findBTerm $name]
+    set length 0
+    set net [$bterm getNet]
+    set ending ""
+    while {$ending eq "" && $length < 100000} {
+      set found [next_in_chain $net]
+      if {[llength $found] != 1} {
+        lappend problems "[$bterm getName] after $length flops feeds [llength $found] chain elements"
+        break
+      }
+      lassign [lindex $found 0] kind object
+      if {$kind eq "port"} {
+        set ending $object
+      } else {
+        if {$kind eq "SCD"} {
+          incr length
+        }
+        set net [[$object findITerm Q] getNet]
+      }
     }
     lappend lengths $length
+    if {$ending ne [string map {scan_in scan_out} [$bterm getName]]} {
+      lappend problems "[$bterm getName] ends at '$ending'"
+    }
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  result [expr {[llength $lengths] == 8 && $longest - $shortest <= 0.02 * $longest + 2}] chains "chain lengths $lengths"
+  result [expr {[llength $lengths] == 8 && $longest - $shortest <= 0.02 * $longest + 2 && [llength $problems] == 0}] chains "chain lengths $lengths [lrange $problems 0 2]"
 }
 
 puts "check: $failures failed"

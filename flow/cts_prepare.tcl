@@ -1,0 +1,68 @@
+source flow/legalize.tcl
+
+set block [ord::get_db_block]
+
+# front-end fence
+# The fence has kept the pocket's logic together through placement. The tree's buffers join no group,
+# and an exclusive fence would keep them out of the pocket whose flops they clock, so it goes here.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# sram clock pins
+# The tree builder gives macros a tree of their own, which clocks them apart from the registers that
+# they talk to. Their clock pins leave the clock net here and join a leaf of the register tree once
+# it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk0]
+  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+# front-end capture clock
+# The six capture flops are clocked from one buffer right after the fe clock mux, outside the tree.
+# The buffer is joined to the mux only after the tree is built, so that the tree builder leaves it
+# alone.
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_fe_capture/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend capture_flops $inst
+  }
+}
+set x 0
+set y 0
+set capture_net [odb::dbNet_create $block fe_capture_clock]
+foreach inst $capture_flops {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK_N]
+  }
+  set mux [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match *__mux2* [[$mux getMaster] getName]]} {
+    error "cts: [$inst getName] is clocked from [$mux getName], not from a clock mux"
+  }
+  set ::capture_clock_mux [$mux getName]
+  $pin disconnect
+  $pin connect $capture_net
+  set box [$inst getBBox]
+  incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] fe_capture_clock_buffer]
+[$buffer findITerm X] connect $capture_net
+$buffer setLocation [expr {$x / [llength $capture_flops]}] [expr {$y / [llength $capture_flops]}]
+$buffer setPlacementStatus PLACED
+
+global_connect
+puts "capture flops on their own clock buffer: [llength $capture_flops], after $::capture_clock_mux"
