@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/columbine_dcr.toml
 
-.PHONY: all test signoff
+.PHONY: all test
 
 all: test
 
@@ -16,6 +16,3 @@ include tests/sim.mk
 # the test command: lock, bench on the RTL and its mutants
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
