@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/unit/unit.mk
 include tests/sim.mk
+include scripts/scripts.mk
 
 # the test command: lock, bench on the RTL and its mutants
 test:

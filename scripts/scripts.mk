@@ -1,0 +1,63 @@
+SCRIPTS_WORK := build/scripts
+SCRIPTS_THREADS ?= 4
+SCRIPTS_RESULTS = build/flow/results/sky130hd/columbine_dcr/$(or $(FLOW_VARIANT),base)
+SCRIPTS_VIEWS = build/flow/views
+SCRIPTS_FLOW_HOME = $(or $(FLOW_HOME),/opt/orfs/flow)
+CORNER ?= ss
+SPEF ?=
+TOLERANCE ?= 1
+
+.PHONY: lane-skew clock-tree utilization lane-skew-fails clock-tree-fails utilization-fails
+
+# Each check prints its table from its first line of output, and passes only on its own PASS line.
+# $(1) check, $(2) environment, $(3) log
+define scripts_run
+	@mkdir -p $(SCRIPTS_WORK)
+	@$(2) SRAM_VIEWS=$(SCRIPTS_VIEWS) FLOW_HOME=$(SCRIPTS_FLOW_HOME) \
+	  openroad -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/$(subst -,_,$(1)).tcl > $(3) 2>&1; \
+	  status=$$?; \
+	  if grep -q '^$(subst -, ,$(1)): ' $(3); then sed -n '/^$(subst -, ,$(1)): /,$$p' $(3); else tail -20 $(3); fi; \
+	  if [ $$status -ne 0 ]; then exit $$status; fi; \
+	  tail -1 $(3) | grep -q '^$(subst -, ,$(1)): PASS' || { echo "$(subst -, ,$(1)): FAIL, the check did not finish"; exit 1; }
+endef
+
+# the same check on a spoiled database must fail
+# $(1) check, $(2) case script, $(3) good database, $(4) environment
+define scripts_fails
+	@mkdir -p $(SCRIPTS_WORK)
+	GOOD_ODB=$(3) BAD_ODB=$(SCRIPTS_WORK)/$(1)_bad.odb \
+	  openroad -no_splash -exit $(2) > $(SCRIPTS_WORK)/$(1)_break.log 2>&1 || { tail -20 $(SCRIPTS_WORK)/$(1)_break.log; exit 1; }
+	@$(4) ODB=$(SCRIPTS_WORK)/$(1)_bad.odb SRAM_VIEWS=$(SCRIPTS_VIEWS) FLOW_HOME=$(SCRIPTS_FLOW_HOME) \
+	  openroad -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/$(subst -,_,$(1)).tcl > $(SCRIPTS_WORK)/$(1)_bad.log 2>&1; \
+	  status=$$?; grep '^$(subst -, ,$(1)): FAIL' $(SCRIPTS_WORK)/$(1)_bad.log || tail -20 $(SCRIPTS_WORK)/$(1)_bad.log; \
+	  if [ $$status -eq 0 ] || ! tail -1 $(SCRIPTS_WORK)/$(1)_bad.log | grep -q '^$(subst -, ,$(1)): FAIL'; then \
+	    echo "$(1) did not fail on $(2)"; exit 1; fi; \
+	  echo "$(1) failed on $(2) as it must"
+endef
+
+# front-end lane skew
+lane-skew: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
+lane-skew:
+	$(call scripts_run,lane-skew,ODB=$(ODB) CORNER=$(CORNER) SPEF=$(SPEF),$(SCRIPTS_WORK)/lane_skew_$(CORNER).log)
+
+lane-skew-fails: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
+lane-skew-fails:
+	$(call scripts_fails,lane-skew,tests/cases/lane_skew_bad/remove_delay.tcl,$(ODB),CORNER=$(CORNER) SPEF=)
+
+# clock insertion and skew
+clock-tree: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
+clock-tree:
+	$(call scripts_run,clock-tree,ODB=$(ODB) CORNER=$(CORNER) SPEF=$(SPEF),$(SCRIPTS_WORK)/clock_tree_$(CORNER).log)
+
+clock-tree-fails: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
+clock-tree-fails:
+	$(call scripts_fails,clock-tree,tests/cases/clock_tree_bad/delay_sink.tcl,$(ODB),CORNER=$(CORNER) SPEF=)
+
+# utilization at the floorplan
+utilization: ODB ?= $(SCRIPTS_RESULTS)/2_floorplan.odb
+utilization:
+	$(call scripts_run,utilization,ODB=$(ODB) TOLERANCE=$(TOLERANCE),$(SCRIPTS_WORK)/utilization.log)
+
+utilization-fails: ODB ?= $(SCRIPTS_RESULTS)/2_floorplan.odb
+utilization-fails:
+	$(call scripts_fails,utilization,tests/cases/utilization_bad/extra_macro.tcl,$(ODB),TOLERANCE=$(TOLERANCE))
