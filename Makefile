@@ -14,6 +14,6 @@ include tests/unit/unit.mk
 include tests/sim.mk
 include scripts/scripts.mk
 
-# the test command: lock, bench on the RTL and its mutants
+# the test command: lock, bench on the RTL, its mutants and coverage
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
