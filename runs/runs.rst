@@ -44,3 +44,12 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 55,908 cells, 51.1%
      - placement.rst
+   * - cts-1
+     - clock tree and hold repair
+     - no setup miss
+     - 0
+     - repaired
+     - 53 (global route, failed)
+     - 
+     - 59,038 cells, 46.1% at the floorplan
+     - clock_tree.rst
