@@ -43,3 +43,11 @@ set_input_delay {*}$scan_outside -min 0.0 $timed_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 
+
+# front-end fifo
+# While scan_en is 1 every scan flop stores SCD, so no value on a D pin is ever taken in this mode. The
+# fifo's data paths from the front-end tree into the core tree, whose insertions differ by about 2 ns,
+# therefore carry no hold check here. The shift paths between the trees pass lockup latches.
+set fifo_write_side [get_cells {u_fe_fifo/storage* u_fe_fifo/write_gray* u_fe_fifo/write_pointer*}]
+set fifo_read_inputs [get_pins {u_fe_fifo/u_write_gray_sync/stage1*/D u_fe_fifo/read_sample*/D}]
+set_false_path -hold -from $fifo_write_side -to $fifo_read_inputs

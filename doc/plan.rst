@@ -432,6 +432,11 @@ Floorplan
      - ``u_region``
      - pins face north
 
+The die is 2,977.12 by 1,932 um (1.54:1). After scan replacement the standard cells and taps take
+622,100 um2, and with the seven SRAMs' 1,897,900 um2 they fill 46.0% of the 5,561,200 um2 core less
+the 78,500 um2 of the keep-out inside it. The top edges of the core and of the south row, at 1,912.16
+and 435.58 um, lie 0.86 and 0.88 um above multiples of the 6.9 um global-routing cell.
+
 The 300 by 300 um keep-out at the northwest corner holds the RF synthesizer PLL and is blocked for
 cells, for routing on met1 to met5 and for straps. Macros stand 60 um apart and 60 um from the
 keep-out. The front end sits in the pocket south of the keep-out with its pins on the west edge. The
@@ -460,6 +465,13 @@ flops are clocked from one buffer right after the clock mux, outside tree balanc
 1.0 ns at both corners and the lanes are within 0.3 ns of each other. The correlator bank has one clock
 gate for each group of 16 correlators on the bank enable, each tracking channel has its own, and
 ``scan_en`` is every gate's test enable.
+
+The ``core_clk`` trunk starts at a clkbuf_16 beside the clock mux in the middle south channel, and its
+farthest sinks, in the front-end pocket and east of ``u_surv``, lie about 2.8 mm away in Manhattan
+distance. Before the tree was built its insertion at ss was estimated at 3.4 ns: 0.6 ns for the port
+buffer, the mux and the root buffer, 2.0 ns for 2.8 mm of met3 and met4 repeated by clkbuf_16 about
+every 500 um (0.38 ns a stage, from the ss Liberty with the wire's load), and 0.4 ns each for a clock
+gate and a leaf buffer.
 
 Every flop is a scan flop, in eight chains of nearly equal length that start and end on ``core_clk``
 flops. A lockup latch is placed wherever a chain passes to another clock tree or from a rising-edge to

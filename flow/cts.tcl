@@ -81,29 +81,29 @@ estimate_parasitics -placement
 source $::env(FLOW_SDC)
 
 # axi_clk balance
-# axi_clk is timed with core_clk both ways, so delay cells go in at its root until its mean insertion
-# at the slow corner is within half a cell of core_clk's.
+# axi_clk is timed with core_clk both ways, so clock buffers go in at its root until its mean insertion
+# at the slow corner is within half a buffer of core_clk's. The first buffer measures the step.
 set axi_net [[[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst] findITerm X]
 set axi_mux [[lindex [lmap iterm [[$axi_net getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
-set axi_root [[$axi_mux findITerm X] getNet]
 lassign [centre $axi_mux] x y
-set step 0.0
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 set inserted 0
-while {$inserted < 20} {
-  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-  if {$inserted > 0} {
-    set step [expr {$last_gap - $gap}]
-  }
-  if {$gap < 0.5 * $step} {
-    break
-  }
-  insert_buffer -net [$axi_root getName] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name axi_clk_balance_$inserted
+set wanted 1
+while {$inserted < $wanted && $gap > 0} {
+  insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name axi_clk_balance
   incr inserted
-  set last_gap $gap
-  estimate_parasitics -placement
+  if {$inserted == 1} {
+    estimate_parasitics -placement
+    set first_gap $gap
+    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+    set wanted [expr {1 + round($gap / max($first_gap - $gap, 0.05))}]
+  }
 }
-puts [format "axi_clk balance: %d delay cells, %.3f ns from core_clk's mean" $inserted $gap]
+global_connect
+estimate_parasitics -placement
+puts [format "axi_clk balance: %d clock buffers, %.3f ns from core_clk's mean" $inserted \
+  [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]]
 
 # front-end lane delays
 # Every FE_D lane gets the same chain of dont_touch delay cells ahead of its two capture flops, as

@@ -65,5 +65,28 @@ foreach channel [plan::channels] {
   create_blockage -region $channel -soft
 }
 
+# sram pin edges
+# A strip two global-routing cells deep along each SRAM's pin edge is kept free of logic as well. The
+# routing cells at those edges have little room left beside the macro, and the pins' wires need it.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [plan::box [$inst getBBox]] x1 y1 x2 y2
+  set above 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lassign [plan::box [$iterm getBBox]] px1 py1 px2 py2
+      incr above [expr {$py1 + $py2 > $y1 + $y2 ? 1 : -1}]
+    }
+  }
+  set depth [expr {2 * $plan::gcell}]
+  if {$above > 0} {
+    create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $depth}]] -soft
+  } else {
+    create_blockage -region [list $x1 [expr {$y1 - $depth}] $x2 $y1] -soft
+  }
+}
+
 # pins
 plan::place_ports

@@ -1,11 +1,38 @@
 source flow/legalize.tcl
 
 # routing resources
-# The SRAM channels and the crowded middle band route with more room held back on the lower layers,
-# which halves the detailed router's work there. They are set here, after placement, since the placer
-# reads them too and would inflate cells with them.
+# met1 keeps more of its room back for the detailed router, which crowds there around the cells' pins.
+# met2 keeps the stock share, since the SRAM pins escape on it. The adjustments are set here, after
+# placement, because the placer reads them too and would inflate cells with them.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# sram pin edges
+# The global-routing cells that straddle an SRAM's pin edge have no vertical room where the macro
+# covers them, so a cell placed there cannot leave them. Those rows, and the one beyond, are cleared
+# of cells by hard blockages until global routing and its repairs are done.
+set block [ord::get_db_block]
+set ::sram_edge_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [plan::box [$inst getBBox]] x1 y1 x2 y2
+  set above 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lassign [plan::box [$iterm getBBox]] px1 py1 px2 py2
+      incr above [expr {$py1 + $py2 > $y1 + $y2 ? 1 : -1}]
+    }
+  }
+  if {$above > 0} {
+    set strip [list $x1 $y2 $x2 [expr {(floor($y2 / $plan::gcell) + 2) * $plan::gcell}]]
+  } else {
+    set strip [list $x1 [expr {(ceil($y1 / $plan::gcell) - 2) * $plan::gcell}] $x2 $y1]
+  }
+  lappend ::sram_edge_blockages [odb::dbBlockage_create $block {*}[lmap value $strip {plan::to_dbu $value}]]
+}
+detailed_placement

@@ -12,10 +12,10 @@ namespace eval plan {
 
   # front-end pocket, south of the keep-out and west of u_snap0
   variable pocket_units {u_fe_capture u_fe_clk_mux u_fe_fifo u_fe_decimator u_fe_rst_sync u_fifo_write_rst_sync u_fifo_read_rst_sync}
-  # The global placer counts every placement blockage, the keep-out and the channel blockages
-  # too, as fixed area inside a fence wherever it lies (GPL-0017), so the fence is made tall enough
-  # to leave room once that area is taken off.
-  variable pocket_height 700
+  # The global placer counts every placement blockage, the keep-out, the channel blockages and the
+  # SRAM pin-edge strips too, as fixed area inside a fence wherever it lies (GPL-0017), so the fence
+  # is made tall enough to leave room once that area, 271,000 um2, is taken off.
+  variable pocket_height 900
 
   # pins
   variable west_ports {FE_D[0] FE_D[1] FE_CLK FE_D[2]}

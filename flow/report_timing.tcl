@@ -9,6 +9,10 @@ foreach library $::env(FLOW_FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(FLOW_ODB)
+# a database with its clock trees built is timed with propagated clocks and port budgets on the tree
+if {[info exists ::env(FLOW_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement

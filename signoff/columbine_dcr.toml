@@ -1,4 +1,6 @@
 include = "signoff/columbine_dcr.limits.toml"
+# every tool's time-out is scaled for a 2.9 by 1.9 mm die with 60,000 cells
+patience = 4
 design = "design.json"
 # axi_clk is core_clk divided by two, rising edges aligned at the pins, and the SDC times the two together
 related_clocks = [["axi_clk", "core_clk"]]
@@ -72,6 +74,12 @@ from = ["u_core_rst_delay.stage[3]"]
 modes = ["func"]
 reason = "the core reset reaches the FIFO write side through a reset synchronizer in fe_clk, which asserts at once and releases on fe_clk"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode hands every reset straight to its port, which is held inactive while the chains shift"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -80,5 +88,5 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
+names = ["scan_lockup_*"]
 reason = "lockup latches (sky130_fd_sc_hd__dlxtn) where a chain passes between clock trees or from a rising to a falling edge"

@@ -32,4 +32,16 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# scan_in[3] cut from its chain
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "scan_in\[3\]"} {
+    set net [[[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+      }
+    }
+  }
+}
+
 write_db $::env(BAD_ODB)
