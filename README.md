@@ -14,31 +14,43 @@ The picture is the detailed placement of run `place-abc` (see runs/).
 
 ## Targets and results
 
-Figures are from the runs named, on the commit that holds this README. Nothing is signed off yet.
+Figures are from the runs named (runs/runs.rst has each run's record). Nothing is signed off: no
+routed database has been through the full `signoff run` yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| placed cells (taps aside) | about 37,000 | 55,908 at 64 correlators | place-abc |
-| starting utilization | 46% | 51.1% on the 2800 x 1856 um die | place-abc |
+| placed cells (taps aside) | about 37,000 | 55,908 at 64 correlators (missed) | place-abc |
+| starting utilization | 46% | 46.1% on the 2977 x 1932 um die | cts-1 floorplan |
 | core_clk setup, ss, placed, ideal clocks | no worse than -0.64 ns | +2.208 ns | place-abc |
 | axi_clk setup, ss, placed | within 5% of the period | +3.044 ns | place-abc |
 | fe_clk setup, ss, placed | within 5% of the period | +1.422 ns | place-abc |
-| hold, ff, placed | 0 | +0.117 ns | place-abc |
+| setup after the clock tree, ss | 0 | no violation | cts-1 |
+| hold after the clock tree, ff | 0 | 581 endpoints repaired | cts-1 |
+| FE lane skew, ss / ff | within 1.0 ns | -0.314 to +0.429 / -0.084 to +0.103 ns | cts-1 |
+| spread between lanes, ss / ff | 0.3 ns | 0.022 / 0.008 ns | cts-1 |
+| core_clk insertion, ss / ff | 3.5 ns | 5.249 (missed) / 2.068 ns | cts-1 |
+| core_clk skew, ss / ff | 0.6 ns | 0.911 (missed) / 0.344 ns | cts-1 |
+| fe_clk insertion, ss / ff | 3.0 ns | 1.749 / 0.669 ns | cts-1 |
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
-| bench on the RTL | every run passes | 8 of 8 | `make test` |
+| bench on the RTL | every run passes | 9 of 9 | `make test` |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make test` |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | signoff `--only coverage` |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | `make test` |
 
-Routed figures (setup and hold in each mode at ss and ff, lane skew, clock insertion and skew, IR
-drop, DRC and LVS) come with the first routed run.
+Clock figures are with placement-estimated wires. Routed setup and hold in each mode, IR drop, DRC
+and LVS come with the first routed run.
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL of every unit at full size,
-the testbench with mutants and coverage, constraints for both modes, and the flow through placement
-with its checks. Open: scan stitching, clock trees, routing, GDS and the full sign-off run, and the
-planned cell count, which the design exceeds at the smallest accepted number of correlators (runs/
-first_synthesis.rst).
+The RTL is frozen at commit 7645c4c. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+Closed: the specification, interface and integration notes, the design review, the reference model,
+the RTL of every unit at full size, the testbench with mutants and coverage, constraints for both
+modes, the flow through placement with its checks, scan stitching, the first clock tree with the
+front-end lanes within budget, and the project's own measurement scripts. Open, each in
+signoff/pending where it has a figure: core_clk insertion and skew at ss, routing and GDS, the full
+sign-off run, and the planned cell count, which the design exceeds at the smallest accepted number of
+correlators (runs/first_synthesis.rst).
 
 ## Using it
 
@@ -52,6 +64,12 @@ symbol-edge unit test (`make unit-symbols`), the four-state reset check (`make x
 through global placement with its checks (`make ci-flow`, `make ci-flow-fails`), `signoff run
 --early` on the placed database, and the floorplan check (`make check-floorplan`,
 `make check-floorplan-fails`).
+
+`make signoff` rebuilds every stage from a clean checkout and runs the whole sign-off and the project's
+own scripts: the scan shift simulation (`make scan-sim`), the four-state reset check (`make xcheck`),
+the lane skew and clock tree scripts at ss and ff (`make lane-skew`, `make clock-tree`), the
+utilization script (`make utilization`) and the floorplan check. `make views` writes the hand-off views
+(GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) from the final database.
 
 | Folder | Contents |
 |---|---|
