@@ -113,6 +113,11 @@ signoff: $(FLOW_STAMPS)/gds.done
 	  $(MAKE) --no-print-directory scan-sim || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  for corner in ss ff; do \
+	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner || status=1; \
+	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory utilization || status=1; \
 	  exit $$status
 
 # placement pictures

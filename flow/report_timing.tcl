@@ -14,8 +14,13 @@ if {[info exists ::env(FLOW_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+# a routed database is timed with its extracted parasitics
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -35,6 +40,15 @@ foreach corner {slow fast} {
       }
       puts [format "timing: %s %s %s worst %.3f tns %.3f failing %d" $corner $side $name $worst $tns $count]
     }
+  }
+}
+
+# insertion at each clock's registers and srams
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach corner {slow fast} {
+    set values [lmap {pin corners} $pins {sta::time_sta_ui [dict get $corners $corner]}]
+    puts [format "timing: %s %s insertion %.3f to %.3f ns, mean %.3f, %d sinks" $clock $corner \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
   }
 }
 
