@@ -1,13 +1,14 @@
 source flow/legalize.tcl
 
 # routing resources
-# met1 keeps more of its room back for the detailed router, which crowds there around the cells' pins.
-# met2 keeps the stock share, since the SRAM pins escape on it. The adjustments are set here, after
-# placement, because the placer reads them too and would inflate cells with them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# The lower layers keep more of their room back for the detailed router, which crowds there around
+# the cells' pins: with 0.45, 0.2, 0.1 and 0.1 its first pass left 36,752 violations, most of them
+# met1 shorts. The adjustments are set here, after placement, because the placer reads them too and
+# would inflate cells with them.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # sram pin edges
