@@ -54,11 +54,11 @@ the keep-out. A record of each run that decided something follows the table.
      - 59,038 cells, 46.1% at the floorplan
      - clock_tree.rst
    * - route-1
-     - detailed routing, not finished
+     - detailed routing and antenna reroute
      - 
      - 
      - 
      - 0
-     - 15,989 after 3 iterations
+     - 0 (router's count)
      - 
      - routing.rst
