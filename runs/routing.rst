@@ -39,7 +39,9 @@ placement, since the placer reads them too.
 Detailed routing started with 36,752 violations after its first iteration, mostly met1 shorts,
 17,631 after the second and 15,989 after the third, and reached 0 after the eleventh, in 59 minutes on
 8 threads, with 2.77 m of wire and 464,553 vias. Antenna repair then found 65 violations on the routed
-wires, added 66 diodes and rerouted. The next pass keeps more room back on the lower layers for the
+wires, added 66 diodes and rerouted to 0 router violations. A second round found 5 nets (6 pins) still
+over the ratio and was rerouting when this record was written, so fill, the GDS, the routed timing and
+the full sign-off run were not made. The next pass keeps more room back on the lower layers for the
 detailed router (0.6, 0.45, 0.2 and 0.15 on met1 to met4), since its first iteration crowded met1. The next floorplan keeps the same strips
 free of cells from the start (flow/floorplan.tcl), so that placement, not a late legalization, sets
 their neighbours.
