@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en at 1 selects the scan input of every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset inactive while the chains shift, so that no scan flop is cleared.
+set_case_analysis 1 [get_ports {core_rst_n axi_rst_n fe_rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -31,7 +33,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_masters
 # clock muxes in this mode.
 set scan_outside [at_mean_arrival scan_clk]
 set clock_ports [get_ports {core_clk axi_clk FE_CLK scan_clk}]
-set mode_ports [get_ports {test_mode scan_en}]
+set mode_ports [get_ports {test_mode scan_en core_rst_n axi_rst_n fe_rst_n}]
 set timed_inputs {}
 foreach port [all_inputs] {
   if {[lsearch -exact [concat $clock_ports $mode_ports] $port] < 0} {
@@ -42,7 +44,6 @@ set_input_delay {*}$scan_outside -max 10.0 $timed_inputs
 set_input_delay {*}$scan_outside -min 0.0 $timed_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
-
 
 # front-end fifo
 # While scan_en is 1 every scan flop stores SCD, so no value on a D pin is ever taken in this mode. The

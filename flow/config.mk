@@ -55,7 +55,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # buffer_ports would take the smallest buffer, a delay cell
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+export PRE_RESIZE_TCL = flow/resize.tcl
 export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
+# Repair keeps half of each slew limit and a fifth of each capacitance limit in hand. In the first
+# routed run the antenna diodes, added after repair, and the extracted wires put 299 pins over the
+# slew limit and 31 over the capacitance limit at ss.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -53,14 +53,32 @@ estimate_parasitics -placement
 
 # clock roots
 # Each clock mux drives a clkbuf_16 beside it, and that buffer the long wire to the tree's root buffer,
-# which the tree builder places at the middle of the sinks.
+# which the tree builder places at the middle of the sinks. The core_clk mux has one already, the
+# trunk's root (flow/clock_trunk.tcl).
+# In shift every tree starts from scan_clk, whose net repair buffers as data toward the middle of its
+# loads, so the first routed run reached the axi_clk mux over a 2 mm detour, 1.1 ns behind the
+# core_clk mux beside it. Every mux within 100 um of the scan_clk port buffer takes that buffer's own
+# net instead.
+set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+lassign [centre $scan_buffer] scan_x scan_y
+set near_scan_buffer {}
 foreach inst [$block getInsts] {
   if {![string match u_*_clk_mux/* [$inst getName]] || ![string match *__mux2* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [centre $inst] x y
-  insert_buffer -net [[[$inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [lindex [split [$inst getName] /] 0]_root
+  if {![string match u_core_clk_mux/* [$inst getName]]} {
+    insert_buffer -net [[[$inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [lindex [split [$inst getName] /] 0]_root
+  }
+  if {abs($x - $scan_x) + abs($y - $scan_y) < 100 * $dbu} {
+    lappend near_scan_buffer $inst
+  }
+}
+foreach inst $near_scan_buffer {
+  set pin [$inst findITerm A1]
+  $pin disconnect
+  $pin connect [[$scan_buffer findITerm X] getNet]
 }
 global_connect
 
@@ -79,6 +97,70 @@ set_dont_touch [get_nets fe_capture_clock]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(FLOW_SDC)
+
+# core_clk branch balance
+# Each trunk tap and each clock gate on the trunk roots a tree of its own, which the tree builder
+# does not balance against the others. A branch whose latest register is early by more than half a
+# buffer gets clkbuf_8 stages at its root, one a round, until every branch ends within half a stage
+# of the latest at ss.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match core_clk_tap_* [$inst getName]] || [string match *clkp* $cell]} {
+      return $inst
+    }
+    if {![regexp {__(clk)?(buf|inv)} $cell]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_latest {} {
+  set latest {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    if {$branch eq "" || ![dict exists $corners slow]} {
+      continue
+    }
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {![dict exists $latest $branch] || $time > [dict get $latest $branch]} {
+      dict set latest $branch $time
+    }
+  }
+  return $latest
+}
+
+set step 0.15
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set latest [branch_latest]
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set early [dict filter $latest script {branch time} {expr {$target - $time > 0.5 * $step}}]
+  if {![dict size $early]} {
+    break
+  }
+  dict for {branch time} $early {
+    set pin [expr {[string match *clkp* [[$branch getMaster] getName]] ? "CLK" : "A"}]
+    lassign [centre $branch] x y
+    set name [$branch getName]_delay_$round
+    insert_buffer -load_pins [list [$branch getName]/$pin] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clk
+    incr added
+  }
+  global_connect
+}
+set latest [branch_latest]
+puts [format "core_clk branch balance: %d branches, %d clkbuf_8 added, latest %.3f to %.3f ns at ss" \
+  [dict size $latest] $added [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 
 # axi_clk balance
 # axi_clk is timed with core_clk both ways, so clock buffers go in at its root until its mean insertion

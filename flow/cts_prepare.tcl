@@ -66,3 +66,13 @@ $buffer setPlacementStatus PLACED
 
 global_connect
 puts "capture flops on their own clock buffer: [llength $capture_flops], after $::capture_clock_mux"
+
+# core_clk trunk and the nets that the tree builder buffers
+source flow/clock_trunk.tcl
+trunk::build
+global_connect
+set tree_nets [trunk::tree_nets]
+# The tree builder splits -clk_nets at spaces and looks each name up as it stands, so the names go
+# joined, not as a Tcl list, whose braces would stay on the escaped ones.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "tree builder nets: [llength $tree_nets]"

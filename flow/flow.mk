@@ -19,8 +19,8 @@ FLOW_CONFIG = flow/config.mk
 FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc
 FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/sram_views.tcl $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/floorplan.tcl flow/plan.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/scan.tcl flow/legalize.tcl flow/plan.tcl
-FLOW_CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/cts_prepare.tcl flow/cts.tcl flow/legalize.tcl
+FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/scan.tcl flow/resize.tcl flow/legalize.tcl flow/plan.tcl
+FLOW_CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts.tcl flow/legalize.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_CONFIG) flow/global_route.tcl flow/antennas.tcl flow/legalize.tcl
 FLOW_GDS_INPUTS = $(FLOW_CONFIG)
 # detailed routing takes twice the threads of the other stages

@@ -2,9 +2,9 @@ source flow/legalize.tcl
 
 # routing resources
 # The lower layers keep more of their room back for the detailed router, which crowds there around
-# the cells' pins: with 0.45, 0.2, 0.1 and 0.1 its first pass left 36,752 violations, most of them
-# met1 shorts. The adjustments are set here, after placement, because the placer reads them too and
-# would inflate cells with them.
+# the cells' pins. With 0.45, 0.2, 0.1 and 0.1 it began with 36,752 violations, most of them met1
+# shorts, and needed an hour to clear them. The adjustments are set here, after placement, because
+# the placer reads them too and would inflate cells with them.
 set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
@@ -13,8 +13,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # sram pin edges
 # The global-routing cells that straddle an SRAM's pin edge have no vertical room where the macro
-# covers them, so a cell placed there cannot leave them. Those rows, and the one beyond, are cleared
-# of cells by hard blockages until global routing and its repairs are done.
+# covers them, so a cell placed there cannot leave them. That row of cells is cleared by hard
+# blockages until global routing and its repairs are done.
 set block [ord::get_db_block]
 set ::sram_edge_blockages {}
 foreach inst [$block getInsts] {
@@ -30,9 +30,9 @@ foreach inst [$block getInsts] {
     }
   }
   if {$above > 0} {
-    set strip [list $x1 $y2 $x2 [expr {(floor($y2 / $plan::gcell) + 2) * $plan::gcell}]]
+    set strip [list $x1 $y2 $x2 [expr {ceil($y2 / $plan::gcell) * $plan::gcell}]]
   } else {
-    set strip [list $x1 [expr {(ceil($y1 / $plan::gcell) - 2) * $plan::gcell}] $x2 $y1]
+    set strip [list $x1 [expr {floor($y1 / $plan::gcell) * $plan::gcell}] $x2 $y1]
   }
   lappend ::sram_edge_blockages [odb::dbBlockage_create $block {*}[lmap value $strip {plan::to_dbu $value}]]
 }

@@ -1,11 +1,14 @@
 # sram address and mask drivers
 # Each SRAM address and mask pin gets a buf_8 beside it, the only cell that meets the pins' 0.06 ns
 # transition at ss. They are added after global placement, since timing-driven placement removes
-# buffers first and cannot buffer a net that has a dont_touch load (RSZ-3006).
+# buffers first and cannot buffer a net that has a dont_touch load (RSZ-3006). They stand 8 um from
+# their pins, just past the global-routing cell that the macro edge cuts, which global routing keeps
+# clear of cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set offset [expr {4 * $dbu}]
+set offset [expr {8 * $dbu}]
 set sram_buffers {}
+set tie_places {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -13,7 +16,8 @@ foreach inst [$block getInsts] {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^(addr0|wmask0)\[} $pin] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
     set pin_box [$iterm getBBox]
@@ -28,14 +32,28 @@ foreach inst [$block getInsts] {
     } else {
       set x [expr {$x + $offset}]
     }
-    set name [regsub {\[(\d+)\]} $pin {_\1}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list "[$inst getName]/$pin"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${name}_driver -net_name ${name}_drive
-    lappend sram_buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    set driver [$net getFirstOutput]
+    if {[regexp {^(addr0|wmask0)\[} $pin]} {
+      set name [regsub {\[(\d+)\]} $pin {_\1}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list "[$inst getName]/$pin"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_driver -net_name ${name}_drive
+      lappend sram_buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    } elseif {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      lappend tie_places [$driver getInst] $x $y
+    }
   }
 }
 puts "sram pin drivers: [llength $sram_buffers]"
+
+# sram tie cells
+# A tie cell that holds one SRAM input stands at that pin too, since the pins' 0.06 ns transition
+# limit holds for tied inputs as well.
+foreach {tie x y} $tie_places {
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+}
+puts "sram tie cells at their pins: [expr {[llength $tie_places] / 3}]"
 
 # port buffers
 # buffer_ports leaves out the clock inputs and the inputs under case analysis. Those get a buffer here,

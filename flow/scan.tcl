@@ -14,15 +14,17 @@ foreach clock [all_clocks] {
 }
 
 # A clock pin is followed back to its port through buffers, inverters, clock gates and the functional
-# input of its clock mux. The result is the clock's name and whether the pin sees it inverted.
+# input of its clock mux. The result is the clock's name, whether the pin sees it inverted and whether
+# a clock gate stands on the way.
 proc clock_of {iterm} {
   upvar 1 clock_of_port clock_of_port
   set inverted 0
+  set gated 0
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[dict exists $clock_of_port [$bterm getName]]} {
-        return [list [dict get $clock_of_port [$bterm getName]] $inverted]
+        return [list [dict get $clock_of_port [$bterm getName]] $inverted $gated]
       }
     }
     set driver [$net getFirstOutput]
@@ -35,6 +37,7 @@ proc clock_of {iterm} {
       set input A0
     } elseif {[string match *clkp* $cell]} {
       set input CLK
+      set gated 1
     } else {
       set input A
     }
@@ -63,8 +66,8 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK_N]
     set falling 1
   }
-  lassign [clock_of $clock_pin] clock inverted
-  dict set flops $inst [dict create clock $clock falling [expr {$falling ^ $inverted}] clock_net [$clock_pin getNet]]
+  lassign [clock_of $clock_pin] clock inverted gated
+  dict set flops $inst [dict create clock $clock falling [expr {$falling ^ $inverted}] gated $gated clock_net [$clock_pin getNet]]
 }
 
 # synchronizers
@@ -131,8 +134,8 @@ proc serpentine {unit_list} {
 }
 
 # chain heads and tails
-# Each chain starts and ends on the main-domain flop nearest its port, so that the port registers sit
-# at their pins.
+# Each chain starts and ends on the ungated main-domain flop nearest its port, so that the port
+# registers sit at their pins. A gated flop drawn there would stretch its gate's tree to the pin.
 set main_units {}
 set segments {}
 foreach unit $units {
@@ -143,7 +146,7 @@ foreach unit $units {
     dict lappend segments $clock $unit
   }
 }
-set free_heads [lmap unit $main_units {expr {[llength $unit] == 1 ? [lindex $unit 0] : [continue]}}]
+set free_heads [lmap unit $main_units {expr {[llength $unit] == 1 && ![dict get $flops [lindex $unit 0] gated] ? [lindex $unit 0] : [continue]}}]
 proc nearest_flop {port} {
   upvar free_heads candidates
   set box [[[ord::get_db_block] findBTerm $port] getBBox]

@@ -37,19 +37,26 @@ set tech [ord::get_db_tech]
 set low [dict get $settings MIN_ROUTING_LAYER]
 set high [dict get $settings MAX_ROUTING_LAYER]
 result [expr {$low eq "met1" && $high eq "met4"}] routing_layers "signal routing from $low to $high, met1 to met4 required"
+# Each routed signal wire is decoded once, for its layers here and its points in the keep-out below.
 set met5_wires 0
+set wire_points {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set shapes [$net getWire]
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-      incr met5_wires
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      if {[[$decoder getLayer] getName] eq "met5"} {
+        incr met5_wires
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend wire_points [lrange [$decoder getPoint] 0 1]
     }
   }
 }
-result [expr {$met5_wires == 0}] met5_signal_wires "$met5_wires signal wire shapes on met5"
+result [expr {$met5_wires == 0}] met5_signal_wires "$met5_wires signal wire paths on met5"
 
 # geometry
 set core [$block getCoreArea]
@@ -110,15 +117,14 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[overlaps $shape {*}$keepout]} {
-        incr shapes
-      }
-    }
+}
+foreach point $wire_points {
+  lassign $point x y
+  if {[microns $x] > $keepout_x1 && [microns $x] < $keepout_x2 && [microns $y] > $keepout_y1 && [microns $y] < $keepout_y2} {
+    incr shapes
   }
 }
-result [expr {$shapes == 0}] keepout_wires "$shapes strap or wire shapes in the keep-out"
+result [expr {$shapes == 0}] keepout_wires "$shapes strap shapes or wire points in the keep-out"
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

@@ -90,3 +90,8 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sky130_fd_sc_hd__dlxtn) where a chain passes between clock trees or from a rising to a falling edge"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite byte-address bits below the 32-bit word, which the slave ignores since every register is a whole word"

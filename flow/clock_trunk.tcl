@@ -1,0 +1,195 @@
+# core_clk trunk
+# The stock tree builder reached the core_clk registers 4.3 to 5.2 ns after the port at ss, against
+# 3.5 ns (run cts-1). At ss a clkbuf_16 takes about 0.3 ns with a light load and 1.0 ns at 0.7 pF,
+# and a stage with a slow input slows the next too, so each buffer of the trunk drives one branch.
+# Beside the clock mux, four clkbuf_16 each feed the branch buffers of one quarter of the sinks, and
+# each branch buffer drives the wire to one tap, a clkbuf_16 in the middle of a sixteenth of the
+# sinks. A clock gate is a stage of its own and its trees are the deepest, so the mux drives the
+# gates' branch buffers directly. The tree builder buffers each tap's net and each gate's output down
+# to the registers. Every cut is at the median on the longer side. The SRAM clock pins join the
+# register tree after it is built (flow/cts.tcl).
+namespace eval trunk {
+  variable tap_cuts [expr {[info exists ::env(TRUNK_TAP_CUTS)] ? $::env(TRUNK_TAP_CUTS) : 2}]
+  variable cell sky130_fd_sc_hd__clkbuf_16
+  variable taps {}
+  variable quarters {}
+}
+
+proc trunk::centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point that falls on a macro or in the keep-out moves to the nearest edge outside it, 10 um clear.
+proc trunk::clear {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {10 * $dbu}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [plan::keepout] kx1 ky1 kx2 ky2
+  lappend boxes [lmap value [list $kx1 $ky1 $kx2 $ky2] {plan::to_dbu $value}]
+  lassign [plan::box [$block getCoreArea]] cx1 cy1 cx2 cy2
+  set core [lmap value [list $cx1 $cy1 $cx2 $cy2] {plan::to_dbu $value}]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+      set moves {}
+      foreach {nx ny} [list [expr {$x1 - $margin}] $y [expr {$x2 + $margin}] $y $x [expr {$y1 - $margin}] $x [expr {$y2 + $margin}]] {
+        lassign $core kx1 ky1 kx2 ky2
+        if {$nx > $kx1 + $margin && $nx < $kx2 - $margin && $ny > $ky1 + $margin && $ny < $ky2 - $margin} {
+          lappend moves [list [expr {abs($nx - $x) + abs($ny - $y)}] $nx $ny]
+        }
+      }
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc trunk::buffer {name x y} {
+  variable cell
+  set block [ord::get_db_block]
+  lassign [clear $x $y] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc trunk::middle {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# two halves of {x y iterm} points, cut at the median on the longer side
+proc trunk::halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# 2^cuts parts of the points
+proc trunk::parts_of {points cuts} {
+  set found [list $points]
+  for {set cut 0} {$cut < $cuts} {incr cut} {
+    set found [concat {*}[lmap part $found {halves $part}]]
+  }
+  return $found
+}
+
+proc trunk::build {} {
+  variable tap_cuts
+  variable taps
+  variable quarters
+  set block [ord::get_db_block]
+  set mux ""
+  foreach inst [$block getInsts] {
+    if {[string match u_core_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
+      set mux $inst
+    }
+  }
+  if {$mux eq ""} {
+    error "trunk: no core_clk clock mux"
+  }
+  set clock_net [[$mux findITerm X] getNet]
+  set sinks {}
+  set gates {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre $iterm] x y
+    if {[string match *clkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [list $x $y $iterm]
+    } else {
+      lappend sinks [list $x $y $iterm]
+    }
+    $iterm disconnect
+  }
+
+  lassign [centre $mux] mx my
+  set groups [parts_of $sinks 2]
+  set quarter_points [lmap group $groups {middle $group}]
+  set gate_groups [lrepeat [llength $groups] {}]
+  foreach gate $gates {
+    lassign $gate x y
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach point $quarter_points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset gate_groups $best [concat [lindex $gate_groups $best] [list $gate]]
+  }
+
+  set quarter_index 0
+  foreach group $groups quarter_gates $gate_groups {
+    set feed [buffer core_clk_trunk_$quarter_index $mx $my]
+    [$feed findITerm A] connect $clock_net
+    set feed_net [[$feed findITerm X] getNet]
+    lappend quarters $feed
+    set tap_index 0
+    foreach part [parts_of $group $tap_cuts] {
+      lassign [middle $part] tx ty
+      set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
+      [$branch findITerm A] connect $feed_net
+      set tap [buffer core_clk_tap_${quarter_index}_$tap_index $tx $ty]
+      [$tap findITerm A] connect [[$branch findITerm X] getNet]
+      set tap_net [[$tap findITerm X] getNet]
+      foreach point $part {
+        [lindex $point 2] connect $tap_net
+      }
+      lappend taps $tap
+      incr tap_index
+    }
+    foreach gate $quarter_gates {
+      set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
+      [$branch findITerm A] connect $clock_net
+      [lindex $gate 2] connect [[$branch findITerm X] getNet]
+      incr tap_index
+    }
+    incr quarter_index
+  }
+  puts [format "core_clk trunk: %d sinks on %d taps, %d clock gates, %d feed and %d branch buffers" \
+    [llength $sinks] [llength $taps] [llength $gates] [llength $quarters] [expr {[llength $taps] + [llength $gates]}]]
+}
+
+# The nets that the tree builder buffers: the taps', every clock gate's output below any clock, and
+# the roots of the other clocks.
+proc trunk::tree_nets {} {
+  variable taps
+  set block [ord::get_db_block]
+  set nets [lmap tap $taps {[[$tap findITerm X] getNet] getName}]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *clkp* $name]} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[string match *__mux2* $name] && [regexp {^u_(axi|fe)_clk_mux/} [$inst getName]]} {
+      lappend nets [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  return $nets
+}
