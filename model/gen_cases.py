@@ -161,15 +161,19 @@ def frontend_case(fe_i, fe_q):
     params = Params("fe.txt")
     threshold = 12
     reset_stop = 16 * 150 + 9
-    snap_stop = 16 * 300 + 5
+    # the reset in test_mode comes with the FIFO pointers eight pairs past zero
+    test_stop = 16 * 211 + 4
+    snap_stop = 16 * 300 + 13
     final_stop = 16 * (300 + 4092 + 5) + 7
-    kept = np.r_[0:reset_stop, reset_stop + RESET_LOSS:final_stop] % len(fe_i)
+    assert (test_stop - reset_stop - RESET_LOSS) % 16 == 8
+    kept = np.r_[0:reset_stop, reset_stop + RESET_LOSS:test_stop, test_stop + RESET_LOSS:final_stop] % len(fe_i)
     i_codes, q_codes = frontend.decimate(fe_i[kept], fe_q[kept], threshold)
-    first = (snap_stop - RESET_LOSS) // 16
+    first = (snap_stop - 2 * RESET_LOSS) // 16
     words = snapshot.pack_snapshot(i_codes[first:first + snapshot.SNAPSHOT_SAMPLES],
                                    q_codes[first:first + snapshot.SNAPSHOT_SAMPLES])
     params["threshold"] = threshold
     params["reset_stop"] = reset_stop
+    params["test_stop"] = test_stop
     params["snap_stop"] = snap_stop
     params["snap_count"] = first % frontend.COUNT_MODULUS
     params["snap_t0"] = first % frontend.COUNT_MODULUS
@@ -528,9 +532,25 @@ def decoder_case():
     params["e_symbols"] = len(codes_e)
     decoder.status(params, "e_")
 
+    # F: FLIP_SYMBOLS is one more than the symbols up to the CRC pass, so the symbol after the pass
+    # would flip the pairing if it counted before the pass cleared the counter
+    message_f = message_with_fields(28, 0, [], generator)
+    codes_f = viterbi.symbol_codes(viterbi.encode(pad(20) + message_f + pad(50)), level=3)
+    unflipped = viterbi.DecoderChain(35, 0)
+    found_at = next(index for index, code in enumerate(codes_f) if unflipped.push(code) is not None)
+    config_f = ((found_at + 2) << 16) | 35
+    decoder.configure(config_f)
+    decoder.restart()
+    found = decoder.push_all(codes_f)
+    assert len(found) == 1 and found[0][0] == found_at and decoder.chain.flips == 0
+    assert len(codes_f) - found_at - 1 < found_at + 2
+    params["f_config"] = config_f
+    params["f_symbols"] = len(codes_f)
+    decoder.status(params, "f_")
+
     params.write()
     write_hex("dec_region.hex", table)
-    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c + codes_d + codes_e, digits=1)
+    write_hex("dec_symbols.hex", codes_a + codes_b + codes_c + codes_d + codes_e + codes_f, digits=1)
     write_hex("dec_queue.hex", queue_words)
     write_hex("dec_survivor.hex", survivor)
 

@@ -567,6 +567,25 @@ module columbine_dcr_tb;
     expect_reg("EVENTS after the stopped search", EVENTS, 0);
   endtask
 
+  // The clocks pass to scan_clk, which stays low, at a moment when core_clk, axi_clk and FE_CLK are
+  // all low, so that the clock muxes make no edge on the way in or out.
+  task automatic fe_reset_in_test_mode();
+    @(negedge axi_clk);
+    @(negedge core_clk);
+    #(1.0);
+    test_mode = 1'b1;
+    #(20.0);
+    fe_rst_n = 1'b0;
+    #(20.0);
+    fe_rst_n = 1'b1;
+    #(20.0);
+    @(negedge axi_clk);
+    @(negedge core_clk);
+    #(1.0);
+    test_mode = 1'b0;
+    axi_wait(1);
+  endtask
+
   // 2. front-end capture through the FIFO and decimator into the snapshot
   task automatic run_fe();
     logic [31:0] data;
@@ -629,6 +648,17 @@ module columbine_dcr_tb;
     core_wait(8);
     expect_reg("SAMPLE_COUNT across a front-end reset with FE_CLK stopped", SAMPLE_COUNT, count_held);
     expect_reg("EVENTS after a front-end reset outside a capture", EVENTS, 0);
+
+    // A second reset in test_mode with every clock stopped, when the FIFO pointers stand at eight.
+    // Only the port can reset the read side then, and a read side left out would put stale entries
+    // into the snapshot below.
+    u_fe.run_to(p("test_stop"));
+    core_wait(64);
+    reg_read(SAMPLE_COUNT, count_held);
+    fe_reset_in_test_mode();
+    core_wait(8);
+    expect_reg("SAMPLE_COUNT across a front-end reset in test_mode", SAMPLE_COUNT, count_held);
+    expect_reg("EVENTS after a front-end reset in test_mode", EVENTS, 0);
     u_fe.run_to(p("snap_stop"));
     core_wait(64);
     expect_reg("SAMPLE_COUNT before SNAP_START", SAMPLE_COUNT, p("snap_count"));
@@ -777,6 +807,17 @@ module columbine_dcr_tb;
     wait_for("stream E decoded", DECODED_BITS, 32'hFFFF_FFFF, p("e_decoded_bits"), 20000, data);
     check_decoder("stream E", "e_");
     expect_reg("stream E EVENTS", EVENTS, CRC_PASS);
+    reg_write(EVENTS, CRC_PASS);
+
+    // F: FLIP_SYMBOLS is one above the symbols up to the CRC pass, and the next symbol already waits
+    // in the FIFO. The pass must clear the flip counter before that symbol counts.
+    base += p("e_symbols");
+    reg_write(DEC_CONFIG, p("f_config"));
+    reg_write(COMMAND, DEC_RESTART);
+    inject(base, p("f_symbols"));
+    wait_for("message F decoded", DECODED_BITS, 32'hFFFF_FFFF, p("f_decoded_bits"), 20000, data);
+    check_decoder("message F", "f_");
+    expect_reg("message F EVENTS", EVENTS, CRC_PASS);
   endtask
 
   // 5. each reset alone, in mid-traffic, with an access in the first cycle after it ends
