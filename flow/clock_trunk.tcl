@@ -4,8 +4,8 @@
 # and a stage with a slow input slows the next too, so each buffer of the trunk drives one branch.
 # Beside the clock mux, four clkbuf_16 each feed the branch buffers of one quarter of the sinks, and
 # each branch buffer drives the wire to one tap, a clkbuf_16 in the middle of a sixteenth of the
-# sinks. A clock gate is a stage of its own and its trees are the deepest, so the mux drives the
-# gates' branch buffers directly. The tree builder buffers each tap's net and each gate's output down
+# sinks, or to one clock gate. The mux drives only the four feed buffers: with the gates' branch
+# buffers on it too, its delay at ss rose from 0.5 to 0.95 ns. The tree builder buffers each tap's net and each gate's output down
 # to the registers. Every cut is at the median on the longer side. The SRAM clock pins join the
 # register tree after it is built (flow/cts.tcl).
 namespace eval trunk {
@@ -167,7 +167,7 @@ proc trunk::build {} {
     }
     foreach gate $quarter_gates {
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
-      [$branch findITerm A] connect $clock_net
+      [$branch findITerm A] connect $feed_net
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
       incr tap_index
     }

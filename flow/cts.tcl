@@ -102,7 +102,8 @@ source $::env(FLOW_SDC)
 # Each trunk tap and each clock gate on the trunk roots a tree of its own, which the tree builder
 # does not balance against the others. A branch whose latest register is early by more than half a
 # buffer gets clkbuf_8 stages at its root, one a round, until every branch ends within half a stage
-# of the latest at ss.
+# of the latest branch as it was before the first round, at ss. The target stays fixed, since with
+# a moving target a branch pushed just past it made every other branch chase it (run cts-2).
 proc branch_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -138,12 +139,13 @@ proc branch_latest {} {
   return $latest
 }
 
-set step 0.15
+set step 0.21
 set added 0
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[dict values [branch_latest]]]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set latest [branch_latest]
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
   set early [dict filter $latest script {branch time} {expr {$target - $time > 0.5 * $step}}]
   if {![dict size $early]} {
     break
