@@ -4,12 +4,14 @@
 # and a stage with a slow input slows the next too, so each buffer of the trunk drives one branch.
 # Beside the clock mux, four clkbuf_16 each feed the branch buffers of one quarter of the sinks, and
 # each branch buffer drives the wire to one tap, a clkbuf_16 in the middle of a sixteenth of the
-# sinks, or to one clock gate. The mux drives only the four feed buffers: with the gates' branch
-# buffers on it too, its delay at ss rose from 0.5 to 0.95 ns. The tree builder buffers each tap's net and each gate's output down
-# to the registers. Every cut is at the median on the longer side. The SRAM clock pins join the
-# register tree after it is built (flow/cts.tcl).
+# sinks or of a smaller part where the sinks are sparse. The tree builder buffers each tap's net
+# and each gate's output down to the registers. Every cut is at the median on the longer side. The
+# clock gates' trees are the deepest, so their branch buffers hang on the mux itself, which is
+# upsized to mux2_8 for the load. The SRAM clock pins join the register tree after it is built
+# (flow/cts.tcl).
 namespace eval trunk {
-  variable tap_cuts [expr {[info exists ::env(TRUNK_TAP_CUTS)] ? $::env(TRUNK_TAP_CUTS) : 2}]
+  variable tap_cuts 2
+  variable tap_span 700
   variable cell sky130_fd_sc_hd__clkbuf_16
   variable taps {}
   variable quarters {}
@@ -95,6 +97,20 @@ proc trunk::parts_of {points cuts} {
   return $found
 }
 
+# A part whose sinks spread over more than tap_span, half the perimeter of their box, is halved
+# again, so that no tap's tree spans a sparse corner of the die.
+proc trunk::compact {points} {
+  variable tap_span
+  set limit [expr {$tap_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $limit || [llength $points] < 64} {
+    return [list $points]
+  }
+  return [concat {*}[lmap half [halves $points] {compact $half}]]
+}
+
 proc trunk::build {} {
   variable tap_cuts
   variable taps
@@ -109,6 +125,7 @@ proc trunk::build {} {
   if {$mux eq ""} {
     error "trunk: no core_clk clock mux"
   }
+  $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
   set clock_net [[$mux findITerm X] getNet]
   set sinks {}
   set gates {}
@@ -152,7 +169,11 @@ proc trunk::build {} {
     set feed_net [[$feed findITerm X] getNet]
     lappend quarters $feed
     set tap_index 0
+    set parts {}
     foreach part [parts_of $group $tap_cuts] {
+      lappend parts {*}[compact $part]
+    }
+    foreach part $parts {
       lassign [middle $part] tx ty
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
       [$branch findITerm A] connect $feed_net
@@ -167,7 +188,7 @@ proc trunk::build {} {
     }
     foreach gate $quarter_gates {
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
-      [$branch findITerm A] connect $feed_net
+      [$branch findITerm A] connect $clock_net
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
       incr tap_index
     }

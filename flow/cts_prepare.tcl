@@ -74,5 +74,7 @@ global_connect
 set tree_nets [trunk::tree_nets]
 # The tree builder splits -clk_nets at spaces and looks each name up as it stands, so the names go
 # joined, not as a Tcl list, whose braces would stay on the escaped ones.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+# Dummy loads, which the tree builder adds to even out its branches, slowed the gates' trees by a
+# tenth of a nanosecond at ss, and the branch balance after the tree does that work.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]]
 puts "tree builder nets: [llength $tree_nets]"

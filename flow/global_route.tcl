@@ -11,6 +11,15 @@ set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# clock tree rules
+# Global routing stopped in repair on a tree's root net (GRT-0183, heap underflow in 3D maze
+# routing) while the tree builder's non-default rule was on it, so the rules are taken off.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # sram pin edges
 # The global-routing cells that straddle an SRAM's pin edge have no vertical room where the macro
 # covers them, so a cell placed there cannot leave them. That row of cells is cleared by hard

@@ -1,0 +1,172 @@
+core_clk trunk
+==============
+
+The stock tree of run ``cts-1`` reached the core_clk registers 4.34 to 5.25 ns after the port at ss,
+against 3.5 ns. The placement of run ``place-2`` (56,896 cells, setup +0.457 ns at ss and hold
++0.074 ns at ff with ideal clocks, 46.5% utilization) was taken through four trunk designs, each
+timed with placement-estimated wires after the tree builder had run below the trunk, before the branch balance. The figures are
+the registers' core_clk latencies at ss, midway between early and late.
+
+The ss Liberty sets the budget. The port buffer and the clock mux take 0.7 ns, a lightly loaded
+clkbuf_16 0.3 to 0.4 ns, and a clkbuf_16 that drives several long branches 0.8 to 1.1 ns, with an
+output slew near 1 ns that slows the next stage as well:
+
+::
+
+     4    0.04    0.36    0.53    0.78 ^ u_core_clk_mux/u_mux/X (sky130_fd_sc_hd__mux2_2)
+     8    0.72    1.08    1.05    1.78 ^ core_clk_trunk_0/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.02    0.14    0.73   15.16 ^ u_corr_bank/group[3].u_gate/u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+Stage count and load per driver both count, so each later design has fewer stages and lighter
+drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - core_clk at ss
+     - Cause of the miss
+   * - stock tree (``cts-1``)
+     - 4.34 to 5.25 ns
+     - deep tree of small buffers from the middle of the south edge
+   * - binary cuts, a clkbuf_16 at every cut and a repeater every 450 um
+     - taps' outputs at 3.7 to 4.8 ns
+     - up to eleven stages before the taps
+   * - four-way cuts, one node per quarter and one tap per sixteenth
+     - 3.91 to 5.30 ns
+     - nodes driving four long branches, 0.8 and 1.1 ns each
+   * - one branch buffer per tap beside the mux, 16 taps
+     - 2.95 to 3.93 ns
+     - correlator gate trees (1,135 registers each) three stages deep below the gate
+   * - the same with 32 and with 64 taps
+     - 2.77 to 3.98 and 2.75 to 4.12 ns
+     - more branch buffers on each feed, gate trees unchanged
+
+The last design with 16 taps went into the flow (flow/clock_trunk.tcl). Beside the clock mux, four
+clkbuf_16 feeds each drive the branch buffers of one quarter of the sinks, and each branch buffer
+drives one long wire, to a tap in the middle of a sixteenth or to a clock gate. The tree builder
+buffers only below the taps and gates (``clock_tree_synthesis -clk_nets``). After the tree, each
+branch whose latest register is early gets clkbuf_8 stages at its root (flow/cts.tcl).
+
+Run ``cts-2`` also put the gates' branch buffers on the mux, which then drove twelve loads and took
+0.95 ns, and balanced each round to the latest branch of that round. A branch pushed just past the
+target became the next target, so every branch chased it:
+
+::
+
+    core_clk branch balance: 24 branches, 144 clkbuf_8 added, latest 5.001 to 5.178 ns at ss
+    clock core_clk slow: 9852 sinks, insertion 4.734 to 5.238 ns, mean 5.084
+
+Run ``cts-3`` hangs the gates' branches on the quarter feeds and balances to the latest branch as
+it stood before the first round:
+
+::
+
+    core_clk branch balance: 24 branches, 58 clkbuf_8 added, latest 3.854 to 4.051 ns at ss
+    clock core_clk slow: 9852 sinks, insertion 3.611 to 4.188 ns, mean 3.890
+    clock core_clk fast: 9852 sinks, insertion 1.387 to 1.587 ns, mean 1.492
+    clock axi_clk slow: 592 sinks, insertion 3.495 to 4.077 ns, mean 3.924
+    clock fe_clk slow: 76 sinks, insertion 1.895 to 2.617 ns, mean 2.557
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss, placement-estimated
+     - ``cts-1``
+     - ``cts-2``
+     - ``cts-3``
+     - Limit
+   * - core_clk insertion, max
+     - 5.249 ns
+     - 5.238 ns
+     - 4.188 ns
+     - 3.5 ns
+   * - core_clk skew
+     - 0.911 ns
+     - 0.504 ns
+     - 0.577 ns
+     - 0.6 ns
+   * - axi_clk mean less core_clk mean
+     - +0.462 ns
+     - +0.232 ns
+     - +0.034 ns
+     - 
+   * - hold endpoints repaired after the tree
+     - 581
+     - 969 (stopped at -0.10 ns)
+     - 718 (685 buffers)
+     - 
+
+``cts-3`` meets the skew and misses the insertion by 0.69 ns. Its latest branches were the
+correlator gates: mux 0.74 ns, feed 0.40 ns, branch wire 0.6 ns, gate 0.3 to 0.5 ns and three stages
+of the gate's tree, about 1.5 ns. Its routing stopped in global-route repair on a tree root
+(``GRT-0183 ... heap underflow during 3D maze routing``), which the tree builder's non-default rule
+caused, so flow/global_route.tcl now takes those rules off.
+
+Trials on the same placement, each timed before the branch balance, then took about 0.5 ns off the
+latest branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change over ``cts-3``'s trunk
+     - core_clk at ss
+   * - none
+     - 2.95 to 3.93 ns
+   * - no dummy loads in the gates' and taps' trees
+     - 2.91 to 3.90 ns
+   * - and the clock mux upsized from mux2_2 to mux2_8
+     - 2.68 to 3.67 ns
+   * - and a sparse sixteenth (sinks over more than 700 um) halved into more taps
+     - 2.46 to 3.76 ns, the gates now latest
+   * - and the gates' branch buffers on the mux2_8 itself
+     - 2.68 to 3.53 ns
+   * - mux without feeds, all branches on it
+     - 2.90 to 3.84 ns
+   * - eight taps, or clusters of 20 within 40 um
+     - 2.78 to 4.04, 2.50 to 3.76 ns
+
+Run ``cts-4`` takes the fifth line into the flow: 27 taps, 35 branch buffers, no dummy loads and a
+mux2_8.
+
+::
+
+    core_clk branch balance: 35 branches, 58 clkbuf_8 added, latest 3.430 to 3.612 ns at ss
+    clock core_clk slow: 9852 sinks, insertion 3.214 to 3.642 ns, mean 3.469
+    clock core_clk fast: 9852 sinks, insertion 1.247 to 1.440 ns, mean 1.347
+    clock axi_clk slow: 592 sinks, insertion 3.286 to 3.884 ns, mean 3.721
+    clock fe_clk slow: 76 sinks, insertion 1.895 to 2.611 ns, mean 2.550
+
+Hold repair after the tree found 616 endpoints and met its 0.15 ns margin with 595 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss, placement-estimated
+     - ``cts-1``
+     - ``cts-3``
+     - ``cts-4``
+     - Limit
+   * - core_clk insertion, max
+     - 5.249 ns
+     - 4.188 ns
+     - 3.642 ns
+     - 3.5 ns
+   * - core_clk skew
+     - 0.911 ns
+     - 0.577 ns
+     - 0.428 ns
+     - 0.6 ns
+   * - core_clk insertion at ff, max
+     - 2.068 ns
+     - 1.587 ns
+     - 1.440 ns
+     - 
+   * - axi_clk mean less core_clk mean
+     - +0.462 ns
+     - +0.034 ns
+     - +0.252 ns
+     - 
+
+``cts-4`` meets the skew and is 0.14 ns over the insertion limit before routing. The routed
+database (run ``route-2``) starts from ``cts-4``, and its figures decide the pending row.
