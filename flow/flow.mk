@@ -26,7 +26,7 @@ FLOW_GDS_INPUTS = $(FLOW_CONFIG)
 # detailed routing takes twice the threads of the other stages
 FLOW_ROUTE_CORES ?= 8
 
-.PHONY: synth floorplan place cts route gds signoff ci-flow ci-flow-fails flow-images flow-timing check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts route gds signoff ci-flow ci-flow-fails flow-images flow-images-final flow-timing check-floorplan check-floorplan-fails FORCE
 
 # Each stage keeps a digest of what it was built from: its own inputs and the digest of the stage
 # before it. The digest file is rewritten only when the digest changes, so make reruns a stage
@@ -114,8 +114,8 @@ signoff: $(FLOW_STAMPS)/gds.done
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	  for corner in ss ff; do \
-	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner || status=1; \
-	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner || status=1; \
+	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner || status=1; \
+	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner || status=1; \
 	  done; \
 	  $(MAKE) --no-print-directory utilization || status=1; \
 	  exit $$status
@@ -126,6 +126,13 @@ flow-images:
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/images/$(FLOW_VARIANT)_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/images.tcl > $(FLOW_LOGS)/images.log 2>&1 || { tail -20 $(FLOW_LOGS)/images.log; exit 1; }
 	@ls $(FLOW_WORK)/images/$(FLOW_VARIANT)_place*.png
+
+# pictures of the final layout
+flow-images-final:
+	@mkdir -p $(FLOW_WORK)/images
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_IMAGE=$(FLOW_WORK)/images/$(FLOW_VARIANT)_final.png FLOW_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/images.tcl > $(FLOW_LOGS)/images_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/images_final.log; exit 1; }
+	@ls $(FLOW_WORK)/images/$(FLOW_VARIANT)_final*.png
 
 # timing of the placed design at both corners
 FLOW_TIMING_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \

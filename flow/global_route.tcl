@@ -11,6 +11,24 @@ set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# overflow in incremental routes
+# Repair after global routing reroutes the nets that it changes, and those incremental routes, unlike
+# the full one, have no iterations to clear overflow. In route-2 they left one gcell one track over
+# at the SRAM pin edges (GRT-0232 inside repair, GRT-0116 after it) and stopped the flow. Every
+# route keeps such overflow for the detailed router, and each one's overflow stays in its log. The
+# repair's own routes take the setting of the last full route, and the flow's incremental routes
+# get it here.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::grt_global_route {*}$args]
+  }
+}
+
 # clock tree rules
 # Global routing stopped in repair on a tree's root net (GRT-0183, heap underflow in 3D maze
 # routing) while the tree builder's non-default rule was on it, so the rules are taken off.

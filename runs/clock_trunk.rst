@@ -125,6 +125,10 @@ latest branch:
      - 2.90 to 3.84 ns
    * - eight taps, or clusters of 20 within 40 um
      - 2.78 to 4.04, 2.50 to 3.76 ns
+   * - the fifth line with each gate moved to the middle of its registers
+     - 2.67 to 3.53 ns
+   * - the fifth line with the branch buffers driving the taps' nets, no tap buffers
+     - 2.90 to 4.09 ns
 
 Run ``cts-4`` takes the fifth line into the flow: 27 taps, 35 branch buffers, no dummy loads and a
 mux2_8.

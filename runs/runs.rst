@@ -62,3 +62,39 @@ the keep-out. A record of each run that decided something follows the table.
      - 0 (router's count)
      - 
      - routing.rst
+   * - place-2
+     - detailed placement
+     - +0.457
+     - 0
+     - +0.074
+     - 
+     - 
+     - 56,896 cells, 46.5%
+     - clock_trunk.rst
+   * - cts-2
+     - clock tree with the first trunk
+     - no setup miss
+     - 0
+     - -0.10 after repair
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - cts-3
+     - clock tree, trunk balanced to a fixed target
+     - no setup miss
+     - 0
+     - repaired
+     - GRT-0183 in repair
+     - 
+     - 
+     - clock_trunk.rst
+   * - cts-4
+     - clock tree, trunk with 27 taps and a mux2_8
+     - no setup miss
+     - 0
+     - repaired
+     - 
+     - 
+     - 59,932 cells before hold repair
+     - clock_trunk.rst
