@@ -76,4 +76,4 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # The flow's own antenna repair has no ratio margin, so flow/antennas.tcl repairs in its place.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
-export PRE_DETAIL_ROUTE_TCL = flow/legalize.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
