@@ -13,13 +13,15 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 # a routed database shows its wires too
 gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(FLOW_ROUTED)]
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+if {[info exists ::env(FLOW_ROUTED)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Blockages/*" visible true
-save_image -area $area -width 2000 $::env(FLOW_IMAGE)
+save_image -area $area -width 1400 $::env(FLOW_IMAGE)
 
 # power grid view
 gui::set_display_controls "Nets/*" visible true

@@ -74,12 +74,6 @@ from = ["u_core_rst_delay.stage[3]"]
 modes = ["func"]
 reason = "the core reset reaches the FIFO write side through a reset synchronizer in fe_clk, which asserts at once and releases on fe_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n", "fe_rst_n"]
-modes = ["shift"]
-reason = "in shift test_mode hands every reset straight to its port, which is held inactive while the chains shift"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
