@@ -98,3 +98,21 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 59,932 cells before hold repair
      - clock_trunk.rst
+   * - route-2
+     - detailed routing, antennas, fill and GDS
+     - -0.046 (func ss, 5 endpoints)
+     - -0.180
+     - +0.064 (shift: -0.121 at ss)
+     - 0
+     - 0 (router's count)
+     - 47.5% of the core less the keep-out
+     - routing.rst
+   * - signoff-1
+     - the complete sign-off run on route-2's GDS
+     - as route-2
+     - 
+     - 
+     - 
+     - 0
+     - 63,573 cells, 46.9%
+     - signoff.rst

@@ -1,0 +1,138 @@
+First sign-off run
+==================
+
+Run ``signoff-1`` was the first complete ``signoff run signoff/columbine_dcr.toml`` (every check, both
+modes, ss, tt and ff) on the GDS and final database of ``route-2``, with ``-j 10 --record``. It took 60
+minutes, most of it in KLayout's DRC. Its verdict lines:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  bench        15 of 15 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    FAIL  crossings    6 of 7 items passed, 257 s
+    PASS  grid         7 of 7 items passed, 440 s
+    PASS  parasitics   3 of 3 items passed, 560 s
+    FAIL  electrical   7 of 19 items passed, 560 s
+    PASS  corners      12 of 12 items passed, 571 s
+    FAIL  slack        38 of 42 items passed, 572 s
+    PASS  antenna      1 of 1 items passed, 606 s
+    PASS  placement    4 of 4 items passed, 634 s
+    PASS  gatesim      18 of 18 items passed, 743 s
+    PASS  macros       11 of 11 items passed, 794 s
+    PASS  exceptions   3 of 3 items passed, 911 s
+    PASS  constrained  19 of 19 items passed, 911 s
+    FAIL  clocks       11 of 13 items passed, 912 s
+    PASS  sdc          23 of 23 items passed, 915 s
+    PASS  power        5 of 5 items passed, 934 s
+    PASS  routing      5 of 5 items passed, 1158 s
+    PASS  ir           2 of 2 items passed, 1230 s
+    PASS  mutants      2 of 2 items passed, 1248 s
+    PASS  lvs          11 of 11 items passed, 2161 s
+    FAIL  rtl          5 of 6 items passed, 3045 s
+    PASS  drc          3 of 3 items passed, 3573 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL columbine_dcr (not signed off): 24 passed; failed: rtl, crossings, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and the failing items, each cut at 230 characters:
+
+::
+
+    fail other/core_rst_n: core_rst_n, axi_rst_n, fe_rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+    fail slew/func/ss_100C_1v60: 113 pins over; worst u_region/wire6917/A 2.319 ns (at most 1.5), ANTENNA_2235/DIODE 2.319 ns (at most 1.5); listed pins need set_max_transition on the design
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_region/wire6918/X 284.6 fF (at most 198.7), u_region/u_sram/dout0[2] 55.06 fF (at most 27.56)
+    fail setup/func/ss_100C_1v60: -0.046478 ns (at least 0), scan_in[6] to u_frame_sync/report_bits[68]$_DFFE_PP_/SCD; 5 of 24710 endpoints miss, by 0.1803 ns in all
+    fail hold/shift/ss_100C_1v60: -0.12063 ns (at least 0), u_fe_fifo/read_gray[1]$_DFFE_PN0N_/Q to u_fe_fifo/u_read_gray_sync/stage1[1]$_DFF_PN0_/D; 2 of 24697 endpoints miss, by 0.2199 ns in all
+    fail hold/shift/tt_025C_1v80: -0.071633 ns (at least 0), u_fe_fifo/read_gray[1]$_DFFE_PN0N_/Q to u_fe_fifo/u_read_gray_sync/stage1[1]$_DFF_PN0_/D; 2 of 24697 endpoints miss, by 0.1306 ns in all
+    fail hold/shift/ff_n40C_1v95: -0.044695 ns (at least 0), u_fe_fifo/read_gray[1]$_DFFE_PN0N_/Q to u_fe_fifo/u_read_gray_sync/stage1[1]$_DFF_PN0_/D; 2 of 24697 endpoints miss, by 0.08034 ns in all
+    fail registers: 397 of 11135 registers' next states differ from the RTL: u_trk0.early_i[10], u_trk0.early_i[11], u_trk0.early_i[12], u_trk0.early_i[13], u_trk0.early_i[14] and 392 more
+
+The slew and capacitance items at tt, at ff and in shift mode are left out above. The clock check's
+two failing items were printed only in report.json: ``slew/func/tt_025C_1v80`` and
+``slew/shift/tt_025C_1v80``, 157.51 ps (at most 150) at one clock pin.
+
+The crossings check failed on one configuration entry. Shift mode now holds the resets inactive by
+case analysis, so the entry that named them for shift matched nothing. Without it, ``signoff run
+--only crossings`` passed 7 of 7 items on the same database.
+
+The electrical misses sit on long nets around ``u_region``. ``u_region/wire6917``, a buffer that the
+repair after global routing added, drives a net whose antenna diode came later, and reaches 2.319 ns
+at ss against 1.5 ns. The SRAM output ``u_region/u_sram/dout0[2]`` drives 55 fF against its 27.56 fF
+limit, and the SRAM's wmask0 pins see up to 0.194 ns at tt against the 0.06 ns that the run-time view
+states. The setup miss (-0.046 ns on 5 endpoints at ss) is on ``scan_in[6]`` in func mode, whose
+10 ns budget on core_clk is the project's own, and the hold miss in shift (-0.121 ns on 2 endpoints at
+ss) is from the falling-edge ``u_fe_fifo/read_gray[1]`` into its synchronizer, both on ``scan_clk``.
+All are repairs on extracted wires, for a scripted ECO on the routed database, which this run did not
+include.
+
+The clock check failed on the slew at one clock pin at tt, 157.5 ps against 150 ps at
+``u_reg_bank/ch_start_count[8]``, the end of an axi_clk leaf, in both modes. Every port register lay
+within its clock's bound of the mean arrival.
+
+The rtl check found 397 of 11,135 registers whose next state differs from the RTL, all in the four
+tracking channels (``early_i``, ``early_q`` and ``sum_digit[3]`` to ``[5]``), next to 217 registers
+of the same accumulators that it could not pair with the RTL, since synthesis re-encoded them. The
+bench passes on the synthesized and the final netlist (gatesim, 18 of 18, with ``test=trk`` comparing
+every dump with the model), and the final netlist was proved equal to the synthesized one (equiv).
+No proof of those registers against the RTL was made in this run.
+
+The run's main figures went to runs/signoff.csv (``--record``): 63,573 placed cells, 46.9%
+utilization, 118.9 mW at the workload (46.0 mW of it the SRAMs as the configuration counts them),
+0.089% static drop, 2.91 m of wire.
+
+Project scripts on route-2
+--------------------------
+
+Each script read ``6_final.odb`` of ``route-2`` and, for timing, the flow's ``6_final.spef``
+(OpenRCX with the kit's maximum rules), through the targets that ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Figures
+   * - lane skew, ss (``make lane-skew CORNER=ss``)
+     - PASS
+     - data minus clock -0.108 to +0.764 ns, lanes within 0.029 ns
+   * - lane skew, ff
+     - PASS
+     - -0.057 to +0.171 ns, lanes within 0.011 ns
+   * - clock tree, ss (``make clock-tree CORNER=ss``)
+     - FAIL
+     - core_clk 3.127 to 3.860 ns, skew 0.734 ns; axi_clk mean +0.492 ns from core_clk's;
+       fe_clk at most 2.243 ns
+   * - clock tree, ff
+     - PASS
+     - core_clk 1.195 to 1.640 ns, skew 0.444 ns; axi_clk mean +0.193 ns; fe_clk at most 0.843 ns
+   * - floorplan check (``make check-floorplan``)
+     - PASS
+     - 23 items, 47.5% utilization after routing, chains of 1,313 and 1,314 flops, no met5 signal
+       wire, nothing in the keep-out
+   * - scan shift simulation (``make scan-sim``) on ``6_final.v``
+     - PASS
+     - every chain shifted, 0 wrong bits
+   * - four-state reset check (``make xcheck``)
+     - PASS
+     - 400 cycles, no unknown control output
+   * - utilization (``make utilization``, on the floorplan)
+     - PASS
+     - 45.96% of the core less the keep-out, against 46% +- 1
+
+The clock tree's late arrivals carry the SDC's 5% derate. With extracted wires the gated tracking
+branches came out later than the placement estimate, so the skew that ``cts-4`` met (0.449 ns at ss)
+grew to 0.734 ns, and the insertion rose from 3.827 to 3.860 ns. Both stand in signoff/pending.
+
+The floorplan check counts a port register only where at most the port's own buffer stands between
+it and the pin. After repair some port nets carry a second buffer, so the routed database showed 39
+port registers against 109 on the placed one, and the registers behind two buffers were not measured
+by this run.
