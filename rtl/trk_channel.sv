@@ -49,7 +49,9 @@ module trk_channel (
   logic        prompt_chip;
   logic        late_chip;
 
-  logic [8:0]  sum_digit [12];
+  // Packed, so that every ring digit stays a register of its own. Synthesis took the unpacked
+  // array for a memory and widened it to 18-bit words, which renamed the registers.
+  logic [11:0][8:0] sum_digit;
   logic        sum_carry;
   logic [7:0]  carrier_byte [4];
   logic [7:0]  code_byte [4];

@@ -72,3 +72,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4180
+
+# the outline at RTL freeze: 2,977.12 x 1,932 um, 46% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 5760000
