@@ -285,8 +285,34 @@ result [expr {$westernmost eq "fe_rst_n"}] pin_fe_rst_n "westernmost south pin i
 result 1 pins "[llength [$block getBTerms]] ports checked against their edges"
 
 # port registers
-# Each register that a port feeds or that drives a port, through at most its buffer, lies within 50 um
-# of the pin. Clocks, asynchronous resets and the static test controls have no port register.
+# Each register that a port feeds or that drives a port, through any chain of buffers, inverters and
+# delay cells, lies within 50 um of the pin. Clocks, asynchronous resets and the static test controls
+# have no port register.
+# The check reads no Liberty, so a cell with exactly one signal input and one signal output is taken
+# as a buffer, an inverter or a delay cell.
+proc repeater {master} {
+  global repeaters
+  if {![info exists repeaters($master)]} {
+    set inputs 0
+    set outputs 0
+    set others 0
+    if {![$master isBlock] && ![$master isSequential]} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        switch [$mterm getIoType] {
+          INPUT {incr inputs}
+          OUTPUT {incr outputs}
+          default {incr others}
+        }
+      }
+    }
+    set repeaters($master) [expr {$inputs == 1 && $outputs == 1 && $others == 0}]
+  }
+  return $repeaters($master)
+}
+
 set exempt {core_clk axi_clk FE_CLK scan_clk core_rst_n axi_rst_n fe_rst_n test_mode scan_en}
 set far {}
 set registers 0
@@ -298,21 +324,32 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set pin_x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
   set pin_y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+
+  # forward from an input pin to the loads, backward from an output pin to its driver
   set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match {*__*buf*} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
-    }
-  }
-  foreach other $nets {
-    if {$other eq "NULL"} {
+  set visited {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited $net]} {
       continue
     }
-    foreach iterm [$other getITerms] {
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
-      set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {![[$inst getMaster] isSequential] || !$wanted} {
+      if {[repeater [$inst getMaster]]} {
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+        continue
+      }
+      if {![[$inst getMaster] isSequential]} {
         continue
       }
       incr registers

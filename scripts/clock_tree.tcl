@@ -162,6 +162,65 @@ if {[llength $failures] == 0} {
   }
 }
 
+# parasitics on the clock nets
+# A clock net that the parasitics miss, for instance one whose SPEF name the reader cannot resolve, is
+# timed with no wire at all after a mere warning, so every such net fails the check.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set block [ord::get_db_block]
+set section ""
+set expected {}
+set listed {}
+set unannotated {}
+set partial {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set expected $section $count
+    dict set listed $section 0
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict incr listed $section
+    set iterm [$block findITerm $name]
+    set bterm [$block findBTerm $name]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } elseif {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      error "clock tree: driver $name of the parasitic annotation report is not in the database"
+    }
+    set driver_net [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[dict exists $clock_nets $driver_net]} {
+      if {$section eq "unannotated"} {
+        lappend unannotated $driver_net
+      } else {
+        dict set partial $driver_net {}
+      }
+    }
+  } elseif {$section eq "partially unannotated" && [regexp {^  (\S+)$} $line -> name]} {
+    if {[dict exists $partial $driver_net]} {
+      dict lappend partial $driver_net $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "clock tree: unexpected line in the parasitic annotation report: $line"
+  }
+}
+if {[dict size $expected] != 2 || $expected ne $listed} {
+  error "clock tree: the parasitic annotation report lists $listed drivers against its counts $expected"
+}
+puts [format "clock tree: %d clock nets, %d without parasitics, %d with load pins missing" \
+  [dict size $clock_nets] [llength $unannotated] [dict size $partial]]
+foreach net $unannotated {
+  lappend failures "no parasitics on clock net $net"
+}
+dict for {net loads} $partial {
+  lappend failures "no parasitics on clock net $net to [join $loads {, }]"
+}
+
 # verdict
 foreach failure $failures {
   puts "clock tree: FAIL $failure"

@@ -44,4 +44,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# a port register behind two or more buffers moved 200 um from its pin
+set moved ""
+foreach bterm [$block getBTerms] {
+  if {$moved ne "" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  set buffers 0
+  while {$driver ne "NULL" && [regexp {__(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    incr buffers
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || $buffers < 2 || ![[[$driver getInst] getMaster] isSequential]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  if {abs([$cell xMin] - [$pin xMin]) + abs([$cell yMin] - [$pin yMin]) > 40000} {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[$cell xMin] > 250000 ? [$cell xMin] - 200000 : [$cell xMin] + 200000}] [$cell yMin]
+  set moved "[$inst getName] of [$bterm getName] behind $buffers buffers"
+}
+if {$moved eq ""} {
+  error "no port register behind two or more buffers"
+}
+puts "moved $moved"
+
 write_db $::env(BAD_ODB)
