@@ -153,7 +153,23 @@ def tracking_case(fe_i, fe_q):
     params["control"] = (0xF << 8) | (loop_enable << 12)
     params["stop"] = delivered
     params["sample_count"] = len(i_codes) % frontend.COUNT_MODULUS
-    channel_params(params, "", i_codes, q_codes, loop_enable)
+    dumps = channel_params(params, "", i_codes, q_codes, loop_enable)
+
+    # The selector is pointed at channel 0 between its first two dumps, so the first sum that it
+    # takes after reset is of an odd epoch, with no earlier sum to pair. FLIP_SYMBOLS at 1 makes
+    # FLIPS count every symbol that reaches the decoder.
+    first_channel = 3
+    switch = (dumps[0][0].sample_index + dumps[0][1].sample_index) // 2
+    assert all(dump.sample_index > switch for dump in dumps[first_channel])
+    taken = [dump for dump in dumps[0] if dump.sample_index > switch]
+    assert taken[0].epoch & 1
+    dec_config = 1 << 16 | 0x30
+    chain = viterbi.DecoderChain(dec_config & 0xFF, dec_config >> 16)
+    chain.run(cb.symbols.SymbolSelector().run(taken))
+    params["dec_config"] = dec_config
+    params["dec_first_channel"] = first_channel
+    params["dec_switch"] = frontend.DECIMATION * switch
+    params["flips"] = chain.flips
     params.write()
 
 

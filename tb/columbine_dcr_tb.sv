@@ -673,7 +673,8 @@ module columbine_dcr_tb;
     window_compare("captured snapshot", 0, SNAPSHOT, 0, 819);
   endtask
 
-  // 3. four channels started at a count, one loop update each, against the model
+  // 3. four channels started at a count, one loop update each, against the model, and the symbol
+  // selector from the first sum that it takes after reset
   task automatic run_trk();
     logic [31:0] control;
     logic [31:0] epochs;
@@ -685,17 +686,27 @@ module columbine_dcr_tb;
 
     control = p("control");
     configure_channels();
-    reg_write(CONTROL, control);
+    reg_write(DEC_CONFIG, p("dec_config"));
+    reg_write(CONTROL, control | DEC_ENABLE | (p("dec_first_channel") << 4));
     reg_write(COMMAND, 32'hF0);
     u_fe.align();
     core_wait(64);
-    reg_write(CONTROL, control | FE_ENABLE);
+    reg_write(CONTROL, control | DEC_ENABLE | (p("dec_first_channel") << 4) | FE_ENABLE);
+
+    // The selector takes channel 0 from its second dump, the first sum that it sees after reset, so
+    // no symbol can pair with it. FLIP_SYMBOLS is 1, and FLIPS counts the symbols. A dump still
+    // waiting for the selector when core logic enters reset must not pair with this one either, but
+    // no cycle is given for the selector's steps, so no run can place a core reset in the few cycles
+    // that such a dump waits.
+    u_fe.run_to(p("dec_switch"));
+    reg_write(CONTROL, control | DEC_ENABLE | FE_ENABLE);
     u_fe.run_to(p("stop"));
     core_wait(200);
 
     expect_reg("SAMPLE_COUNT", SAMPLE_COUNT, p("sample_count"));
     expect_reg("TRK_RUNNING", STATUS, 32'hF00, 32'hF00);
     check_channels("tracking");
+    expect_reg("FLIPS, one a symbol from channel 0", FLIPS, p("flips"));
 
     // a channel stops at its next sample once its TRK_ENABLE bit clears
     reg_read(ch_status(3, 0), epochs);
@@ -727,6 +738,11 @@ module columbine_dcr_tb;
     window_load(0, REGION_TABLE, 0, 256);
     window_compare("region table", 0, REGION_TABLE, 0, 256);
     reg_write(CONTROL, DEC_ENABLE | DEC_INJECT);
+
+    // DECODED_BITS is read up to a few thousand bits. Its bit 17 first rises after 131,072 bits, over
+    // four million core cycles even at one bit every 32 cycles. Only bounds are given for the
+    // decoder's pace, so a decoder that takes the symbol after its first step a cycle early gives
+    // the same results at the ports.
 
     // A: a full-scale report that matches entry 5; wake_irq only once the queue shows it
     reg_write(DEC_CONFIG, p("a_config"));
