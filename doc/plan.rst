@@ -413,6 +413,76 @@ alone leaves no stale event behind. A bus reset withdraws the request, and the c
 acknowledgement. A core reset drops the acknowledgement, and the bus side, which sees the core reset
 before core logic enters it, answers its request with ``SLVERR`` and withdraws it.
 
+Size
+----
+
+``NUM_CORRELATORS`` is 64, the smallest value that the requirements accept. The planned size is that
+of run ``route-2`` at this value: 55,418 standard cells in its synthesized netlist and 63,573 placed,
+taps, fill and decap aside. Of the placed cells 59,217 are logic cells and 4,356 are antenna diodes.
+The requirements estimated 37,000 placed cells. The table was printed by ``scripts/cell_count.tcl``
+from the run's synthesized netlist, which keeps one module for each unit instance, and its final
+database::
+
+   NETLIST=1_2_yosys.v ODB=6_final.odb openroad -exit scripts/cell_count.tcl
+
+Each module is counted over all its instances, without its submodules. The SRAM macros are not
+counted, flops are those of the netlist before scan replacement, and the share is of the synthesized
+cells.
+
+=====================  ================================================  ======  ======  ======  ======
+Module                 Instances                                         Cells   Flops   Share   Placed
+=====================  ================================================  ======  ======  ======  ======
+``correlator``         ``u_corr_bank.group[*].lane[*].u_correlator``     22,784   4,480   41.1%  22,157
+``trk_channel``        ``u_trk*``                                         7,694   1,828   13.9%   7,837
+``mem_window``         ``u_mem_window``                                   4,387      88    7.9%   4,538
+``loop_filter``        ``u_loop_filter``                                  3,180     474    5.7%   3,216
+``power_unit``         ``u_power``                                        2,847     386    5.1%   2,847
+``reg_bank``           ``u_reg_bank``                                     2,724     476    4.9%   2,764
+``acq_ctrl``           ``u_acq``                                          2,404     501    4.3%   2,418
+``viterbi_acs``        ``u_viterbi_acs``                                  1,962     679    3.5%   2,067
+``region_match``       ``u_region_match``                                 1,471      79    2.7%   1,421
+``msg_queue``          ``u_msg_queue``                                    1,065     144    1.9%   1,049
+``frame_sync``         ``u_frame_sync``                                     858     354    1.5%     906
+``snapshot_ctrl``      ``u_snapshot``                                       810     169    1.5%     804
+``viterbi_traceback``  ``u_viterbi_traceback``                              754     129    1.4%     746
+``symbol_select``      ``u_symbol_select``                                  707     128    1.3%     730
+``fe_decimator``       ``u_fe_decimator``                                   643      90    1.2%     665
+``axi_slave``          ``u_axi_slave``                                      454     113    0.8%     669
+``fe_fifo``            ``u_fe_fifo``                                        274      70    0.5%     283
+``sram_512x32``        ``u_msgq``, ``u_pmap*``, ``u_snap*``, ``u_surv``     216     192    0.4%   1,018
+``corr_bank``          ``u_corr_bank``                                       61      60    0.1%     266
+``sram_256x32``        ``u_region``                                          36      32    0.1%     286
+``columbine_dcr``      top level                                             14       0    0.0%   2,436
+smaller modules                                                              73      36    0.1%      94
+antenna diodes                                                                                    4,356
+total                                                                    55,418  10,508  100.0%  63,573
+=====================  ================================================  ======  ======  ======  ======
+
+The smaller modules, with their instances, are ``clock_gate`` (8), ``clock_mux`` (3), ``fe_capture``
+(1), ``reset_delay`` (1), ``reset_sync`` (3), ``reset_sync_async`` (2), ``sync_2ff`` (2).
+
+A correlator has 356 cells, 70 of them flops, so the bank with its four clock gates has 22,849 cells
+and the rest of the design 32,569. Within the estimate, the rest leaves room for 12 correlators before
+placement adds a cell, so no accepted count can meet it. Placement adds 3,799 logic cells. The top
+level gains 2,422 (clock tree, port and repair buffers, hold delays, lockup latches) and the SRAM
+wrappers 1,052 (pin drivers, buffers, tie cells), while the correlators lose 627, because global
+placement removes the buffers of synthesis and repair puts back only those that the loads need.
+
+The first synthesis is reproduced exactly, with 47,604 cells flattened and 48,126 with hierarchy at
+96 correlators, the seven SRAMs included, by yosys's generic script (``synth``, ``dfflibmap``,
+``abc`` with the typical Liberty) on the RTL of commit 50d3ff0. Flattened at 64 correlators, the same
+script gives 39,131 standard cells, 16,287 fewer than the flow. Measured one change at a time at 64,
+the RTL changes up to the freeze remove 257 cells, the flow's synthesis script adds 13,850, nearly all
+of them from its ABC script (``ABC_AREA=1``, with buffering and sizing against a 6.6 ns target), its
+Kogge-Stone adders add 562, and the kept hierarchy adds 2,132, since ABC then maps each module on
+its own. The ABC script maps to small cells, mostly nand2, inv and o21ai, where the generic
+script uses mux2, a21oi and xnor2, so it raises the cell count by 36% and the cell area by only 4.4%.
+Over all four changes the cell area at the typical corner grows from 435,395 to 477,364 um2, by 9.6%,
+against 41.6% for the count. Counts also move when unrelated RTL changes. The flow's synthesis of
+commit bbb6566, in which only the tracking channels' digit ring changed, gives 55,483 cells, and units
+with unchanged RTL move by up to 3%. The run record Cell count against the plan gives the commands
+and each step's figures.
+
 Floorplan
 ---------
 

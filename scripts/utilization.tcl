@@ -3,7 +3,7 @@
 set target 46.0
 set tolerance $::env(TOLERANCE)
 set keepout_size 300.0
-set planned_cells 37000
+set planned_cells 63573
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
