@@ -1,21 +1,32 @@
 Columbine-DCR integration notes
 ===============================
 
-Columbine-DCR is delivered as a hard block, ``columbine_dcr``, with its GDS, LEF, Liberty views at
-the slow and fast corners, the gate-level netlist, parasitics and the constraints of both modes. This
-note gives what the chip must provide around it. The pins, registers and reset behaviour are in the
-interface document.
+Columbine-DCR is delivered as a hard block, ``columbine_dcr``, in sky130hd with seven SRAM macros.
+Chip integration receives its GDS, a LEF abstract, Liberty models at the slow and fast corners, the
+netlist with and without supply pins, parasitics at both corners and the constraints of both modes.
+This note gives what the chip must provide around the block and the figures it was built against.
+What is seen at the pins and in the registers is specified in the interface document
+(Columbine-DCR interface).
 
-Placement and pins
-------------------
+The block is not signed off yet. Run ``signoff-1``, the complete sign-off on the routed database of
+run ``route-2``, ended in SIGNOFF FAIL, so every figure below is taken from ``route-2`` or
+``signoff-1`` and is named with its run. The figures of the final run will replace them.
 
-The block is a rectangle, wider east to west, with a 300 by 300 um keep-out at its northwest corner
-for the RF synthesizer PLL. The keep-out holds no cells, no routing on met1 to met5 and no straps, so
-the PLL and its own wiring can be placed there. ``FE_CLK`` and ``FE_D`` are on the west edge just south
-of the keep-out, so the front end's forwarded clock and data arrive with little routing. The AXI4-Lite
-pins and ``wake_irq`` are on the east edge. The clocks, resets, ``test_mode``, ``scan_en`` and the
-scan pins are on the south edge, with ``core_clk`` and ``axi_clk`` in the middle and ``fe_rst_n``
-westernmost.
+Outline and pins
+----------------
+
+The outline is 2,977.12 by 1,932 um with its origin at the southwest corner, and the core is
+19.78 to 2,957.34 um east and 19.04 to 1,912.16 um north. The 300 by 300 um keep-out for the RF
+synthesizer PLL is the northwest corner of the outline, from (0, 1,632) to (300, 1,932) um. The
+block places no cell, no signal or clock wire on met1 to met5 and no supply strap in it. In the GDS
+of ``route-2`` the keep-out holds only the outline boundary and a placement-blockage marker on layer
+14/0, which no mask uses.
+
+``FE_CLK`` and ``FE_D[2:0]`` are on the west edge just south of the keep-out, so that the forwarded
+clock and data of the front end arrive with little routing. The AXI4-Lite pins and ``wake_irq`` are
+on the east edge above ``u_region``. The clocks, resets, ``test_mode``, ``scan_en`` and the scan pins
+are on the south edge, with ``core_clk`` and ``axi_clk`` in the channel nearest the middle and
+``fe_rst_n`` westernmost. The LEF abstract gives every pin position.
 
 Clocks
 ------
@@ -24,61 +35,368 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Port
      - Source
      - Relation
    * - ``core_clk``
-     - chip PLL, 78 MHz
-     - the block's reference; insertion at most 3.5 ns so that it balances with the baseband neighbors
+     - ``core_clk``
+     - chip PLL, 78 MHz (12.820 ns)
+     - the block's main clock
    * - ``axi_clk``
-     - the chip's divide-by-two of ``core_clk``
-     - rising edges aligned with ``core_clk`` at the pins; the block times the two together both ways
-   * - ``FE_CLK``
-     - forwarded by the RF front end's ADC, 32.736 MHz
+     - ``axi_clk``
+     - the chip's divide-by-two of ``core_clk`` (25.640 ns)
+     - rising edges aligned with those of ``core_clk`` at the pins, timed with it both ways
+   * - ``fe_clk``
+     - ``FE_CLK``
+     - forwarded by the RF front end's ADC, 32.736 MHz (30.547 ns)
      - asynchronous to the others
    * - ``scan_clk``
-     - tester, 25 MHz
-     - used in scan shift only
+     - ``scan_clk``
+     - tester, 25 MHz (40.0 ns)
+     - scan shift only
 
 The chip must deliver ``axi_clk`` with its rising edges aligned to those of ``core_clk`` at the
-block's pins, within the 0.8 ns of uncertainty that the block's constraints allow between them. The
-block's clock muxes select ``scan_clk`` for every tree when ``test_mode`` is 1.
+block's pins. The block's constraints allow 0.8 ns of setup and 0.05 ns of hold uncertainty between
+the two, and any misalignment at the pins comes out of that. Each functional clock passes a clock
+mux at its root that selects ``scan_clk`` when ``test_mode`` is 1.
 
-Front-end timing
-----------------
+Clock arrivals
+~~~~~~~~~~~~~~
 
-``FE_D[2:0]`` carries I on the rising edge of ``FE_CLK`` and Q on the falling edge, and each lane must
-be stable from 3.0 ns before to 3.0 ns after every edge at the block's pins. The block matches each
-lane's internal delay to its capture clock, so the chip should route the three lanes and ``FE_CLK``
-with equal lengths to the pins.
+Registers on the chip side of a port should be clocked near the block's mean arrival of the same
+clock, since the port budgets below count from it. The table gives the arrival of each clock at its
+sinks, from the clock pin to every register, latch and SRAM clock pin. The figures are late arrivals
+with the constraints' 5% derate, from the project's clock tree script on the final database and
+extracted parasitics of ``route-2`` (OpenRCX with the kit's maximum rules at both corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Least
+     - Greatest
+     - Mean
+     - Run
+   * - ``core_clk``
+     - 9,852
+     - ss_100C_1v60
+     - 3.127 ns
+     - 3.860 ns
+     - 3.443 ns
+     - ``route-2``
+   * - ``core_clk``
+     - 9,852
+     - ff_n40C_1v95
+     - 1.195 ns
+     - 1.640 ns
+     - 1.337 ns
+     - ``route-2``
+   * - ``axi_clk``
+     - 592
+     - ss_100C_1v60
+     - 3.498 ns
+     - 4.156 ns
+     - 3.936 ns
+     - ``route-2``
+   * - ``axi_clk``
+     - 592
+     - ff_n40C_1v95
+     - 1.366 ns
+     - 1.626 ns
+     - 1.530 ns
+     - ``route-2``
+   * - ``fe_clk``
+     - 76
+     - ss_100C_1v60
+     - 1.646 ns
+     - 2.243 ns
+     - 2.191 ns
+     - ``route-2``
+   * - ``fe_clk``
+     - 76
+     - ff_n40C_1v95
+     - 0.582 ns
+     - 0.843 ns
+     - 0.820 ns
+     - ``route-2``
+
+The ``core_clk`` insertion of 3.860 ns and skew of 0.734 ns at ss exceed the specification's 3.5 ns
+and 0.6 ns, and the ``axi_clk`` mean lies 0.492 ns after the ``core_clk`` mean at ss (0.193 ns at ff)
+instead of on it. Both are listed as open in signoff/pending. The least ``fe_clk`` arrivals are the six
+capture flops, which are clocked from their own buffer after the clock mux, outside tree balancing.
+The greatest is the lockup latch ``scan_lockup_4_3``. The FE lane skew of ``route-2`` is -0.108 to
++0.764 ns at ss and -0.057 to +0.171 ns at ff, with the lanes within 0.029 and 0.011 ns of each other.
+
+Port budgets
+------------
+
+An input delay is the time that the chip may take outside the block after the clock edge, and an
+output delay is the time that the chip needs outside the block before the next edge. Except on
+``FE_D``, the edge is the clock's arrival at the register nearest its mean arrival (the
+``at_mean_arrival`` reference of the constraints), not the edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Max
+     - Min
+     - Counted from
+   * - ``FE_D[2:0]``, inputs
+     - func
+     - ``fe_clk``, rising and falling edges
+     - 12.274 ns
+     - 3.0 ns
+     - the ``FE_CLK`` edge at the pin
+   * - ``s_axi_*`` inputs
+     - func
+     - ``axi_clk``
+     - 11.5 ns
+     - 0.0 ns
+     - ``axi_clk`` mean arrival
+   * - ``s_axi_*`` outputs
+     - func
+     - ``axi_clk``
+     - 11.5 ns
+     - 0.0 ns
+     - ``axi_clk`` mean arrival
+   * - ``wake_irq``, output
+     - func
+     - ``core_clk``
+     - 5.1 ns
+     - 0.0 ns
+     - ``core_clk`` mean arrival
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - func
+     - ``core_clk``
+     - 10.0 ns
+     - 0.0 ns
+     - ``core_clk`` mean arrival
+   * - every port except the clocks, ``test_mode``, ``scan_en`` and the resets
+     - shift
+     - ``scan_clk``
+     - 10.0 ns
+     - 0.0 ns
+     - ``scan_clk`` mean arrival
+   * - ``core_rst_n``, ``axi_rst_n``, ``fe_rst_n``
+     - func
+     - none
+     - 10.0 ns inside the block
+     - no hold check
+     - the pin, clock latency ignored
+
+The ``FE_D`` maximum is half the ``fe_clk`` period less the 3.0 ns of stable data that the front end
+guarantees after each edge, rounded up (15.274 - 3.0 ns), on both edges. The chip should route
+``FE_CLK`` and the three ``FE_D`` lanes with matched delays, so that the window of 3.0 ns before and
+after every edge holds at the block's pins. The scan ports keep the shift budget against ``core_clk``
+in functional mode, since the first and last flop of each chain are functional ``core_clk`` flops.
+In scan shift every functional port is timed as well, because the scan flops keep their D checks
+while ``scan_en`` is 1.
+
+Inputs are driven by a sky130_fd_sc_hd__buf_4 and outputs load 10 fF in both modes. Uncertainty is
+0.4 ns (``core_clk``), 0.8 ns (``axi_clk`` and between the two), 0.6 ns (``fe_clk``) and 0.4 ns
+(``scan_clk``) for setup, and 0.05 ns for hold. Cell and wire delays take a 5% derate, and the SRAMs'
+own delays 10%. ``test_mode`` and ``scan_en`` are held at 0 in functional mode and at 1 in shift mode,
+and the resets at 1 in shift mode.
 
 Resets
 ------
 
-Each domain has its own active-low reset. ``core_clk`` and ``axi_clk`` must both run while
-``core_rst_n`` or ``axi_rst_n`` is asserted, and each reset must be held for at least four ``axi_clk``
-cycles. ``fe_rst_n`` may be asserted while ``FE_CLK`` is stopped. The resets may be asserted and
-released in any order. The block synchronizes each one itself, and its reset inputs are timed only by
-a bound on their internal routing.
+Each clock domain has its own active-low reset, and the three may be asserted and released in any
+order. ``core_rst_n`` and ``axi_rst_n`` pass two plain flops in their own clock, on assertion as on
+release, so they act only while their clock runs. ``fe_rst_n`` asserts the front end at once and
+releases it after two ``FE_CLK`` rising edges, but the FIFO's read side takes it through two plain
+``core_clk`` flops. A pulse shorter than one ``core_clk`` cycle can therefore reset the FIFO's write
+pointer without its read pointer.
 
-Bus
----
+.. list-table::
+   :header-rows: 1
 
-The slave serves one AXI4-Lite transfer at a time and has no protection levels, so ``AWPROT`` and
-``ARPROT`` are not connected. Its inputs are timed with 11.5 ns of external delay and its outputs with
-11.5 ns, against ``axi_clk``. ``wake_irq`` is a register output with 5.1 ns of external delay against
-``core_clk``, and stays high until software clears the ``WAKE`` event.
+   * - Reset
+     - Minimum assertion
+     - Clocks that must run meanwhile
+   * - ``core_rst_n``
+     - four ``axi_clk`` cycles (102.6 ns)
+     - ``core_clk`` and ``axi_clk``
+   * - ``axi_rst_n``
+     - four ``axi_clk`` cycles (102.6 ns)
+     - ``core_clk`` and ``axi_clk``
+   * - ``fe_rst_n``
+     - two ``core_clk`` cycles (25.6 ns)
+     - ``core_clk``, while ``FE_CLK`` may be stopped
 
-Power
------
-
-The block's supply pins are its horizontal met5 straps of ``VPWR`` and ``VGND``, on the chip grid's
-layer. The chip grid must connect to them along their length. Signal routing inside the block uses
-met1 to met4 only. The block's own static drop, with every SRAM drawing 2.5 mA, is counted within the
-3% limit of each rail, and the chip's share of the drop adds to it.
+The chip's reset controller can hold all three for the same four ``axi_clk`` cycles. The bus slave
+takes no transfer while the bus or core logic is in reset, and the interface document (Clocks and
+resets) gives the cycles from each reset's release to the first accepted transfer. The reset inputs
+are timed only by the 10.0 ns bound on their buffered routes to the synchronizers.
 
 Scan
 ----
 
-Every flop is a scan flop, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted by
-``scan_clk`` with ``test_mode`` and ``scan_en`` at 1. Each chain starts and ends on a ``core_clk``
-flop. In functional use ``test_mode`` and ``scan_en`` must be tied to 0.
+Every flop is a scan flop, in eight chains from ``scan_in[n]`` to ``scan_out[n]``, each of which
+starts and ends on an ungated ``core_clk`` flop next to its pin. Shift runs with ``test_mode`` and
+``scan_en`` at 1, the three resets held at 1 and ``scan_clk`` at 25 MHz. In functional use
+``test_mode`` and ``scan_en`` must be tied to 0. Only shift is constrained and signed off, so capture
+timing is not covered by the views.
+
+The chains below are those of ``route-2`` (the flow's scan chain table and flow/scan.tcl). A position
+counts flops from the head, at 0. A lockup latch (sky130_fd_sc_hd__dlxtn_1) sits between two flops
+where the chain passes to another clock tree or from a rising-edge to a falling-edge flop, is clocked
+by the flop before it and adds no shift cycle. The longest chain needs 1,314 shift cycles. The scan
+shift simulation (``make scan-sim``) shifted every chain of the ``route-2`` netlist with no wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Head (position 0)
+     - Tail
+     - Lockup latches
+   * - 0
+     - 1,314
+     - ``u_power/square[15]``
+     - ``u_frame_sync/report_bits[160]``
+     - none
+   * - 1
+     - 1,313
+     - ``u_power/square[16]``
+     - ``u_frame_sync/report_bits[191]``
+     - none
+   * - 2
+     - 1,314
+     - ``u_frame_sync/report_bits[190]``
+     - ``u_frame_sync/report_bits[159]``
+     - none
+   * - 3
+     - 1,313
+     - ``u_frame_sync/report_bits[164]``
+     - ``u_frame_sync/report_bits[165]``
+     - ``scan_lockup_3_0`` between 351 and 352 (``core_clk`` to ``axi_clk``), ``scan_lockup_3_1``
+       between 942 and 943 (``axi_clk`` to ``core_clk``)
+   * - 4
+     - 1,314
+     - ``u_frame_sync/report_bits[192]``
+     - ``u_frame_sync/report_bits[195]``
+     - ``scan_lockup_4_2`` between 45 and 46 (``core_clk`` to ``fe_clk``), ``scan_lockup_4_3``
+       between 116 and 117 (``fe_clk`` rising to falling edge), ``scan_lockup_4_4`` between 119 and
+       120 (``fe_clk`` to ``core_clk``)
+   * - 5
+     - 1,313
+     - ``u_frame_sync/report_bits[69]``
+     - ``u_frame_sync/report_bits[32]``
+     - none
+   * - 6
+     - 1,314
+     - ``u_frame_sync/report_bits[68]``
+     - ``u_frame_sync/report_bits[35]``
+     - none
+   * - 7
+     - 1,313
+     - ``u_frame_sync/report_bits[63]``
+     - ``u_frame_sync/report_bits[163]``
+     - none
+
+The instance names are those of the netlist less the synthesis suffix (``$_DFF_P_``,
+``$_DFFE_PP_``). Chain 3 holds the 591 ``axi_clk`` flops at positions 352 to 942, and chain 4 the 74
+``fe_clk`` flops at positions 46 to 119, the rising-edge ones first. In the RTL ``scan_out`` is tied to
+0, and in the netlist each ``scan_out`` follows the last flop of its chain in every mode.
+
+Power
+-----
+
+The supply pins are horizontal met5 straps of ``VPWR`` and ``VGND``, 1.6 um wide, each net on a
+27.2 um pitch with the two nets 13.6 um apart. There are 69 ``VPWR`` and 70 ``VGND`` straps from
+19.78 to 2,957.34 um east, except that those north of 1,632 um start at 301.6 um, east of the
+keep-out. The chip grid must connect to them along their length. Signal and clock routing inside
+the block stay on met1 to met4, and met5 carries only these straps.
+
+Run ``signoff-1`` gave 118.9 mW at tt_025C_1v80 over the bench workload, an average of 66 mA, of
+which 46.0 mW is the SRAMs as the sign-off configuration counts them (2.5 mA at 1.8 V for each while
+active, besides what their views state). Its static analysis fed every met5 strap as an ideal supply
+(69 for ``VPWR``, 70 for ``VGND``) and found a worst drop of 1.19 mV (0.066%) on ``VPWR`` and 1.60 mV
+(0.089%) on ``VGND``. The drops of the block and of the chip grid add, so of the specification's 3%
+(54 mV at 1.8 V) on each rail the chip grid up to the block's straps may take about 52 mV. That holds
+only while every strap is fed along its length as in the analysis, and the SRAM currents are the
+assumed 2.5 mA.
+
+Figures that rest on the SRAMs' typical views
+---------------------------------------------
+
+The kit gives the SRAMs a typical Liberty view only. The flow reads a run-time copy of it at every
+corner, with an antenna gate area on each input and a 0.06 ns transition limit on the address and
+mask pins, and derates the SRAMs' own delays by 10% instead of 5%. These figures rest on it:
+
+- every setup and hold slack of a path that starts or ends at an SRAM pin, at ss and at ff, in
+  ``signoff-1`` and in the Liberty models of both corners, which use the same typical view
+- the ``core_clk`` arrivals at the seven SRAM clock pins, whose loads come from the typical view
+- the slew and capacitance limits of the SRAM pins, among them the 27.56 fF limit on ``dout0`` that
+  ``u_region`` exceeds in ``signoff-1``
+- the power of 118.9 mW and the IR drop of ``signoff-1``, which count each SRAM at 2.5 mA
+
+DRC and LVS in ``signoff-1`` treat the SRAMs as the kit's black boxes.
+
+Views
+-----
+
+``make views`` writes the hand-off views to build/views from the final database and GDS of the flow.
+It runs after the flow's last stage, for example after ``make signoff``, with one OpenROAD session for
+the abstract and netlists and one for each corner and mode. ``FLOW_VIEWS_ODB`` and ``FLOW_VIEWS_GDS``
+name another database and GDS, ``FLOW_VIEWS_DIR`` another output folder, and ``FLOW_VIEWS_THREADS``
+the thread count (4). ``make views-commit`` then copies the abstract and the two Liberty models into
+views/, where sign-off compares them with a rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``columbine_dcr.gds``
+     - the layout, with the kit's SRAM layouts merged in
+     - copied from the flow's GDS, refused when that is older than the database
+   * - ``columbine_dcr.lef``
+     - abstract with the pins, the clock pins marked ``USE CLOCK``, and obstructions on li1 to met4
+       over the outline less the keep-out
+     - ``write_abstract_lef`` and flow/views_layout.tcl, which stops if any cell, strap or pin lies in
+       the keep-out
+   * - ``columbine_dcr.v``
+     - netlist without supply pins, taps, fill, decaps and antenna diodes left out
+     - ``write_verilog`` (flow/views_layout.tcl)
+   * - ``columbine_dcr_power.v``
+     - netlist with supply pins and every cell
+     - ``write_verilog -include_pwr_gnd`` (flow/views_layout.tcl)
+   * - ``columbine_dcr_ss_100C_1v60.spef``, ``columbine_dcr_ff_n40C_1v95.spef``
+     - parasitics at the slow and fast corners
+     - OpenRCX with the kit's maximum and minimum rules, cut resistances from the kit's nominal
+       technology LEF (flow/views_timing.tcl)
+   * - ``columbine_dcr_ss_100C_1v60.lib``, ``columbine_dcr_ff_n40C_1v95.lib``
+     - timing model of functional mode at each corner
+     - ``write_timing_model`` on those parasitics (flow/views_timing.tcl)
+   * - ``columbine_dcr_func_<corner>.sdc``, ``columbine_dcr_shift_<corner>.sdc``
+     - the constraints of each mode at each corner, standing alone
+     - constraints/ rewritten by flow/views_timing.tcl and flow/views_sdc.tcl
+
+Each Liberty model is made in its own session from the functional constraints without
+``set_driving_cell``, because the model would otherwise count the driver into every input arc, and
+both use the SRAMs' typical view. The models hold arcs against ``core_clk``, ``axi_clk`` and
+``FE_CLK`` only. Shift mode has no model, and the chip times it from the netlist, the parasitics and
+the shift constraints.
+
+The constraints in constraints/ count the port budgets from the mean clock arrival that they find on
+the block's own tree (``at_mean_arrival``). The SDC views state the same budgets against the clock
+port instead, with that corner's mean arrival added to each input delay and taken from each output
+delay, and list the arrivals in their header. They need neither the sign-off tool nor the block's
+database. With the views of ``route-2`` at ss, for example, the 11.5 ns AXI input budget stands as
+15.351 ns after the ``axi_clk`` edge at its pin, since the mean arrival of ``axi_clk`` at the
+registers is 3.851 ns. That mean is taken midway between early and late arrival over the registers
+alone, on the views' own extraction, so it differs from the clock table above, which gives late
+arrivals at every sink.
+
+In both SPEF files the nets of the delay cells inside the clock-gate wrappers (``u_icg_delay_*``)
+carry a doubled hierarchical prefix, so those few nets are not annotated when the files are read with
+the netlist.

@@ -57,11 +57,91 @@ Ports
      - 3
      - ``FE_CLK``
      - I on the rising edge, Q on the falling edge
-   * - ``s_axi_*``
-     - in/out
-     - 
+   * - ``s_axi_awaddr``
+     - in
+     - 12
      - ``axi_clk``
-     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``AWPROT`` or ``ARPROT``
+     - write byte address, bits 1 and 0 ignored
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write address ready, 0 while bus or core logic is in reset
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - byte strobes, used by configuration registers and ``WINDOW_DATA``
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write data ready, 0 while bus or core logic is in reset
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - ``OKAY`` (0) or ``SLVERR`` (2)
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - write response valid, 0 in bus reset
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - write response ready
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - read byte address, bits 1 and 0 ignored
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - read address ready, 0 while bus or core logic is in reset
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data, 0 with ``SLVERR``
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - ``OKAY`` (0) or ``SLVERR`` (2)
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - read data valid, 0 in bus reset
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - read data ready
    * - ``wake_irq``
      - out
      - 1
@@ -88,7 +168,10 @@ Ports
      - ``scan_clk``
      - scan chain outputs
 
-In functional use ``test_mode`` and ``scan_en`` are held at 0.
+In functional use ``test_mode`` and ``scan_en`` are held at 0. The slave has no protection levels, so
+``AWPROT`` and ``ARPROT`` are not ports. The RTL ties ``scan_out`` to 0. The chains are stitched after
+placement, so in the netlist each ``scan_out`` follows the last flop of its chain in every mode, and it
+toggles in functional use.
 
 Front-end samples
 -----------------
@@ -102,16 +185,17 @@ Samples cross into ``core_clk`` through an eight-entry FIFO. While ``FE_ENABLE``
 takes every sample and forms one decimated sample from each 16, so the decimated rate is 2.046 Msps.
 The first group of 16 starts with the first sample that the core side reads after ``FE_ENABLE``
 rises. While ``FE_ENABLE`` is 0, samples read from the FIFO are discarded. A front-end reset leaves
-the group in progress, which goes on with the first sample written after the reset. In functional use
-that sample is the one whose I is taken at the third rising edge of ``FE_CLK`` after ``fe_rst_n`` is
-released, since the first two release the reset synchronizer.
+the group in progress, which goes on with the first sample written after the reset, and Clocks and
+resets gives the edge of that sample.
 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``axi_clk`` must both run while either of their resets is asserted, and each reset
-must stay asserted for at least four ``axi_clk`` cycles. ``fe_rst_n`` may be asserted while
-``FE_CLK`` is stopped. Every reset asserts and releases without any condition on the other resets.
+``core_rst_n`` and ``axi_rst_n`` must each stay asserted for at least four ``axi_clk`` cycles, with
+``core_clk`` and ``axi_clk`` both running. ``fe_rst_n`` must stay asserted for at least two
+``core_clk`` cycles while ``core_clk`` runs, and ``FE_CLK`` may be stopped meanwhile. The FIFO's read
+side samples ``fe_rst_n`` with ``core_clk``, so a shorter pulse can reset the write side alone. Every
+reset asserts and releases without any condition on the other resets.
 
 A reset of one domain alone has these effects.
 
@@ -134,12 +218,35 @@ A reset of one domain alone has these effects.
        point (below). Core status, events, counters and results are kept. A request in flight is
        abandoned without a response.
 
-Core logic enters reset four ``core_clk`` cycles after the core reset synchronizer asserts, and the
-bus side takes ``awready``, ``wready`` and ``arready`` low as soon as it sees that synchronizer, so no
-transfer is accepted once core logic is in reset. ``awready``, ``wready`` and ``arready`` stay low
-while the bus logic or the core logic is in reset, and rise in the second ``axi_clk`` cycle after both
-are out of reset at the latest. A request accepted in the first cycle after a reset ends is served
-normally.
+Each reset passes a synchronizer, and the core reset four more ``core_clk`` stages, so at the pins a
+reset acts at the edges below. Edge n is the n-th edge of the named clock that samples the new level
+of the reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+   * - ``core_rst_n``
+     - ``awready``, ``wready`` and ``arready`` fall at the first ``axi_clk`` edge after ``core_clk``
+       edge 2. Core logic is in reset from ``core_clk`` edge 6, and ``wake_irq`` falls then.
+     - Core logic leaves reset at ``core_clk`` edge 6. The ready outputs rise at the first
+       ``axi_clk`` edge after it (``core_clk`` edge 7 or 8).
+   * - ``axi_rst_n``
+     - Bus logic is in reset from ``axi_clk`` edge 2. The ready outputs, ``bvalid`` and ``rvalid``
+       fall then, and the configuration registers take their reset values.
+     - Bus logic leaves reset at ``axi_clk`` edge 2, and the ready outputs rise at edge 3.
+   * - ``fe_rst_n``
+     - The capture flops and the FIFO's write side are in reset at once. The FIFO's read side is in
+       reset from ``core_clk`` edge 2, and a capture in progress ends at edge 3.
+     - The capture flops leave reset at ``FE_CLK`` rising edge 2. The first sample written takes its
+       I at rising edge 3.
+
+The ready outputs stay low while the bus logic or the core logic is in reset, so no transfer is
+accepted once core logic is in reset. A request accepted in the first cycle in which the ready
+outputs are high again is served normally. A core reset also holds the FIFO's write side in reset,
+which leaves it two ``FE_CLK`` rising edges after core logic does.
 
 A request to the core that is waiting when the core reset synchronizer asserts is answered with
 ``SLVERR``, unless the core acknowledged it first. From that cycle the core starts no new access, so
@@ -149,11 +256,15 @@ still advances ``WINDOW_ADDRESS``, a ``QUEUE_DATA`` read already passed to the q
 word, and a ``COMMAND`` write still issues its bits. A window access or an ``INJECT`` write that is
 still waiting for its port or for FIFO space is dropped.
 
-The safe points are: the decimator and the sample counter stop at once (``FE_ENABLE`` low); a
-snapshot capture ends with ``SNAP_ERROR`` when ``FE_ENABLE`` falls; an acquisition stops at the end of
-the current pass, leaves ``ACQ_DONE`` clear and keeps its figures; a tracking channel stops at its next
-decimated sample when its ``TRK_ENABLE`` bit is 0; the decoder stops at the next symbol when
-``DEC_ENABLE`` is 0 and keeps its state until ``DEC_RESTART``.
+The safe points at which the engines stop after a bus reset are these:
+
+- The decimator and the sample counter stop at once, since ``FE_ENABLE`` is 0.
+- A snapshot capture ends with ``SNAP_ERROR``.
+- An acquisition stops at the end of the current pass, leaves ``ACQ_DONE`` clear and keeps its
+  figures.
+- A tracking channel stops at its next decimated sample, since its ``TRK_ENABLE`` bit is 0.
+- The decoder stops at the next symbol, since ``DEC_ENABLE`` is 0, and keeps its state until
+  ``DEC_RESTART``.
 
 AXI4-Lite slave
 ---------------
@@ -166,6 +277,12 @@ address that arrives with only one half of a write, or before it, is served firs
 follows once its other half has arrived, since ``awready`` and ``wready`` stay low while a read address
 waits. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``. The slave accepts nothing
 new until the response has been taken.
+
+Two bus requests therefore never meet inside the block, and a read that follows a write to the same
+register sees the write. A writable register returns the value written in its listed bits, ``EVENTS``
+returns its bits after the clear together with any set since, and ``WINDOW_DATA`` returns the next
+word, since the write has advanced ``WINDOW_ADDRESS``. Bus requests meet only the block's own engines,
+and the outcome is given with each register below.
 
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are ignored. An address that the map
 does not list answers ``SLVERR`` with zero read data and changes nothing. A write to a read-only
@@ -309,7 +426,7 @@ Core registers (``core_clk``, reset by ``core_rst_n``):
    * - 0x120
      - ``SAMPLE_COUNT``
      - RO
-     - [10:0] decimated sample counter, modulo 2,046
+     - [10:0] count of the next decimated sample, modulo 2,046
    * - 0x124
      - ``SNAP_T0``
      - RO
@@ -383,7 +500,8 @@ Core registers (``core_clk``, reset by ``core_rst_n``):
      - RO
      - next word of the oldest queued report
 
-Every counter is 32 bits wide and wraps. Unlisted bits read as zero.
+Every core register resets to zero. Every counter is 32 bits wide and wraps. Unlisted bits read as
+zero.
 
 Events and the interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,13 +514,15 @@ Commands
 
 A ``COMMAND`` bit acts once for each write that holds it. ``ACQ_START`` is ignored while
 ``ACQ_BUSY`` is 1 or ``ACQ_ENABLE`` is 0. ``SNAP_START`` is ignored while ``SNAP_BUSY`` is 1 or
-``FE_ENABLE`` is 0. ``CH_START`` loads the channel's configuration registers and arms it, as the plan
-describes. ``QUEUE_POP`` removes the oldest report if the queue holds one, and clears ``LOCKED``.
-``DEC_RESTART`` clears the decoder's path metrics, survivor position, pairing, framer window, and the
-``DECODED_BITS`` and ``FLIPS`` counters. Bits of one write act in the order ``QUEUE_POP``,
-``DEC_RESTART``, ``SNAP_START``, ``ACQ_START``, ``CH_START``, one ``core_clk`` cycle apart, and the
-write is answered after the last of them. The conditions of ``ACQ_START`` and ``SNAP_START`` are taken
-in the cycle in which the bit acts.
+``FE_ENABLE`` is 0, and during a front-end reset it starts a capture that ends at once with
+``SNAP_ERROR``. ``CH_START`` loads the channel's configuration registers and arms it, as the plan
+describes. It drops any loop-filter update of that channel that is pending or in progress, so the
+channel starts from exactly its ``CH_CARRIER`` and ``CH_CODE_RATE``. ``QUEUE_POP`` removes the oldest
+report if the queue holds one, and clears ``LOCKED``. ``DEC_RESTART`` clears the decoder's path
+metrics, survivor position, pairing, framer window, and the ``DECODED_BITS`` and ``FLIPS`` counters.
+Bits of one write act in the order ``QUEUE_POP``, ``DEC_RESTART``, ``SNAP_START``, ``ACQ_START``,
+``CH_START``, one ``core_clk`` cycle apart, and the write is answered after the last of them. The
+conditions of ``ACQ_START`` and ``SNAP_START`` are taken in the cycle in which the bit acts.
 
 Memory window
 ~~~~~~~~~~~~~
@@ -415,19 +535,50 @@ A ``WINDOW_DATA`` access to select values 5 to 7 answers ``SLVERR`` with zero re
 advances by one and wraps from 1023 to 0.
 
 A window access shares the memory's single port with the engine that owns it, and the engine always
-goes first. The access is made in the first cycle in which the engine leaves the port free, so an
-access can wait while the engine runs. The snapshot port is free in at least four of every five
-cycles of a pass, the power map in at least half of all cycles, and the other memories in all but a
-few hundred cycles after each decoded bit or report. Writes into a memory that an engine is using
-change the engine's results, and software must avoid them. A window read returns the word as it was in
-the cycle of the access.
+goes first. The access is made in the first cycle in which the engine does not use the port, so it
+waits while the engine holds the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Engine
+     - Cycles in which the engine holds the port
+   * - snapshot
+     - capture and replay
+     - one cycle in five during a search, and one cycle for each word of five samples during a capture
+   * - power map
+     - power unit
+     - after each 1 ms dump of a search, at most two cycles in four for ``2 NUM_CORRELATORS`` cycles
+       (a read and a write of each map word)
+   * - survivor history
+     - decoder
+     - two cycles for each trellis step, and one for each traceback step of a decoded bit
+   * - message queue
+     - queue
+     - the eight cycles in which a report is written, and one cycle for each ``QUEUE_DATA`` read
+   * - region table
+     - matcher
+     - 256 consecutive cycles for each report of type 43 or 44
+
+A window read returns the word after every engine write made before the cycle of the access, and an
+engine read made after a window write sees the write. A window write into a memory that its engine is
+using therefore changes the engine's results by its timing. A snapshot word written during a search
+gives its new samples to every later pass that reads it, a power-map word written between the power
+unit's read and write of that word is overwritten, and a write into the survivor history or the
+message queue while the decoder or the queue uses it corrupts their results. Software must avoid
+such writes. The region table is settled by the design. A match reads all 256 entries in consecutive
+cycles, so a window access waits until the match has read the table, and every match compares with
+the table as it stood before its first read.
 
 Symbol injection
 ~~~~~~~~~~~~~~~~
 
 An ``INJECT`` write is answered once its code has entered the eight-entry FIFO, so a write to a full
 FIFO waits until the decoder takes a symbol. While ``DEC_ENABLE`` or ``DEC_INJECT`` is 0 the FIFO is
-not drained, and software must write at most eight symbols.
+not drained, and software must write at most eight symbols. A code entering the FIFO and the decoder
+taking one in the same cycle both act. ``DEC_RESTART`` leaves the FIFO's contents, and a core reset
+empties it.
 
 Message queue
 ~~~~~~~~~~~~~
@@ -437,21 +588,28 @@ of an entry holds message bits ``32k`` to ``32k + 31``, the first bit in bit 31,
 Word 7 holds bits 224 to 249 in [31:6], and bit [5] is 1 when the message was received inverted.
 
 Each ``QUEUE_DATA`` read returns the next word of the oldest entry, starting at word 0, and wraps
-after word 7. The first read after a pop sets ``LOCKED``, which marks the oldest entry as the one being
-read. A read of an empty queue returns zero and sets nothing. A read waits while a report is being
-written into the queue, which takes ten ``core_clk`` cycles, and a report that arrives in the cycle of
-a read is stored first.
+after word 7. Every read of a non-empty queue sets ``LOCKED``, which marks the oldest entry as the one
+being read and holds until the next ``QUEUE_POP``. A pop also restarts the reads at word 0. A read of
+an empty queue returns zero and sets nothing.
+
+A report is written in the eight cycles after its arrival, and ``COUNT`` includes it from the tenth
+cycle. A read that reaches the queue in the cycle of an arrival or during the writes waits for them,
+and is then served in the ninth cycle after the arrival, with ``COUNT`` as it was before the report.
+A read of an empty queue that meets the first report therefore returns zero and sets nothing, and the
+report stays in the queue for the next read.
 
 When a report arrives and the queue is full, the oldest entry is discarded and counted in
 ``QUEUE_DISCARDS`` if it is not locked, and the new report is stored. If the oldest entry is locked,
 the new report is dropped and counted in ``QUEUE_DROPS``. Either case sets ``QUEUE_LOSS``. A pop and
-an arriving report in the same cycle are handled pop first.
+an arriving report in the same cycle are handled pop first, so a full queue keeps the report without a
+discard. A pop and a ``QUEUE_DATA`` read never meet, since the bus serves one request at a time.
 
 Region matching
 ~~~~~~~~~~~~~~~
 
 The region table holds 256 entries. Entry ``i`` is compared with every type 43 or 44 report as soon
-as its CRC checks, whatever the queue holds.
+as its CRC checks, whatever the queue holds. The matcher reads the table as Memory window states,
+and ``DEC_RESTART`` during a match lets the match and the report's queueing finish.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +632,12 @@ as its CRC checks, whatever the queue holds.
      - ``VALUE``: the field's value, right-aligned, first message bit most significant
 
 An entry holds when it is valid, its type matches the report's, message bits ``OFFSET`` to
-``OFFSET + WIDTH`` equal ``VALUE``, and, if ``CHAINED``, the previous entry held. Entry 0 never has a
-previous entry that holds. A report matches when an entry without ``CONDITION`` holds. A field that
-reaches beyond bit 249 never matches. ``CONDITION`` and ``CHAINED`` let one entry select the disaster
-category and the next select a region code of that category, so one table serves the region fields
-of every category.
+``OFFSET + WIDTH``, read as an unsigned number, equal all 16 bits of ``VALUE``, and, if ``CHAINED``,
+the previous entry held. ``VALUE`` bits above the field's width must therefore be 0. Entry 0 never
+has a previous entry that holds. A report matches when an entry without ``CONDITION`` holds. A field
+that reaches beyond bit 249 never matches. ``CONDITION`` and ``CHAINED`` let one entry select the
+disaster category and the next select a region code of that category, so one table serves the region
+fields of every category.
 
 When a report matches, ``MATCH`` takes the lowest holding entry without ``CONDITION``. ``WAKE`` is set
 only after the report has been written into the queue and ``COUNT`` updated, or its drop counted, so
