@@ -7,7 +7,7 @@ CORNER ?= ss
 SPEF ?=
 TOLERANCE ?= 1
 
-.PHONY: lane-skew clock-tree utilization lane-skew-fails clock-tree-fails utilization-fails
+.PHONY: lane-skew clock-tree utilization lane-skew-fails clock-tree-fails clock-tree-annotation-fails utilization-fails
 
 # Each check prints its table from its first line of output, and passes only on its own PASS line.
 # $(1) check, $(2) environment, $(3) log
@@ -44,6 +44,19 @@ lane-skew-fails: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
 lane-skew-fails:
 	$(call scripts_fails,lane-skew,tests/cases/lane_skew_bad/remove_delay.tcl,$(ODB),CORNER=$(CORNER) SPEF=)
 
+# lane skew reports of a run at ss and ff, each on the hand-off parasitics of its corner
+.PHONY: lane-skew-report
+LANE_SKEW_REPORTS ?= runs
+LANE_SKEW_SPEF_ss ?= build/views/columbine_dcr_ss_100C_1v60.spef
+LANE_SKEW_SPEF_ff ?= build/views/columbine_dcr_ff_n40C_1v95.spef
+lane-skew-report: ODB ?= $(SCRIPTS_RESULTS)/6_final.odb
+lane-skew-report:
+	@test -n "$(RUN)" || { echo "lane-skew-report: name the run, as in RUN=route-3"; exit 1; }
+	$(call scripts_run,lane-skew,ODB=$(ODB) CORNER=ss SPEF=$(LANE_SKEW_SPEF_ss) RUN=$(RUN) \
+	  REPORT=$(LANE_SKEW_REPORTS)/lane_skew_ss.rpt,$(SCRIPTS_WORK)/lane_skew_report_ss.log)
+	$(call scripts_run,lane-skew,ODB=$(ODB) CORNER=ff SPEF=$(LANE_SKEW_SPEF_ff) RUN=$(RUN) \
+	  REPORT=$(LANE_SKEW_REPORTS)/lane_skew_ff.rpt,$(SCRIPTS_WORK)/lane_skew_report_ff.log)
+
 # clock insertion and skew
 clock-tree: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
 clock-tree:
@@ -52,6 +65,13 @@ clock-tree:
 clock-tree-fails: ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
 clock-tree-fails:
 	$(call scripts_fails,clock-tree,tests/cases/clock_tree_bad/delay_sink.tcl,$(ODB),CORNER=$(CORNER) SPEF=)
+
+# A routed database with one clock net more than its SPEF covers must fail on that net.
+clock-tree-annotation-fails: ODB ?= $(SCRIPTS_RESULTS)/6_final.odb
+clock-tree-annotation-fails:
+	$(call scripts_fails,clock-tree,tests/cases/clock_tree_bad/split_clock_net.tcl,$(ODB),CORNER=$(CORNER) SPEF=$(or $(SPEF),$(SCRIPTS_RESULTS)/6_final.spef))
+	@grep -q '^clock tree: FAIL no parasitics on clock net clock_tree_bad_net$$' $(SCRIPTS_WORK)/clock-tree_bad.log \
+	  || { echo "clock-tree did not report the clock net without parasitics"; exit 1; }
 
 # utilization at the floorplan
 utilization: ODB ?= $(SCRIPTS_RESULTS)/2_floorplan.odb
