@@ -12,6 +12,7 @@
 namespace eval trunk {
   variable tap_cuts 2
   variable tap_span 700
+  variable repeat_span 1600
   variable cell sky130_fd_sc_hd__clkbuf_16
   variable taps {}
   variable quarters {}
@@ -109,6 +110,32 @@ proc trunk::compact {points} {
     return [list $points]
   }
   return [concat {*}[lmap half [halves $points] {compact $half}]]
+}
+
+# A clock wire longer than repeat_span gets clkbuf_16 repeaters spaced evenly along its path, x
+# first, so that no driver sees the whole wire. Returns the net that reaches the far end. The core_clk
+# branches keep their single buffer: with repeaters on the 17 branches over 1,600 um the latest
+# register came 0.4 ns later at placement (runs/clock_trunk.rst).
+proc trunk::repeat {name net x1 y1 x2 y2} {
+  variable repeat_span
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {abs($x2 - $x1)}]
+  set length [expr {$dx + abs($y2 - $y1)}]
+  set count [expr {int(ceil(double($length) / ($repeat_span * $dbu))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / ($count + 1)}]
+    if {$distance <= $dx} {
+      set x [expr {$x1 + ($x2 >= $x1 ? $distance : -$distance)}]
+      set y $y1
+    } else {
+      set x $x2
+      set y [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * ($distance - $dx)}]
+    }
+    set repeater [buffer ${name}_repeat_$index $x $y]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+  }
+  return $net
 }
 
 proc trunk::build {} {

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the axi_clk mux, held beside its port through the tree builder, is free again
+[$block findInst $::axi_clock_mux] setPlacementStatus PLACED
+
 proc centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -75,6 +78,24 @@ foreach inst [$block getInsts] {
     lappend near_scan_buffer $inst
   }
 }
+# root wires
+# A root buffer whose tree starts more than a repeater span away drives the wire through repeaters.
+foreach inst [$block getInsts] {
+  if {![string match u_*_clk_mux/*_root* [$inst getName]]} {
+    continue
+  }
+  set root_net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [centre $inst] rx ry
+  lassign [centre [$load getInst]] lx ly
+  $load disconnect
+  $load connect [trunk::repeat [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] $root_net $rx $ry $lx $ly]
+}
+
 foreach inst $near_scan_buffer {
   set pin [$inst findITerm A1]
   $pin disconnect
@@ -139,6 +160,23 @@ proc branch_latest {} {
   return $latest
 }
 
+# A delay buffer is made at the top of the hierarchy with a flat name: insert_buffer puts it in the
+# load's module, and the module path then stood twice in the SPEF's names (STA-1650 on 8 nets).
+proc insert_ahead {iterm name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set delayed [odb::dbNet_create $block ${name}_clk]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $iterm connect $delayed
+}
+
 set step 0.21
 set added 0
 estimate_parasitics -placement
@@ -153,9 +191,7 @@ for {set round 0} {$round < 8} {incr round} {
   dict for {branch time} $early {
     set pin [expr {[string match *clkp* [[$branch getMaster] getName]] ? "CLK" : "A"}]
     lassign [centre $branch] x y
-    set name [$branch getName]_delay_$round
-    insert_buffer -load_pins [list [$branch getName]/$pin] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clk
+    insert_ahead [$branch findITerm $pin] [regsub -all {[^A-Za-z0-9]+} [$branch getName] _]_delay_$round $x $y
     incr added
   }
   global_connect
@@ -174,8 +210,8 @@ set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk 
 set inserted 0
 set wanted 1
 while {$inserted < $wanted && $gap > 0} {
-  insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name axi_clk_balance
+  set root_pin [lindex [lmap iterm [[[$axi_mux findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  insert_ahead $root_pin axi_clk_balance_$inserted $x $y
   incr inserted
   if {$inserted == 1} {
     estimate_parasitics -placement

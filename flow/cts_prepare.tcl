@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
     lappend capture_flops $inst
   }
 }
+# Legalization after placement left two of them just over 50 um from their pins, so each is moved
+# back against the core's west edge, in its own row, ahead of the legalization after the tree.
+set core_west [[$block getCoreArea] xMin]
+foreach inst $capture_flops {
+  $inst setLocation [expr {$core_west + 2 * [$block getDbUnitsPerMicron]}] [lindex [$inst getLocation] 1]
+}
+
 set x 0
 set y 0
 set capture_net [odb::dbNet_create $block fe_capture_clock]
@@ -66,6 +73,17 @@ $buffer setPlacementStatus PLACED
 
 global_connect
 puts "capture flops on their own clock buffer: [llength $capture_flops], after $::capture_clock_mux"
+
+# axi_clk mux
+# The tree builder moves a root's driver to the middle of the tree's sinks. It took the axi_clk mux
+# 2.2 mm from its port (run route-2), and the port buffer then drove that wire, 64 antenna diodes and
+# a mux2_2 through a 1.2 ns slew. The mux is held beside its port until the tree is built.
+foreach inst [$block getInsts] {
+  if {[string match u_axi_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
+    set ::axi_clock_mux [$inst getName]
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # core_clk trunk and the nets that the tree builder buffers
 source flow/clock_trunk.tcl

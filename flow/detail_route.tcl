@@ -5,6 +5,7 @@ source flow/legalize.tcl
 # (flow/global_route.tcl), and with overflow left the database carries no routes for the detailed
 # router. The full global route then runs again here on the repaired netlist, with the same
 # resources and its iterations to clear the overflow.
+set rerouted 0
 if {![grt::have_routes]} {
   set_global_routing_layer_adjustment met1 0.6
   set_global_routing_layer_adjustment met2 0.45
@@ -13,4 +14,13 @@ if {![grt::have_routes]} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_detail_route.rpt
+  set rerouted 1
+}
+
+# antennas on new guides
+# New guides need their own diodes, or every antenna is left to the router's rounds (two extra
+# rounds, about 40 minutes, in run route-2).
+if {$rerouted} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
 }

@@ -1,5 +1,21 @@
 source flow/legalize.tcl
 
+# supplies of untouchable cells
+# global_connect skips every cell marked dont_touch (ODB-0383), which left the SRAM pin buffers
+# without supply pins, so the mark is lifted around one more global_connect.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "supplies joined on [llength $held] dont_touch cells"
+
 # routing resources
 # The lower layers keep more of their room back for the detailed router, which crowds there around
 # the cells' pins. With 0.45, 0.2, 0.1 and 0.1 it began with 36,752 violations, most of them met1

@@ -38,13 +38,54 @@ foreach inst [$block getInsts] {
       insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list "[$inst getName]/$pin"] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${name}_driver -net_name ${name}_drive
-      lappend sram_buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      lappend sram_buffers [[[$iterm getNet] getFirstOutput] getInst]
     } elseif {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
       lappend tie_places [$driver getInst] $x $y
     }
   }
 }
 puts "sram pin drivers: [llength $sram_buffers]"
+
+# sram output buffers
+# Every SRAM output that is used gets a buf_4 beside its pin, which drives the wire to the registers.
+# Driven straight from the pin, a far register put 55 fF on a pin rated for 27.6 fF (run signoff-1).
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box yMin] <= [$macro_box yMin]} {
+      set y [expr {$y - $offset}]
+    } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {$y + $offset}]
+    } elseif {[$pin_box xMin] <= [$macro_box xMin]} {
+      set x [expr {$x - $offset}]
+    } else {
+      set x [expr {$x + $offset}]
+    }
+    set name [regsub {\[(\d+)\]} $pin {_\1}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "place: [$inst getName]/$pin drives [llength $loads] loads after its buffer"
+    }
+    lappend sram_buffers [[lindex $loads 0] getInst]
+    incr sram_outputs
+  }
+}
+puts "sram output buffers: $sram_outputs"
 
 # sram tie cells
 # A tie cell that holds one SRAM input stands at that pin too, since the pins' 0.06 ns transition
@@ -122,6 +163,12 @@ proc inward {bterm depth} {
   return [list $x $y]
 }
 
+# Synthesis and repair put more buffers or inverters between some ports and their registers, and
+# the whole chain goes to the pin with the register.
+proc repeater {inst} {
+  return [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]
+}
+
 proc move_to {inst point} {
   $inst setPlacementStatus PLACED
   $inst setLocation {*}$point
@@ -147,19 +194,35 @@ foreach bterm [$block getBTerms] {
   move_to $buffer [inward $bterm 2]
   incr moved
   set far_side {}
+  set between {}
   if {[$bterm getIoType] eq "INPUT"} {
     set out [[$buffer findITerm X] getNet]
-    if {$out ne "NULL"} {
+    while {$out ne "NULL"} {
       set far_side [lmap pin [$out getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
+      if {[llength $far_side] != 1 || ![repeater [lindex $far_side 0]]} {
+        break
+      }
+      lappend between [lindex $far_side 0]
+      set out [[lindex [lmap pin [[lindex $far_side 0] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
     }
   } else {
     set in [[$buffer findITerm A] getNet]
-    if {$in ne "NULL" && [$in getFirstOutput] ne "NULL"} {
+    while {$in ne "NULL" && [$in getFirstOutput] ne "NULL"} {
       set far_side [list [[$in getFirstOutput] getInst]]
+      if {![repeater [lindex $far_side 0]]} {
+        break
+      }
+      lappend between [lindex $far_side 0]
+      set in [[lindex [lmap pin [[lindex $far_side 0] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
     }
   }
   if {[$bterm getName] in $unregistered_ports} {
     set far_side {}
+  }
+  if {[llength $far_side] == 1 && [[[lindex $far_side 0] getMaster] isSequential]} {
+    foreach inst $between {
+      move_to $inst [inward $bterm 6]
+    }
   }
   foreach inst $far_side {
     set master [$inst getMaster]
@@ -172,3 +235,23 @@ puts "ports drawn to their pins: $moved"
 
 # supplies of the new cells
 global_connect
+
+# sram pin buffers left alone
+# Repair removed every address and mask driver of run route-2 and put a buf_1 at the pin in its place,
+# and it splits the short net to the pin while it aims at a transition below the pin's own limit. The
+# buffers and those nets are marked dont_touch, after global_connect, which skips such cells
+# (ODB-0383).
+foreach buffer $sram_buffers {
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}

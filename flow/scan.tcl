@@ -207,8 +207,10 @@ dict for {clock segment} $segments {
 }
 
 # cuts
-# The sequence is cut into chain bodies of nearly equal length, only between two single main-domain
-# flops, so that every chain starts and ends on the main clock.
+# The sequence is cut into chain bodies of nearly equal length, only between two flops that are not
+# part of a synchronizer. A cut between two main-domain flops needs no lockup latch, but the axi_clk
+# registers lie together, and a cut held back to the main domain once ran past them to a chain of
+# 1,664 flops beside one of 963.
 set total [expr {[dict size $flops]}]
 set bodies {}
 set body {}
@@ -221,8 +223,8 @@ for {set i 0} {$i < [llength $sequence]} {incr i} {
   set chain [llength $bodies]
   set due [expr {round(double($total) * ($chain + 1) / $chain_count) - 2 * ($chain + 1) - $done}]
   set next [lindex $sequence [expr {$i + 1}]]
-  set plain [expr {[llength $unit] == 1 && [dict get $flops [lindex $unit 0] clock] eq $main_domain}]
-  set next_plain [expr {[llength $next] == 1 && [dict get $flops [lindex $next 0] clock] eq $main_domain}]
+  set plain [expr {[llength $unit] == 1}]
+  set next_plain [expr {[llength $next] == 1}]
   if {$chain < $chain_count - 1 && $length >= $due && $plain && $next_plain} {
     lappend bodies $body
     incr done $length

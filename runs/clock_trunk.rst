@@ -174,3 +174,77 @@ Hold repair after the tree found 616 endpoints and met its 0.15 ns margin with 5
 
 ``cts-4`` meets the skew and is 0.14 ns over the insertion limit before routing. The routed
 database (run ``route-2``) starts from ``cts-4``, and its figures decide the pending row.
+
+Third attempt: gate clones and branch repeaters
+-----------------------------------------------
+
+Route-2's extracted wires put the insertion at 3.860 ns and the skew at 0.734 ns at ss. Its latest
+register, on tap 3_3, shows where the time goes::
+
+    core_clk_port_buffer6426/X (clkbuf_8)    0.225
+    u_core_clk_mux/u_mux/X (mux2_8)          0.507   12 loads, 0.112 pF
+    core_clk_trunk_3/X (clkbuf_16)           0.344
+    core_clk_branch_3_3/X (clkbuf_16)        0.367   0.482 pF, slew 0.648 ns
+    core_clk_tap_3_3/X (clkbuf_16)           1.035   slowed by its input slew
+    three stages of the tap's tree           1.032
+
+The third attempt went at the two causes that runs/clock_trunk.rst left open: the long branch wires
+and the three stages below each correlator group gate. Each variant below was built on route-2's
+placement and timed with placement-estimated wires after the branch balance, at ss, like the lines
+above. ``cts-4`` is the control, rebuilt from the committed scripts on the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Latest branch after the balance
+     - Balance buffers
+   * - ``cts-4`` as committed (control)
+     - 3.430 to 3.612 ns
+     - 58
+   * - gates over 400 registers cloned (20 gates), repeaters at most 900 um apart
+     - 4.196 to 4.391 ns
+     - 154
+   * - clones, repeaters 1,400 um apart, gates on the feeds, taps beyond 1,500 um on the mux
+     - 4.092 to 4.293 ns
+     - 174
+   * - the same with taps beyond 1,000 um on the mux
+     - 4.353 to 4.554 ns
+     - 206
+   * - the same with no tap on the mux
+     - 3.792 to 3.989 ns
+     - 152
+   * - the same with taps beyond 2,200 um on the mux
+     - 3.850 to 4.051 ns
+     - 158
+   * - no clones, gates held at their registers, repeaters on branches over 1,600 um
+     - 3.828 to 4.011 ns
+     - 112
+
+None came near the control. The clones, each over 284 registers, still got three stages from the tree
+builder, so they saved no stage, and their twelve extra branches loaded the mux (24 loads, 0.217 pF,
+0.70 ns against 0.46 ns) or the feeds (up to 18 loads, 0.53 ns). A clkbuf_16 at ss takes 0.3 ns with
+no load and 0.45 to 0.58 ns at 0.18 to 0.24 pF, so a repeater on a 2 mm branch cost about as much as
+the slew it removed. At the placement estimate the long branch of tap 3_3 took 1.24 ns to the tap's
+output, 0.16 ns less than extracted, so the estimate understates the gain from a repeater, and no
+variant was routed to measure it. The flow keeps the control's trunk.
+
+The tree builder also moved the axi_clk mux 2.2 mm from its port to the middle of the axi_clk
+registers. The port buffer then drove that wire, 64 antenna diodes and the mux through a 1.234 ns
+slew (0.941 ns in the buffer and 0.794 ns in the mux), and axi_clk came 0.492 ns after core_clk on
+average. flow/cts_prepare.tcl now holds the mux beside its port through the tree builder, and the
+root buffer after it drives the wire to the tree through a repeater. With run ``cts-5`` on the new
+placement:
+
+::
+
+    core_clk branch balance: 35 branches, 48 clkbuf_8 added, latest 3.383 to 3.582 ns at ss
+    axi_clk balance: 0 clock buffers, -0.058 ns from core_clk's mean
+    clock core_clk slow: 9853 sinks, insertion 3.179 to 3.839 ns, mean 3.452
+    clock axi_clk slow: 593 sinks, insertion 3.250 to 3.672 ns, mean 3.499
+    clock axi_clk fast: 593 sinks, insertion 1.287 to 1.460 ns, mean 1.391
+
+axi_clk's mean is now 0.047 ns after core_clk's at ss and 0.048 ns at ff, against 0.492 and 0.193 ns
+in ``cts-4`` once routed. The branch balance's delay buffers are now made at the top of the
+hierarchy with flat names, since insert_buffer put them in the gate's module and the module path
+then stood twice in the SPEF's net names (STA-1650 on 8 nets in route-2).

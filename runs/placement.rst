@@ -50,3 +50,90 @@ The die is therefore enlarged at 1.5:1 until the starting utilization is 46%. A 
 at ``u_region``'s north pin edge near (2540, 897).
 
 Neither run had a clock tree, scan chains or routing, so hold and port budgets are not final.
+
+Units of run place-3
+--------------------
+
+The picture below is the detailed placement of run ``place-3`` (``3_place.odb`` of the base variant)
+with the cells of each unit in their own colour. It is drawn at the scale of the routed layout in
+``route.png``, 1400 pixels wide, and is made by ``make flow-images-units`` with
+``flow/unit_image.tcl``. The GUI has fifteen distinct highlight colours and several of them are too
+dark to read on its black background, so the units are grouped along the data flow as in the table.
+Every top-level instance with cells below it must match exactly one group, or the script stops
+without writing the picture. The SRAM macros take the colour of the group they serve. Cells and
+centres count standard cells only.
+
+.. image:: placement_units.png
+   :alt: Placement of run place-3 coloured by unit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Group
+     - Instances
+     - Cells
+     - Centre of cells (um)
+   * - green
+     - front end
+     - ``u_fe_*``, ``u_fifo_*_rst_sync``
+     - 998
+     - 240, 1222
+   * - yellow
+     - snapshot
+     - ``u_snapshot``, ``u_snap0``, ``u_snap1``
+     - 1,066
+     - 1618, 1426
+   * - cyan
+     - acquisition control
+     - ``u_acq``
+     - 2,303
+     - 1746, 1072
+   * - magenta
+     - correlator bank
+     - ``u_corr_bank``
+     - 22,358
+     - 1259, 949
+   * - red
+     - power map and peak search
+     - ``u_power``, ``u_pmap0``, ``u_pmap1``
+     - 3,075
+     - 1885, 605
+   * - dark green
+     - tracking channels
+     - ``u_trk0`` to ``u_trk3``
+     - 7,621
+     - 2338, 1112
+   * - purple
+     - loop filter
+     - ``u_loop_filter``
+     - 3,197
+     - 2495, 1153
+   * - orange
+     - decoder
+     - ``u_symbol_select``, ``u_viterbi_acs``, ``u_viterbi_traceback``, ``u_surv``
+     - 3,640
+     - 2043, 1239
+   * - lime
+     - framing and reporting
+     - ``u_frame_sync``, ``u_msg_queue``, ``u_msgq``, ``u_region_match``, ``u_region``
+     - 3,634
+     - 2144, 789
+   * - pink
+     - bus and registers
+     - ``u_axi_slave``, ``u_reg_bank``, ``u_mem_window``
+     - 7,985
+     - 2203, 1100
+   * - grey (not highlighted)
+     - top level
+     - port and repair buffers, lockup latches, ``u_core_clk_mux``, ``u_axi_clk_mux``,
+       ``u_core_rst_sync``, ``u_core_rst_delay``, ``u_axi_rst_sync``
+     -
+     -
+
+The front end stays in the pocket south of the keep-out, the correlator bank fills the middle band
+between the snapshot and power-map rows, the decoder lies below ``u_surv``, and the framing logic
+lies between ``u_msgq`` and ``u_region``, as the floorplan intends. The tracking channels, the loop
+filter and the bus registers share the east half and are interleaved. The power unit does not sit
+above its own macros. Nine tenths of its cells lie between x = 1,858 and 2,102 um, above ``u_msgq``
+and 400 to 660 um east of ``u_pmap1`` (x = 763 to 1,446 um).
