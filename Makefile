@@ -9,6 +9,7 @@ all: test
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include tests/unit/unit.mk
 include tests/sim.mk

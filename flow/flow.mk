@@ -106,17 +106,23 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.digest
 
 gds: $(FLOW_STAMPS)/gds.done
 
-# every result, the sign-off run over all checks, modes and corners, then the project's own checks
-# on the final layout
-signoff: $(FLOW_STAMPS)/gds.done
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	  $(MAKE) --no-print-directory scan-sim || status=1; \
+# every result and the ECO on the routed database, then the hand-off views, which the rebuilt check
+# compares with the committed ones, the sign-off run over all checks, modes and corners, and the
+# project's own checks on the final layout
+SIGNOFF_CORES ?= 10
+FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/eco
+signoff: $(FLOW_WORK)/stamps/eco/eco.done
+	@status=0; \
+	  $(MAKE) --no-print-directory views FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb FLOW_VIEWS_GDS=$(FLOW_FINAL)/6_final.gds || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
 	  for corner in ss ff; do \
-	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner || status=1; \
-	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner || status=1; \
+	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner || status=1; \
+	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner || status=1; \
 	  done; \
+	  $(MAKE) --no-print-directory liberty-check FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
 	  $(MAKE) --no-print-directory utilization || status=1; \
 	  exit $$status
 
@@ -197,3 +203,15 @@ ci-flow-fails: $(FLOW_STAMPS)/gpl.done
 	  done < tests/cases/ci_bad/expected.txt; echo "ci checks failed on every spoiled item"
 
 FORCE:
+
+# placement coloured by unit, with its legend
+FLOW_UNITS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_UNITS_IMAGE ?= $(FLOW_WORK)/images/$(FLOW_VARIANT)_units.png
+FLOW_UNITS_TITLE ?= columbine_dcr, $(FLOW_VARIANT) placement by unit
+.PHONY: flow-images-units
+flow-images-units:
+	@mkdir -p $(dir $(FLOW_UNITS_IMAGE)) $(FLOW_LOGS)
+	FLOW_ODB=$(FLOW_UNITS_ODB) FLOW_IMAGE=$(FLOW_UNITS_IMAGE) FLOW_IMAGE_TITLE="$(FLOW_UNITS_TITLE)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -threads 2 -exit flow/unit_image.tcl > $(FLOW_LOGS)/images_units.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/images_units.log; exit 1; }
+	@grep '^units:' $(FLOW_LOGS)/images_units.log

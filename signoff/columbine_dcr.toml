@@ -7,8 +7,9 @@ related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/sky130hd/columbine_dcr/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/columbine_dcr/base/6_final.odb"
-gds = "build/flow/results/sky130hd/columbine_dcr/base/6_final.gds"
+# the scripted ECO's result on the routed database (flow/eco.mk)
+odb = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.odb"
+gds = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -89,3 +90,12 @@ reason = "lockup latches (sky130_fd_sc_hd__dlxtn) where a chain passes between c
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "AXI4-Lite byte-address bits below the 32-bit word, which the slave ignores since every register is a whole word"
+
+# hand-off views, built from the final database by make views ahead of the sign-off run
+[[rebuilt]]
+committed = "views/columbine_dcr.lef"
+built = "build/views/columbine_dcr.lef"
+
+[[rebuilt]]
+committed = "views/columbine_dcr_*.lib"
+built = "build/views/columbine_dcr_*.lib"

@@ -1,0 +1,27 @@
+source flow/eco_load.tcl
+set_thread_count $::env(ECO_THREADS)
+eco::summary final
+
+# register clock pins at the typical corner
+set worst 0.0
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set pin_slew [eco::slew $pin typical]
+  if {$pin_slew > $worst} {
+    set worst $pin_slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$pin_slew > 0.150} {
+    incr over
+  }
+}
+puts [format "eco: final %s typical clock pin slew %.1f ps (%s), %d over 150 ps" $eco::mode [expr {$worst * 1000}] $worst_pin $over]
+
+foreach corner {slow typical fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $::env(REPORTS_DIR)/6_eco_${eco::mode}_${corner}_setup.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $::env(REPORTS_DIR)/6_eco_${eco::mode}_${corner}_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 4 \
+    > $::env(REPORTS_DIR)/6_eco_${eco::mode}_${corner}_electrical.rpt
+}

@@ -1,0 +1,32 @@
+source flow/eco_load.tcl
+set_thread_count $::env(ECO_THREADS)
+eco::start
+eco::summary input
+set before [eco::snapshot]
+
+# setup, then hold again in case setup repair took delay off a hold path
+repair_timing -setup -setup_margin 0.05
+eco::repair_hold 0.05
+
+eco::legalize_and_reroute $before
+eco::summary repaired
+
+eco::route
+
+# antennas
+# The rerouted nets can break antenna rules again. Repair keeps the flow's 30% below each ratio.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 30
+  eco::route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# fill
+# Antenna repair places its diodes without regard to the tie cells' padding, as in the flow, so fill
+# and the last check run without padding, as the flow's own fill step does.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
