@@ -3,14 +3,16 @@ Columbine-DCR integration notes
 
 Columbine-DCR is delivered as a hard block, ``columbine_dcr``, in sky130hd with seven SRAM macros.
 Chip integration receives its GDS, a LEF abstract, Liberty models at the slow and fast corners, the
-netlist with and without supply pins, parasitics at both corners and the constraints of both modes.
-This note gives what the chip must provide around the block and the figures it was built against.
-What is seen at the pins and in the registers is specified in the interface document
+netlist with and without supply pins, parasitics at both corners and the constraints of each mode at
+each corner. This note gives what the chip must provide around the block and the figures it was built
+against. What is seen at the pins and in the registers is specified in the interface document
 (Columbine-DCR interface).
 
-The block is not signed off yet. Run ``signoff-1``, the complete sign-off on the routed database of
-run ``route-2``, ended in SIGNOFF FAIL, so every figure below is taken from ``route-2`` or
-``signoff-1`` and is named with its run. The figures of the final run will replace them.
+The block is not signed off yet. Every figure below is named with the run that gave it. The final
+runs are ``route-3``, the rebuilt layout (placement ``place-3``, clock tree ``cts-5`` and routing
+``route-3``), and ``eco-1``, the scripted ECO on the routed database of ``route-3``. Figures that have
+not been measured again on ``route-3`` come from the previous routed database, ``route-2``, or from
+``signoff-1``, the complete sign-off on ``route-2``, which ended in SIGNOFF FAIL.
 
 Outline and pins
 ----------------
@@ -19,7 +21,7 @@ The outline is 2,977.12 by 1,932 um with its origin at the southwest corner, and
 19.78 to 2,957.34 um east and 19.04 to 1,912.16 um north. The 300 by 300 um keep-out for the RF
 synthesizer PLL is the northwest corner of the outline, from (0, 1,632) to (300, 1,932) um. The
 block places no cell, no signal or clock wire on met1 to met5 and no supply strap in it. In the GDS
-of ``route-2`` the keep-out holds only the outline boundary and a placement-blockage marker on layer
+of ``route-3`` the keep-out holds only the outline boundary and a placement-blockage marker on layer
 14/0, which no mask uses.
 
 ``FE_CLK`` and ``FE_D[2:0]`` are on the west edge just south of the keep-out, so that the forwarded
@@ -66,8 +68,9 @@ Clock arrivals
 Registers on the chip side of a port should be clocked near the block's mean arrival of the same
 clock, since the port budgets below count from it. The table gives the arrival of each clock at its
 sinks, from the clock pin to every register, latch and SRAM clock pin. The figures are late arrivals
-with the constraints' 5% derate, from the project's clock tree script on the final database and
-extracted parasitics of ``route-2`` (OpenRCX with the kit's maximum rules at both corners).
+with the constraints' 5% derate, from the project's clock tree script (scripts/clock_tree.tcl) on the
+routed database of ``route-3`` and the flow's extracted parasitics (OpenRCX with the kit's maximum
+rules, read at both corners).
 
 .. list-table::
    :header-rows: 1
@@ -80,54 +83,88 @@ extracted parasitics of ``route-2`` (OpenRCX with the kit's maximum rules at bot
      - Mean
      - Run
    * - ``core_clk``
-     - 9,852
+     - 9,853
      - ss_100C_1v60
-     - 3.127 ns
-     - 3.860 ns
-     - 3.443 ns
-     - ``route-2``
+     - 3.029 ns
+     - 3.932 ns
+     - 3.449 ns
+     - ``route-3``
    * - ``core_clk``
-     - 9,852
+     - 9,853
      - ff_n40C_1v95
-     - 1.195 ns
-     - 1.640 ns
-     - 1.337 ns
-     - ``route-2``
+     - 1.201 ns
+     - 1.680 ns
+     - 1.347 ns
+     - ``route-3``
    * - ``axi_clk``
-     - 592
+     - 593
      - ss_100C_1v60
-     - 3.498 ns
-     - 4.156 ns
-     - 3.936 ns
-     - ``route-2``
+     - 3.264 ns
+     - 3.746 ns
+     - 3.503 ns
+     - ``route-3``
    * - ``axi_clk``
-     - 592
+     - 593
      - ff_n40C_1v95
-     - 1.366 ns
-     - 1.626 ns
-     - 1.530 ns
-     - ``route-2``
+     - 1.291 ns
+     - 1.496 ns
+     - 1.392 ns
+     - ``route-3``
    * - ``fe_clk``
      - 76
      - ss_100C_1v60
-     - 1.646 ns
-     - 2.243 ns
-     - 2.191 ns
-     - ``route-2``
+     - 1.682 ns
+     - 2.304 ns
+     - 2.237 ns
+     - ``route-3``
    * - ``fe_clk``
      - 76
      - ff_n40C_1v95
-     - 0.582 ns
-     - 0.843 ns
-     - 0.820 ns
-     - ``route-2``
+     - 0.589 ns
+     - 0.867 ns
+     - 0.837 ns
+     - ``route-3``
 
-The ``core_clk`` insertion of 3.860 ns and skew of 0.734 ns at ss exceed the specification's 3.5 ns
-and 0.6 ns, and the ``axi_clk`` mean lies 0.492 ns after the ``core_clk`` mean at ss (0.193 ns at ff)
-instead of on it. Both are listed as open in signoff/pending. The least ``fe_clk`` arrivals are the six
-capture flops, which are clocked from their own buffer after the clock mux, outside tree balancing.
-The greatest is the lockup latch ``scan_lockup_4_3``. The FE lane skew of ``route-2`` is -0.108 to
-+0.764 ns at ss and -0.057 to +0.171 ns at ff, with the lanes within 0.029 and 0.011 ns of each other.
+The ``core_clk`` insertion of 3.932 ns and skew of 0.903 ns at ss exceed the specification's 3.5 ns
+and 0.6 ns, and the miss is listed as open in signoff/pending. At ff they are 1.680 ns and 0.479 ns.
+The ``axi_clk`` mean lies 0.054 ns after the ``core_clk`` mean at ss and 0.045 ns at ff. The least
+``fe_clk`` arrival is at a capture flop (``u_fe_capture/rise_i[1]`` at ss, ``u_fe_capture/fall_q[1]``
+at ff), because the six capture flops are clocked from their own buffer after the clock mux, outside
+tree balancing. The greatest is at the FIFO flop ``u_fe_fifo/storage[1][0]`` at both corners.
+
+The FE lane skew is the data arrival minus the ``fe_clk`` arrival at each lane's capture flop, late
+data against early clock and early data against late clock, from the project's lane skew script
+(scripts/lane_skew.tcl) on the same database and parasitics. On each edge the three lanes lie within
+0.040 ns of each other at ss and 0.016 ns at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Corner
+     - Least
+     - Greatest
+     - Run
+   * - rising (``rise_i``)
+     - ss_100C_1v60
+     - -0.092 ns
+     - +0.735 ns
+     - ``route-3``
+   * - falling (``fall_q``)
+     - ss_100C_1v60
+     - -0.136 ns
+     - +0.697 ns
+     - ``route-3``
+   * - rising (``rise_i``)
+     - ff_n40C_1v95
+     - -0.075 ns
+     - +0.140 ns
+     - ``route-3``
+   * - falling (``fall_q``)
+     - ff_n40C_1v95
+     - -0.049 ns
+     - +0.166 ns
+     - ``route-3``
 
 Port budgets
 ------------
@@ -243,11 +280,16 @@ starts and ends on an ungated ``core_clk`` flop next to its pin. Shift runs with
 ``test_mode`` and ``scan_en`` must be tied to 0. Only shift is constrained and signed off, so capture
 timing is not covered by the views.
 
-The chains below are those of ``route-2`` (the flow's scan chain table and flow/scan.tcl). A position
-counts flops from the head, at 0. A lockup latch (sky130_fd_sc_hd__dlxtn_1) sits between two flops
-where the chain passes to another clock tree or from a rising-edge to a falling-edge flop, is clocked
-by the flop before it and adds no shift cycle. The longest chain needs 1,314 shift cycles. The scan
-shift simulation (``make scan-sim``) shifted every chain of the ``route-2`` netlist with no wrong bit.
+The chains below are those of ``route-3`` (the flow's scan chain table and flow/scan.tcl), and
+``eco-1`` does not restitch them. Each synchronizer is stitched as one unit, entered at its first
+stage and left from its last. The flops are ordered by location, and the order is cut into eight
+chains of nearly equal length between any two flops that are not part of a synchronizer, so every
+chain holds 1,313 or 1,314 flops. A position counts flops from the head, at 0. A lockup latch
+(sky130_fd_sc_hd__dlxtn) sits between two flops where the chain passes to another clock tree or from
+a rising-edge to a falling-edge flop, is clocked by the flop before it and adds no shift cycle. The
+longest chain needs 1,314 shift cycles. The scan shift simulation (``make scan-sim``) has not been
+run on the ``route-3`` netlist. It shifted every chain of the ``route-2`` netlist, whose chains
+differ, with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -259,70 +301,73 @@ shift simulation (``make scan-sim``) shifted every chain of the ``route-2`` netl
      - Lockup latches
    * - 0
      - 1,314
-     - ``u_power/square[15]``
-     - ``u_frame_sync/report_bits[160]``
+     - ``u_power/square_sum[15]``
+     - ``u_region_match/region_addr[2]``
      - none
    * - 1
      - 1,313
-     - ``u_power/square[16]``
-     - ``u_frame_sync/report_bits[191]``
+     - ``u_power/square[15]``
+     - ``u_region/rdata[17]``
      - none
    * - 2
      - 1,314
-     - ``u_frame_sync/report_bits[190]``
-     - ``u_frame_sync/report_bits[159]``
+     - ``u_power/square_carry[15]``
+     - ``u_region_match/region_addr[3]``
      - none
    * - 3
      - 1,313
-     - ``u_frame_sync/report_bits[164]``
-     - ``u_frame_sync/report_bits[165]``
-     - ``scan_lockup_3_0`` between 351 and 352 (``core_clk`` to ``axi_clk``), ``scan_lockup_3_1``
-       between 942 and 943 (``axi_clk`` to ``core_clk``)
+     - ``u_power/square[16]``
+     - ``u_region_match/region_addr[4]``
+     - ``scan_lockup_3_0`` between 671 and 672 (``core_clk`` to ``fe_clk``), ``scan_lockup_3_1``
+       between 742 and 743 (``fe_clk`` rising to falling edge), ``scan_lockup_3_2`` between 745 and
+       746 (``fe_clk`` to ``core_clk``), ``scan_lockup_3_3`` between 1,070 and 1,071 (``core_clk`` to
+       ``axi_clk``), ``scan_lockup_3_4`` between 1,311 and 1,312 (``axi_clk`` to ``core_clk``)
    * - 4
      - 1,314
-     - ``u_frame_sync/report_bits[192]``
-     - ``u_frame_sync/report_bits[195]``
-     - ``scan_lockup_4_2`` between 45 and 46 (``core_clk`` to ``fe_clk``), ``scan_lockup_4_3``
-       between 116 and 117 (``fe_clk`` rising to falling edge), ``scan_lockup_4_4`` between 119 and
-       120 (``fe_clk`` to ``core_clk``)
+     - ``u_region_match/region_addr[1]``
+     - ``u_loop_filter/shifted[15]``
+     - ``scan_lockup_4_5`` between 0 and 1 (``core_clk`` to ``axi_clk``), ``scan_lockup_4_6`` between
+       350 and 351 (``axi_clk`` to ``core_clk``)
    * - 5
      - 1,313
-     - ``u_frame_sync/report_bits[69]``
-     - ``u_frame_sync/report_bits[32]``
+     - ``u_region_match/region_addr[0]``
+     - ``u_loop_filter/carrier_error[14]``
      - none
    * - 6
      - 1,314
-     - ``u_frame_sync/report_bits[68]``
-     - ``u_frame_sync/report_bits[35]``
+     - ``u_region_match/region_addr[5]``
+     - ``u_loop_filter/carrier_error[16]``
      - none
    * - 7
      - 1,313
-     - ``u_frame_sync/report_bits[63]``
-     - ``u_frame_sync/report_bits[163]``
+     - ``u_region/rdata[10]``
+     - ``u_loop_filter/carrier_error[15]``
      - none
 
 The instance names are those of the netlist less the synthesis suffix (``$_DFF_P_``,
-``$_DFFE_PP_``). Chain 3 holds the 591 ``axi_clk`` flops at positions 352 to 942, and chain 4 the 74
-``fe_clk`` flops at positions 46 to 119, the rising-edge ones first. In the RTL ``scan_out`` is tied to
-0, and in the netlist each ``scan_out`` follows the last flop of its chain in every mode.
+``$_DFFE_PN0P_``). Chain 3 holds the 74 ``fe_clk`` flops at positions 672 to 745, the 71 rising-edge
+ones first, and 241 of the 591 ``axi_clk`` flops at positions 1,071 to 1,311. The cut between chains
+3 and 4 falls inside the ``axi_clk`` flops, so chain 4 holds the other 350 at positions 1 to 350,
+right after its head. In the RTL ``scan_out`` is tied to 0, and in the netlist each ``scan_out``
+follows the last flop of its chain in every mode.
 
 Power
 -----
 
 The supply pins are horizontal met5 straps of ``VPWR`` and ``VGND``, 1.6 um wide, each net on a
-27.2 um pitch with the two nets 13.6 um apart. There are 69 ``VPWR`` and 70 ``VGND`` straps from
-19.78 to 2,957.34 um east, except that those north of 1,632 um start at 301.6 um, east of the
-keep-out. The chip grid must connect to them along their length. Signal and clock routing inside
+27.2 um pitch with the two nets 13.6 um apart. In ``route-3`` there are 69 ``VPWR`` and 70 ``VGND``
+straps from 19.78 to 2,957.34 um east, except that those north of 1,632 um start at 301.6 um, east of
+the keep-out. The chip grid must connect to them along their length. Signal and clock routing inside
 the block stay on met1 to met4, and met5 carries only these straps.
 
-Run ``signoff-1`` gave 118.9 mW at tt_025C_1v80 over the bench workload, an average of 66 mA, of
-which 46.0 mW is the SRAMs as the sign-off configuration counts them (2.5 mA at 1.8 V for each while
-active, besides what their views state). Its static analysis fed every met5 strap as an ideal supply
-(69 for ``VPWR``, 70 for ``VGND``) and found a worst drop of 1.19 mV (0.066%) on ``VPWR`` and 1.60 mV
-(0.089%) on ``VGND``. The drops of the block and of the chip grid add, so of the specification's 3%
-(54 mV at 1.8 V) on each rail the chip grid up to the block's straps may take about 52 mV. That holds
-only while every strap is fed along its length as in the analysis, and the SRAM currents are the
-assumed 2.5 mA.
+On the layout of ``route-2``, run ``signoff-1`` gave 118.9 mW at tt_025C_1v80 over the bench
+workload, an average of 66 mA, of which 46.0 mW is the SRAMs as the sign-off configuration counts
+them (2.5 mA at 1.8 V for each while active, besides what their views state). Its static analysis
+fed every met5 strap as an ideal supply (69 for ``VPWR``, 70 for ``VGND``) and found a worst drop of
+1.19 mV (0.066%) on ``VPWR`` and 1.60 mV (0.089%) on ``VGND``. The drops of the block and of the
+chip grid add, so of the specification's 3% (54 mV at 1.8 V) on each rail the chip grid up to the
+block's straps may take about 52 mV. That holds only while every strap is fed along its length as in
+the analysis, and the SRAM currents are the assumed 2.5 mA.
 
 Figures that rest on the SRAMs' typical views
 ---------------------------------------------
@@ -373,19 +418,22 @@ views/, where sign-off compares them with a rebuild.
    * - ``columbine_dcr_ss_100C_1v60.spef``, ``columbine_dcr_ff_n40C_1v95.spef``
      - parasitics at the slow and fast corners
      - OpenRCX with the kit's maximum and minimum rules, cut resistances from the kit's nominal
-       technology LEF (flow/views_timing.tcl)
+       technology LEF (flow/views_parasitics.tcl)
    * - ``columbine_dcr_ss_100C_1v60.lib``, ``columbine_dcr_ff_n40C_1v95.lib``
      - timing model of functional mode at each corner
      - ``write_timing_model`` on those parasitics (flow/views_timing.tcl)
-   * - ``columbine_dcr_func_<corner>.sdc``, ``columbine_dcr_shift_<corner>.sdc``
-     - the constraints of each mode at each corner, standing alone
-     - constraints/ rewritten by flow/views_timing.tcl and flow/views_sdc.tcl
+   * - ``columbine_dcr_func_ss_100C_1v60.sdc``, ``columbine_dcr_func_ff_n40C_1v95.sdc``
+     - the functional constraints at the slow and fast corners, standing alone
+     - constraints/func.sdc rewritten by flow/views_timing.tcl and flow/views_sdc.tcl
+   * - ``columbine_dcr_shift_ss_100C_1v60.sdc``, ``columbine_dcr_shift_ff_n40C_1v95.sdc``
+     - the scan shift constraints at the slow and fast corners, standing alone
+     - constraints/shift.sdc rewritten by flow/views_timing.tcl and flow/views_sdc.tcl
 
 Each Liberty model is made in its own session from the functional constraints without
-``set_driving_cell``, because the model would otherwise count the driver into every input arc, and
-both use the SRAMs' typical view. The models hold arcs against ``core_clk``, ``axi_clk`` and
-``FE_CLK`` only. Shift mode has no model, and the chip times it from the netlist, the parasitics and
-the shift constraints.
+``set_driving_cell`` and ``set_load``, because the model would otherwise count the chip's own driver
+and load a second time. Both use the SRAMs' typical view, and both hold arcs against ``core_clk``,
+``axi_clk`` and ``FE_CLK`` only. Shift mode has no model, and the chip times it from the netlist,
+the parasitics and the shift constraints.
 
 The constraints in constraints/ count the port budgets from the mean clock arrival that they find on
 the block's own tree (``at_mean_arrival``). The SDC views state the same budgets against the clock
@@ -396,6 +444,18 @@ database. With the views of ``route-2`` at ss, for example, the 11.5 ns AXI inpu
 registers is 3.851 ns. That mean is taken midway between early and late arrival over the registers
 alone, on the views' own extraction, so it differs from the clock table above, which gives late
 arrivals at every sink.
+
+``make liberty-check`` compares each Liberty model with the block's own timing at its corner. It times
+the hand-off netlist with that corner's SPEF, and then the model in a wrapper with the block's ports,
+both under that corner's functional SDC view without its driving cells. The figures compared are the
+setup and hold requirements of ``FE_D[2:0]`` and eight ``s_axi_*`` inputs against each capture edge
+and the late clock-to-output of ``s_axi_rdata`` and ``wake_irq``. The check fails when a figure is
+missing on either side or the two differ by more than 5 ps. The early clock-to-output is shown but
+not judged, because ``write_timing_model`` keeps only the late one. ``make liberty-check-fails``
+lowers one hold requirement of ``FE_D[1]`` by 50 ps in a copy of a model, and the check must fail on
+it. On the views of ``route-2`` the check passed at both corners with 61 figures, the largest
+difference 0.5 ps at ss and 0.3 ps at ff, and it failed on the spoiled copy at 1 of the 61 at each
+corner. It has not been run on views of ``route-3``.
 
 In both SPEF files the nets of the delay cells inside the clock-gate wrappers (``u_icg_delay_*``)
 carry a doubled hierarchical prefix, so those few nets are not annotated when the files are read with

@@ -116,3 +116,30 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,573 cells, 46.9%
      - signoff.rst
+   * - place-3
+     - detailed placement, packed tracking ring, SRAM pin buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56,880 cells, 46.5%
+     - placement.rst
+   * - cts-5
+     - clock tree, axi_clk mux held at its port
+     - no setup miss
+     - 0
+     - repaired (513 buffers)
+     - 
+     - 
+     - 58,744 cells
+     - clock_trunk.rst
+   * - route-3
+     - detailed routing, antennas, fill and GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router's count)
+     - 63,653 cells, 47.5%
+     - flow_scripts.rst
