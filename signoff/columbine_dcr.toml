@@ -5,11 +5,15 @@ design = "design.json"
 # axi_clk is core_clk divided by two, rising edges aligned at the pins, and the SDC times the two together
 related_clocks = [["axi_clk", "core_clk"]]
 
+# The variant signed off is the scripted ECO's result on the routed database (flow/eco.mk), or with
+# -D variant=base the flow's own routed database.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/columbine_dcr/base/1_2_yosys.v"
-# the scripted ECO's result on the routed database (flow/eco.mk)
-odb = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.odb"
-gds = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.gds"
+odb = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,167 @@
+ECO on the routed database
+==========================
+
+``signoff-1`` failed on the routed database of ``route-2`` with slew, capacitance, clock-pin slew,
+one setup miss in func and two hold misses in shift. Each is a repair on extracted wires, which the
+flow does not have: its repairs run on estimated wires, before the antenna diodes, and with the flow
+SDC alone. ``make eco`` (``flow/eco.mk``) repairs the routed database instead and builds a new
+variant, ``eco``, from it. This record covers the runs of that stage on a copy of ``route-2``, with
+``ECO_INPUT`` set to that copy and ``ECO_VARIANT=eco_test``.
+
+Cause
+-----
+
+The failing items of ``signoff-1`` at ss:
+
+::
+
+    fail slew/func/ss_100C_1v60: 113 pins over; worst u_region/wire6917/A 2.319 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_region/wire6918/X 284.6 fF (at most 198.7), u_region/u_sram/dout0[2] 55.06 fF (at most 27.56)
+    fail setup/func/ss_100C_1v60: -0.046478 ns (at least 0), scan_in[6] to u_frame_sync/report_bits[68]$_DFFE_PP_/SCD
+    fail hold/shift/ss_100C_1v60: -0.12063 ns (at least 0), u_fe_fifo/read_gray[1]$_DFFE_PN0N_/Q to u_fe_fifo/u_read_gray_sync/stage1[1]$_DFF_PN0_/D
+    fail slew/func/tt_025C_1v80: 157.51 ps (at most 150), u_reg_bank/ch_start_count[8]$_DFFE_PN0P_/CLK
+
+Of the 113 slew misses, 90 are SRAM address and mask pins, each driven by a ``clkbuf_1`` that repair
+left near the pin, at 0.20 to 0.33 ns. The SRAM views measure slew from 10 to 90% and the cells from
+20 to 80%, so OpenSTA scales a cell's slew by 4/3 at these pins, and the 0.06 ns limit asks 0.045 ns
+of the driver at ss. The kit's strongest edge at 10 fF is a ``buf_12``, at 0.048 ns. The rest are
+long nets around ``u_region``, a high-fanout net in ``u_loop_filter``, the trunk wire
+``core_clk_branch_3_3_clk`` (1.54 ns at ``core_clk_tap_3_3/A``) and two tie nets of ``u_pmap0``.
+
+The setup miss is not a long wire. The flow's hold repair, whose SDC leaves ``scan_en`` free, put a
+``dlygate4sd3_1`` (1.175 ns at ss) on ``scan_in[6]``:
+
+::
+
+     1    0.003    0.110    1.175   14.783 v hold7770/X (sky130_fd_sc_hd__dlygate4sd3_1)
+     1    0.003    0.040    0.260   15.043 v scan_in_6_port_buffer6437/X (sky130_fd_sc_hd__buf_4)
+                   0.040    0.000   15.043 v u_frame_sync/report_bits[68]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sedfxbp_2)
+
+The shift hold miss is the clock trees' offset: ``read_gray[1]`` on the core tree is clocked at
+3.14 ns at ss, its synchronizer on the front-end tree at 4.33 ns, both from ``scan_clk``. The flow
+SDC bounds that crossing by ``set_max_delay`` only, so no repair saw it.
+
+Fix
+---
+
+The stage runs one mode per OpenROAD session. OpenSTA's modes could not be used for both in one
+session: after ``define_scene`` for a second mode, the first mode's scenes stopped timing (slack
+1e39), or every delay became zero. Each session reads OpenRCX parasitics of its input at ss (max
+rules), tt (nom) and ff (min), with the kit's via resistances, as sign-off extracts them.
+
+1. func (``flow/eco.tcl``): every SRAM address and mask pin driven by a ``buf_12``, a ``buf_4``
+   beside each SRAM output over its capacitance limit less the margin, ``repair_design`` with the
+   flow's margins (50% slew, 20% capacitance), a ``clkbuf_16`` midway on a clock wire within 10% of
+   the slew limit, a ``clkbuf_8`` ahead of a register clock pin within 5% of 150 ps at tt, and hold
+   repair with a 0.05 ns margin. New and resized cells are legalized with the others locked, the
+   nets whose pins changed or moved lose their wires, and they are routed.
+2. shift (``flow/eco_shift.tcl``): hold repair with ``shift.sdc`` on the extracted result.
+3. func (``flow/eco_route.tcl``): func timed again, setup repair with a 0.05 ns margin, hold again,
+   detailed routing, up to three rounds of ``repair_antennas -ratio_margin 30`` and routing, fill.
+
+A hold endpoint that repair leaves below zero (RSZ-0064) gets a ``dlygate4sd1_1`` by ``insert_buffer
+-load_pins`` where its setup slack at ss has 0.5 ns to spare. ORFS then writes ``6_final`` and the
+GDS of the variant, which is extracted again and timed in both modes (``6_eco_summary.txt`` in its
+reports).
+
+Runs
+----
+
+``eco-1`` stopped at each of the following in turn, and each was changed before the next try:
+
+- ``insert_buffer -location`` crashed (SIGFPE in ``dpl::Opendp::pointOffMacro``) until
+  ``check_placement`` had set up the placement grid.
+- ``repair_design`` on global-route parasitics stopped with RSZ-0074 on ``u_power/_1553_``, whose
+  route the flow's later repairs had left behind. Changed nets are now timed on placement estimates.
+- Legalization failed its padding check (DPL-0033) on two tie cells of ``u_region_match``, which
+  already stood too close to a neighbour in ``route-2``. Tie cells are left free to move.
+- The shift session crashed in the delay calculator (``Table::findValueOrder2``) on the nets that
+  the func session had changed and left unrouted, with the old SPEF or with
+  ``est::estimate_parasitic_net``. The func session now routes its changes, and each session reads
+  a fresh extraction.
+
+``eco-2`` ran through all three sessions:
+
+::
+
+    eco: input func slow setup -0.012 (u_frame_sync/report_bits[68]$_DFFE_PP_/SCD) hold 0.377 (...) slew 113 cap 4
+    eco: sram address and mask pins, 89 drivers swapped to buf_12, 1 buf_12 added
+    [INFO RSZ-0038] Inserted 60 buffers in 169 nets.
+    eco: core_clk_branch_3_3_clk_repeater drives 1 pins of core_clk_branch_3_3_clk, 1.500 ns at ss
+    eco: u_reg_bank_ch_start_count__8____DFFE_PN0P__clock ahead of u_reg_bank/ch_start_count[8]$_DFFE_PN0P_/CLK, 160.0 ps at tt
+    [INFO RSZ-0032] Inserted 48 hold buffers.
+    eco: input shift slow setup 0.000 (scan_lockup_4_4/D) hold -0.081 (u_fe_fifo/u_read_gray_sync/stage1[1]$_DFF_PN0_/D) slew 28 cap 0
+    eco: repaired shift fast setup 0.000 (scan_lockup_4_4/D) hold 0.061 (u_loop_filter/code_error[8]$_DFFE_PP_/SCD) slew 2 cap 0
+    [INFO RSZ-0051] Resized 6 instances: 6 up, 0 up match, 0 down, 0 VT
+    eco: repaired func fast setup 0.000 (scan_lockup_4_4/D) hold 0.036 (u_frame_sync/report_bits[63]$_DFFE_PP_/SCD) slew 2 cap 0
+
+Once extracted, 26 of the swapped ``buf_12`` still gave 0.060 to 0.068 ns at ss, 12 to 27 um from
+their pins with 8.5 to 11.4 fF of load. Antenna repair took three rounds (15, 10 and 1 nets), and
+the run then stopped in ``check_placement`` on a diode that antenna repair had put beside a tie cell.
+Fill and the last check now run without the tie cells' padding, as the flow's own fill step does.
+
+``eco-3`` also rerouted the nets of every resized cell, took the antenna diodes off each rerouted
+net, and put a new ``buf_12`` beside each SRAM pin, on the empty rows along the pin edges, with its
+feeder swapped to ``buf_4``. The router then detoured nets by up to 2 mm (``ch_carrier_word[108]``
+from 49 to 406 fF), and 131 pins were over the slew limit at ss. ``eco-4`` went back to swapping
+the driver but kept the other two changes (1,259 nets, 943 diodes): 2-pin nets such as
+``u_trk1/_0655_`` grew from 23 to 189 fF, and 111 pins were over. Both were stopped after the shift
+session, so the rows at the pin edges were not tried alone. ``eco-5`` reroutes only the nets whose
+pins changed or moved, as ``eco-2`` did.
+
+``eco-6`` on route-3
+--------------------
+
+``eco-6`` is the stage on the routed database of ``route-3``, as ``make signoff`` runs it, with a
+first session of its own (flow/eco_skew.tcl) that rebalances the core_clk branches on the extracted
+wires and puts as many clkbuf_8 at axi_clk's root as make up core_clk's higher mean:
+
+::
+
+    eco: core_clk branches against the latest register at 4.032 ns, 48 clkbuf_8 added
+    eco: core_clk mean up by about 0.289 ns, axi_clk mean then -0.461 ns from it at ss, 2 clkbuf_8 at its root
+    eco: input func slow setup 0.000 (scan_lockup_3_2/D) hold 0.053 (...) slew 101 cap 2
+    eco: repaired func slow setup 0.000 (scan_lockup_3_2/D) hold 0.344 (...) slew 0 cap 0
+    eco: repaired func fast setup 0.000 (scan_lockup_3_2/D) hold 0.050 (...) slew 0 cap 0
+
+The repairs met every slew, capacitance and hold limit on placement-estimated wires for the changed
+nets. The func session's detailed route then stopped on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_fe_decimator/next_sample_count\[1\]$_DFFE_PN0P_/RESET_B does not have access point
+
+flow/eco_load.tcl now takes that cell's nets off and routes again, which it did, but the router
+ended with 1,338 violations (1,008 met1 shorts, 330 spacing) that did not move in the later
+iterations, all below the upper SRAMs around y = 1,461 to 1,478 um. The new buf_12 drivers of the
+read-port address pins (``addr1``) had been legalized up to 108 um from their pins into that
+channel, where the router had no room. The last session then stopped in global routing::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+So ``eco-6`` made no database, and the release stays on ``route-3``. The address-pin drivers need
+room kept beside the pins before the ECO places them, or the read-port pins must be left out of it,
+and the stage needs a run that reaches a clean route, which this session had no time for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - ``route-3`` (signoff-2)
+     - ``eco-6``, after the func repairs
+   * - slew / capacitance pins over
+     - 101 / 2
+     - 0 / 0, placement-estimated on changed nets
+   * - func hold
+     - as signed off
+     - +0.344 ns (+0.050 ns at ff)
+   * - router violations
+     - 0
+     - 1,338, not cleared
+
+Not fixed
+---------
+
+The port 1 address pins ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` are tied, and face the core's
+south edge, where ``u_pmap0`` stands flush with the core. No cell can stand beside them, and their
+tie nets reach them round the macro, at 0.215 and 0.132 ns at ss (0.151 and 0.095 ns at tt). The ECO
+leaves them, so the electrical check fails on them at every corner until the floorplan, the
+wrapper's tie or the run-time view's limit on port 1 changes.
