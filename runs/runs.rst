@@ -143,3 +143,21 @@ the keep-out. A record of each run that decided something follows the table.
      - 0 (router's count)
      - 63,653 cells, 47.5%
      - flow_scripts.rst
+   * - signoff-2
+     - the complete sign-off run on route-3's GDS
+     - -0.185 (func ss, 5 endpoints)
+     - -0.746
+     - +0.083
+     - 
+     - 0
+     - 63,653 cells, 46.9%
+     - signoff.rst
+   * - eco-6
+     - scripted ECO on route-3, stopped in its last session
+     - 
+     - 
+     - +0.050 (estimated)
+     - 
+     - 1,338 (router's count)
+     - 
+     - eco.rst

@@ -136,3 +136,65 @@ The floorplan check counts a port register only where at most the port's own buf
 it and the pin. After repair some port nets carry a second buffer, so the routed database showed 39
 port registers against 109 on the placed one, and the registers behind two buffers were not measured
 by this run.
+
+
+Second sign-off run
+-------------------
+
+Run ``signoff-2`` was a complete ``signoff run`` (``-j 6``) on the GDS and final database of
+``route-3``, with the configuration's files pointed at the flow's own result (the ECO run on it had
+stopped) and without the rebuilt check. It took 66 minutes. Its failing lines:
+
+::
+
+    FAIL  electrical   9 of 19 items passed, 1025 s
+            fail slew/func/ss_100C_1v60: 101 pins over; worst u_region/dout0_4_buffer6589/X 2.427 ns (at most 1.512), u_pmap0/u_sram/addr1[1] 0.2192 ns (at most 0.06)
+            fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_region/dout0_4_buffer6589/X 628.5 fF (at most 353.4), u_reg_bank/place6015/X 210.6 fF (at most 198.7)
+            fail slew/func/tt_025C_1v80: 2 pins over; worst u_pmap0/u_sram/addr1[1] 0.1515 ns (at most 0.06), u_pmap0/u_sram/addr1[0] 0.1142 ns (at most 0.06)
+    FAIL  slack        41 of 42 items passed, 1048 s
+            fail setup/func/ss_100C_1v60: -0.18512 ns (at least 0), scan_in[2] to u_power/square_carry[15]$_DFF_P_/SCD; 5 of 24711 endpoints miss, by 0.7464 ns in all
+    FAIL  rtl          5 of 6 items passed, 3298 s
+            fail registers: 1 of 11135 registers' next states differ from the RTL: u_region_match.compare_equal
+    PASS  drc          3 of 3 items passed, 3958 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL route3 (not signed off): 26 passed; failed: rtl, slack, electrical, record
+
+The record item failed only because the run carried another name than the recorded one. Against
+``signoff-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-1`` on ``route-2``
+     - ``signoff-2`` on ``route-3``
+   * - rtl
+     - 397 registers
+     - 1 register
+   * - crossings
+     - 6 of 7 (a stale entry)
+     - 6 of 6
+   * - slew / capacitance pins at ss
+     - 113 / 4
+     - 101 / 2
+   * - func setup at ss
+     - -0.046 ns, 5 endpoints
+     - -0.185 ns, 5 endpoints
+   * - shift hold at ss / tt / ff
+     - -0.121 / -0.072 / -0.045 ns
+     - +0.258 / +0.159 / +0.083 ns
+   * - clock-pin slew at tt
+     - 157.5 ps on 1 pin
+     - within 150 ps
+   * - IR drop, power
+     - 0.089%, 118.9 mW
+     - 0.080%, 118.9 mW
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+Most of the 101 slew pins at ss lie on two nets: the buf_4 that placement put at ``u_region``'s
+``dout0[4]`` and kept untouched drives a long net at 2.427 ns, and the tied read-port address pins
+``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` face the core's south edge, where no cell can stand. The
+scan_in setup miss is the same kind as in ``signoff-1``: a hold delay cell from the flow's repair on
+the port net against the project's 10 ns budget in func mode.
