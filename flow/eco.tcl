@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]} {
+    if {$net eq "NULL" || ![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]]} {
       continue
     }
     set driver [$net getFirstOutput]

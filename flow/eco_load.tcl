@@ -58,11 +58,42 @@ proc eco::start {} {
   est::set_parasitics_src placement
 }
 
+# The router can stop on a pin left without an access point by a new neighbour, on a net that the
+# ECO did not touch (DRT-1231). That net's wires go too, and the router runs again.
 proc eco::route {} {
   variable mode
   set_thread_count $::env(ECO_ROUTE_THREADS)
-  detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter 64 -verbose 1 \
+        -output_drc $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt > 4 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$::block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "eco: the router names pin $pin, which is not in the database"
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: $pin had no access point, its cell's nets are routed again"
+    }
+  }
   set_thread_count $::env(ECO_THREADS)
 }
 

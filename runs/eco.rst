@@ -109,6 +109,79 @@ the driver but kept the other two changes (1,259 nets, 943 diodes): 2-pin nets s
 session, so the rows at the pin edges were not tried alone. ``eco-5`` reroutes only the nets whose
 pins changed or moved, as ``eco-2`` did.
 
+``eco-5`` rerouted only the nets whose pins changed or moved, as ``eco-2`` did, and also gave the
+read-port address pins (``addr1``) a ``buf_12``, which found no room beside them and were legalized
+77 to 113 um away. It ran to the end:
+
+::
+
+    eco: sram address and mask pins, 90 drivers swapped to buf_12, 62 buf_12 added
+    eco: 179 cells added, 392 resized or moved, 962 nets to route again
+    eco: 3 cells added, 0 resized or moved, 6 nets to route again
+    [INFO ANT-0002] Found 13 net violations.   (then 9, 1 and 0)
+    eco: final func fast setup 0.000 (scan_lockup_4_4/D) hold 0.029 (u_frame_sync/report_bits[63]$_DFFE_PP_/SCD) slew 2 cap 0
+    eco: final shift fast setup 0.000 (scan_lockup_4_4/D) hold 0.030 (u_fe_fifo/u_read_gray_sync/stage1[2]$_DFF_PN0_/D) slew 2 cap 0
+
+``signoff run --only slack,electrical,clocks,routing,antenna`` on its GDS and final database, with
+a copy of the configuration that names the variant:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 210 s
+    FAIL  electrical   13 of 19 items passed, 376 s
+            fail slew/func/ss_100C_1v60: 53 pins over; worst u_pmap0/u_sram/addr1[1] 0.3334 ns (at most 0.06), u_pmap0/u_sram/addr1[0] 0.3032 ns (at most 0.06)
+            fail slew/func/tt_025C_1v80: 4 pins over; worst u_pmap0/u_sram/addr1[1] 0.2059 ns (at most 0.06), u_pmap0/u_sram/addr1[0] 0.1888 ns (at most 0.06)
+            fail slew/func/ff_n40C_1v95: 2 pins over; worst u_pmap0/u_sram/addr1[1] 0.1449 ns (at most 0.06), u_pmap0/u_sram/addr1[0] 0.1334 ns (at most 0.06)
+    PASS  slack        42 of 42 items passed, 377 s
+    PASS  clocks       13 of 13 items passed, 592 s
+    PASS  routing      5 of 5 items passed, 688 s
+
+Every pin over is an SRAM input. At ss, 27 are port 0 address and mask pins (0.0601 to 0.0921 ns,
+the worst ``u_region/u_sram/wmask0[1]``) and 26 are read-port address pins. At tt and ff only
+read-port pins are over: ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0``, and at tt also
+``u_msgq/u_sram/addr1[0]`` (0.0618 ns) and ``u_region/u_sram/addr1[1]`` (0.0601 ns), which the moved
+buffers made worse. The setup figure of 0.000 ns is the lockup latches' time borrowing, as in
+``signoff-1``, and the electrical items of shift mode repeat those of func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``route-2`` (signoff-1)
+     - ``eco-5``
+   * - setup, func, ss
+     - -0.046 ns, 5 endpoints
+     - met
+   * - hold, func, ss / tt / ff
+     - 0.385 / 0.113 / 0.064 ns
+     - 0.359 / 0.107 / 0.042 ns
+   * - hold, shift, ss / tt / ff
+     - -0.121 / -0.072 / -0.045 ns
+     - 0.095 / 0.051 / 0.030 ns
+   * - pins over the slew limit, ss / tt / ff
+     - 113 / 86 / 86
+     - 53 / 4 / 2
+   * - pins over the capacitance limit, ss / tt / ff
+     - 4 / 3 / 2
+     - 0 / 0 / 0
+   * - worst register clock-pin slew, tt
+     - 157.5 ps
+     - 136.3 ps
+   * - clock skew figure
+     - 0.990 ns
+     - 0.969 ns
+   * - signal wire length
+     - 2,911,197 um
+     - 2,902,697 um
+   * - routing, antenna
+     - pass
+     - pass
+
+The fourth try of ``eco-1``'s func session wrote its database and then stopped with ``invalid
+command name "slew"`` at the top level of ``eco.tcl``. The global variable of that name was renamed,
+and the error did not come back in ``eco-5``; its cause was not found. The checks other than the five
+above were not run on ``eco-5``.
+
 ``eco-6`` on route-3
 --------------------
 
@@ -137,9 +210,11 @@ channel, where the router had no room. The last session then stopped in global r
 
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-So ``eco-6`` made no database, and the release stays on ``route-3``. The address-pin drivers need
-room kept beside the pins before the ECO places them, or the read-port pins must be left out of it,
-and the stage needs a run that reaches a clean route, which this session had no time for.
+So ``eco-6`` made no database, and the release stays on ``route-3``. ``eco-5`` on ``route-2`` had
+shown the same read-port drivers legalized far from their pins and making 24 pins worse, so
+flow/eco.tcl now keeps the SRAM step to port 0 (``addr0``, ``wmask0``), as before ``eco-5``. The stage
+was not run again after that change: it needs a run on ``route-3`` that reaches a clean route, for
+which this session had no time.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +237,13 @@ Not fixed
 
 The port 1 address pins ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` are tied, and face the core's
 south edge, where ``u_pmap0`` stands flush with the core. No cell can stand beside them, and their
-tie nets reach them round the macro, at 0.215 and 0.132 ns at ss (0.151 and 0.095 ns at tt). The ECO
-leaves them, so the electrical check fails on them at every corner until the floorplan, the
-wrapper's tie or the run-time view's limit on port 1 changes.
+tie nets reach them round the macro, at 0.215 and 0.132 ns at ss (0.151 and 0.095 ns at tt). A
+``buf_12`` ahead of them made them worse (0.333 and 0.303 ns at ss in ``eco-5``), so the SRAM step
+should keep to port 0, which also brings the other 24 read-port pins of ``eco-5`` back under the
+limit. The two of ``u_pmap0`` stay over at every corner until the floorplan, the wrapper's tie or the
+run-time view's limit on port 1 changes.
+
+Of the 90 port 0 address and mask pins, 27 stayed over at ss in ``eco-5``, by up to 0.032 ns. A
+``buf_12`` 10 to 25 um from its pin gives 0.060 to 0.068 ns there. The empty rows along the pin
+edges, 3 um from the pins, were tried only together with the changes that made ``eco-3`` detour, so
+that placement is not settled.
