@@ -287,9 +287,8 @@ chains of nearly equal length between any two flops that are not part of a synch
 chain holds 1,313 or 1,314 flops. A position counts flops from the head, at 0. A lockup latch
 (sky130_fd_sc_hd__dlxtn) sits between two flops where the chain passes to another clock tree or from
 a rising-edge to a falling-edge flop, is clocked by the flop before it and adds no shift cycle. The
-longest chain needs 1,314 shift cycles. The scan shift simulation (``make scan-sim``) has not been
-run on the ``route-3`` netlist. It shifted every chain of the ``route-2`` netlist, whose chains
-differ, with no wrong bit.
+longest chain needs 1,314 shift cycles. The scan shift simulation (``make scan-sim``) shifted every
+chain of the ``route-3`` netlist with no wrong bit.
 
 .. list-table::
    :header-rows: 1
