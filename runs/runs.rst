@@ -161,3 +161,12 @@ the keep-out. A record of each run that decided something follows the table.
      - 1,338 (router's count)
      - 
      - eco.rst
+   * - release-1
+     - signoff run --release on route-3, the committed configuration
+     - -0.185 (func ss, 5 endpoints)
+     - -0.746
+     - +0.083
+     - 
+     - 0
+     - 63,653 cells
+     - signoff.rst

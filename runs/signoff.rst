@@ -198,3 +198,21 @@ Most of the 101 slew pins at ss lie on two nets: the buf_4 that placement put at
 ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` face the core's south edge, where no cell can stand. The
 scan_in setup miss is the same kind as in ``signoff-1``: a hold delay cell from the flow's repair on
 the port net against the project's 10 ns budget in func mode.
+
+Release run
+-----------
+
+``signoff run signoff/columbine_dcr.toml -D variant=base --release -j 12`` ran once on the same
+database, the committed configuration with the views of ``route-3`` under ``[[rebuilt]]``. It took
+58 minutes. Its verdict, as it came::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    FAIL  rtl          5 of 6 items passed, 2459 s
+    PASS  drc          3 of 3 items passed, 3464 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 64, recorded as 66 (within 0.02)
+    SIGNOFF FAIL columbine_dcr (not signed off): 27 passed; failed: rtl, slack, electrical, record
+
+The electrical, slack and rtl items fail as in ``signoff-2``. The record item compares the run's
+figures with runs/signoff.csv, which holds ``signoff-1``'s; the release bars do not allow a run to
+write the record, and no third complete run was made to record ``route-3``.

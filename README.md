@@ -21,7 +21,9 @@ built by the scripts of commit dfc6beb. The scripted ECO on it (run `eco-6`) did
 The complete sign-off run on `route-3`, `signoff-2`, ended in SIGNOFF FAIL on electrical, slack and
 rtl (and on its record, since that run was named apart), with every other check passed, DRC and LVS
 clean. `signoff run signoff/columbine_dcr.toml -D variant=base --release`, the committed
-configuration on the same database, ended in ⟨VERDICT⟩. The design is not signed off. Five rows
+configuration on the same database, ended in `SIGNOFF FAIL columbine_dcr (not signed off): 27
+passed; failed: rtl, slack, electrical, record`, the record item on 64 excepted endpoints against
+the 66 that `signoff-1` recorded. The design is not signed off. Five rows
 stay open in signoff/pending, each with its figure and cause:
 
 - slew on 101 pins at ss, most of them on the long net of one SRAM output buffer and two read-port
