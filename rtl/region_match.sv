@@ -27,7 +27,7 @@ module region_match (
   logic         stage_valid;
   logic         stage_usable;
   logic [7:0]   stage_shift;
-  logic [15:0]  stage_mask;
+  logic [15:1]  stage_mask;     // bit 0 of the width mask is always set
   logic [15:0]  stage_value;
   logic         stage_condition;
   logic         stage_chained;
@@ -95,7 +95,7 @@ module region_match (
     if (data_pending) begin
       stage_usable    <= entry_usable;
       stage_shift     <= entry_shift[7:0];
-      stage_mask      <= entry_mask;
+      stage_mask      <= entry_mask[15:1];
       stage_value     <= region_rdata[15:0];
       stage_condition <= region_rdata[17];
       stage_chained   <= region_rdata[16];
@@ -112,7 +112,7 @@ module region_match (
   assign shifted_4   = stage_shift[2] ? shifted_8[22:4] : shifted_8[18:0];
   assign shifted_2   = stage_shift[1] ? shifted_4[18:2] : shifted_4[16:0];
   assign shifted_1   = stage_shift[0] ? shifted_2[16:1] : shifted_2[15:0];
-  assign field       = (shifted_1 ^ {16{report_inverted}}) & stage_mask;
+  assign field       = (shifted_1 ^ {16{report_inverted}}) & {stage_mask, 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

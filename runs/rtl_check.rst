@@ -45,9 +45,35 @@ matcher, and the check stopped with::
 
     error run: nothing behind [[retimed]] changed in the random cycles (u_region_match.compare_equal)
 
-So the entry is not kept, and ``compare_equal`` stays open in signoff/pending. Its cure is in the
-RTL: a reset on ``stage_mask``, or the constant bit written as a constant, either of which needs a new
-synthesis and layout, for which this session had no room after ``route-3``.
+So the entry is not kept. The cure is in the RTL: a reset on ``stage_mask``, or the constant bit
+written as a constant. The second was taken.
+
+The constant written in the RTL
+-------------------------------
+
+``stage_mask`` now holds bits 15 to 1 of the width mask only, and the compare reads
+``{stage_mask, 1'b1}`` (rtl/region_match.sv). The function is the same: bit 0 of the mask is 1 for
+every field width, and the other bits keep their registers and names. The flow's synthesis of the
+new RTL has 55,501 cells against the old one's 55,490, with gate counts moved in many units (ABC maps
+each unit afresh) and the same registers apart from ``stage_mask[0]``. The routed database of ``route-3`` was built from the old synthesis, so
+the new one is its netlist of record: ``signoff run --only rtl,equiv -D variant=base`` (run
+``rtlfix``) read ``route-3``'s final netlist against the new synthesis and the new RTL:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 65 s
+    pass registers 11135 of 11135 registers' next states proved equal to the RTL
+    pass clocks 10528 of 10528 registers' clocks and edges proved equal to the RTL
+    pass resets 10528 of 10528 registers' resets and sets proved equal to the RTL
+    fail pending/registers: nothing fails under the pending row columbine_dcr:rtl:registers: remove the row
+
+The row was removed from signoff/pending. The bench, coverage and mutants passed on the new RTL
+(``signoff run --only lock,design,bench,mutants,coverage``, 5 of 5 checks).
+
+The ECO stage (``make eco``) takes the synthesis of the current RTL as its netlist of record in the
+same way, so that the sign-off of its database proves it equal to that synthesis (equiv) and to the
+RTL (rtl). A clean checkout synthesizes and lays out the new RTL from the start; that layout has not
+been built.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +86,5 @@ synthesis and layout, for which this session had no room after ``route-3``.
      - 1 (``compare_equal``, through 2 removed registers)
    * - the same with both removed registers under ``[[retimed]]``
      - stopped: the random runs never moved ``compare_equal``
+   * - ``rtlfix``: ``route-3``'s final netlist against the new RTL and its synthesis
+     - 0 (11,135 of 11,135 proved; equiv 10,508 of 10,508 against the new synthesis)
