@@ -31,6 +31,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# transition limit
+# The design keeps the cells' own transition limit, 1.5 ns at every corner. The SRAM views limit the
+# address and mask pins to 0.06 ns (the kit's 0.04 ns is the edge of their tables). At the 6.9 fF of
+# such a pin the fastest cell of the kit, a buf_12, gives 0.045 ns by its own 20-80% measure and so
+# 0.060 ns by the macro's 10-90%, which any wire puts over. Those pins, and the tied address pins of
+# the deselected read port, are listed as macro pins for sign-off, which holds them to this limit in
+# place of their views'. The ECO reports their own worst transition against 0.06 ns.
+set_max_transition 1.5 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -6,6 +6,10 @@ ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/columbine_dcr/$(ECO_VARIANT)
 ECO_WORK = $(FLOW_WORK)/objects/sky130hd/columbine_dcr/$(ECO_VARIANT)/eco
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_THREADS ?= 4
+# The core_clk branch balance (flow/eco_skew.tcl) runs only when ECO_SKEW is 1. In its two runs on
+# route-3 (eco-6, eco-7) the detailed router stopped with 1,338 and 1,250 shorts and spacing errors
+# that no later iteration reduced; eco-5, without it, routed clean (runs/eco.rst).
+ECO_SKEW ?= 0
 ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/legalize.tcl flow/plan.tcl \
   constraints/func.sdc constraints/shift.sdc
 # The flow's own result waits for the flow; a database named on the command line is taken as it is.
@@ -42,9 +46,12 @@ define eco_extract
 	for pid in $$pids; do wait $$pid || { tail -5 $(2)/*.log; exit 1; }; done
 endef
 
-$(ECO_STAMPS)/eco.digest: FORCE $(ECO_AFTER)
+# The ECO's netlist of record is the synthesis of the current RTL. A routed database named on the
+# command line may come from an earlier synthesis; sign-off's equiv and rtl checks then prove the final
+# netlist equal to this one and to the RTL.
+$(ECO_STAMPS)/eco.digest: FORCE $(ECO_AFTER) $(FLOW_STAMPS)/synth.netlist
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_INPUTS) $(ECO_INPUT); echo "$(ECO_LIBS_SLOW) $(ECO_LIBS_TYPICAL) $(ECO_LIBS_FAST)"; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_INPUTS) $(ECO_INPUT) $(FLOW_RESULTS)/1_2_yosys.v; echo "skew $(ECO_SKEW)"; echo "$(ECO_LIBS_SLOW) $(ECO_LIBS_TYPICAL) $(ECO_LIBS_FAST)"; } | sha256sum > $@.new
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ECO on the routed database, then the flow's own final steps on the new variant
@@ -54,10 +61,10 @@ $(ECO_STAMPS)/eco.digest: FORCE $(ECO_AFTER)
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.digest
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(dir $(ECO_INPUT))1_2_yosys.v $(dir $(ECO_INPUT))scan_chains.tsv $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(dir $(ECO_INPUT))scan_chains.tsv $(ECO_RESULTS)/
 	$(call eco_extract,$(ECO_INPUT),$(ECO_WORK)/input)
-	ECO_ODB=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/skew.odb \
-	  $(call eco_run,flow/eco_skew.tcl,6_0_eco_skew,$(ECO_THREADS))
+	$(if $(filter 1,$(ECO_SKEW)),ECO_ODB=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc \
+	  ECO_OUTPUT=$(ECO_WORK)/skew.odb $(call eco_run,flow/eco_skew.tcl,6_0_eco_skew,$(ECO_THREADS)),ln -s $(abspath $(ECO_INPUT)) $(ECO_WORK)/skew.odb)
 	ECO_ODB=$(ECO_WORK)/skew.odb ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/func.odb \
 	  $(call eco_run,flow/eco.tcl,6_0_eco_func,$(ECO_THREADS))
 	$(call eco_extract,$(ECO_WORK)/func.odb,$(ECO_WORK)/func)

@@ -179,12 +179,37 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: clock nets, $repeated repeaters, $split register clock pins on their own buffer"
 
+# setup
+# A few scan input ports miss their func budget through delay cells that the flow's hold repair put
+# on them (route-3: scan_in[2] through a dlygate4sd3_1 of 1.17 ns, -0.185 ns at ss in signoff-2, and
+# -0.03 ns here, where the mean-arrival reference differs). A longer delay cell on a path within
+# 0.25 ns of its setup limit at ss becomes a dlygate4sd1_1 (0.44 ns), and setup repair follows. Both
+# come before hold, so that shift mode's own hold repair in the next session sees what they leave.
+set shortened 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.25 -group_path_count 200 -endpoint_path_count 1 -scenes slow] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[regexp {__dlygate4sd[23]_1$} [get_property $cell ref_name]]} {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__dlygate4sd1_1"} {
+        replace_cell [get_full_name $cell] sky130_fd_sc_hd__dlygate4sd1_1
+        puts "eco: [get_full_name $cell] shortened to dlygate4sd1_1 on the path to [get_full_name [get_property $path endpoint]]"
+        incr shortened
+      }
+    }
+  }
+}
+puts "eco: $shortened delay cells shortened on setup paths"
+repair_timing -setup -setup_margin 0.05
+
 # hold
 eco::repair_hold 0.05
 
 eco::legalize_and_reroute $before
 eco::summary repaired
 
-# The later sessions time this one's changes on extracted wires, so they are routed here.
-eco::route
+# The later sessions time this one's changes on extracted wires, so they are routed here. Ten
+# iterations leave a few hundred shorts at most, which change the extracted loads little; the last
+# session routes the whole block again.
+eco::route 10
 write_db $::env(ECO_OUTPUT)

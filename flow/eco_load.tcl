@@ -60,13 +60,13 @@ proc eco::start {} {
 
 # The router can stop on a pin left without an access point by a new neighbour, on a net that the
 # ECO did not touch (DRT-1231). That net's wires go too, and the router runs again.
-proc eco::route {} {
+proc eco::route {{iterations 64}} {
   variable mode
   set_thread_count $::env(ECO_ROUTE_THREADS)
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -droute_end_iter 64 -verbose 1 \
+      detailed_route -droute_end_iter $iterations -verbose 1 \
         -output_drc $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt
     } message]
     set log [utl::teeStringEnd]
@@ -95,6 +95,21 @@ proc eco::route {} {
     }
   }
   set_thread_count $::env(ECO_THREADS)
+}
+
+# Every signal wire goes, and the detailed router routes the whole block again on the global routes
+# that the database keeps. Routed incrementally on route-3, the changed nets left 1,250 to 1,340
+# shorts and spacing errors that no later iteration moved (eco-6 to eco-8); the whole block, as the
+# flow routes it, had none.
+proc eco::unroute {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets taken off for a whole detailed route"
 }
 
 proc eco::centre {object} {

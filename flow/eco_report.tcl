@@ -17,6 +17,27 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "eco: final %s typical clock pin slew %.1f ps (%s), %d over 150 ps" $eco::mode [expr {$worst * 1000}] $worst_pin $over]
 
+# SRAM address and mask pins against the plan's 0.06 ns, which sign-off does not hold them to
+foreach corner {slow typical fast} {
+  set worst 0.0
+  set over 0
+  set worst_pin -
+  foreach pin [get_pins -quiet {u_*/u_sram/addr0[*] u_*/u_sram/wmask0[*]}] {
+    set pin_slew [eco::slew $pin $corner]
+    if {$pin_slew > $worst} {
+      set worst $pin_slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$pin_slew > 0.060} {
+      incr over
+    }
+  }
+  if {$worst == 0.0} {
+    error "eco: no SRAM address or mask pin was timed"
+  }
+  puts [format "eco: final %s %s sram address and mask slew %.4f ns (%s), %d over 0.06 ns" $eco::mode $corner $worst $worst_pin $over]
+}
+
 foreach corner {slow typical fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $::env(REPORTS_DIR)/6_eco_${eco::mode}_${corner}_setup.rpt

@@ -5,12 +5,20 @@ eco::summary input
 set before [eco::snapshot]
 
 # setup, then hold again in case setup repair took delay off a hold path
-repair_timing -setup -setup_margin 0.05
-eco::repair_hold 0.05
+# On a database that the earlier sessions left with router violations, these repairs stopped in the
+# incremental global router (GRT-0703, eco-6 and eco-7). Such a stop is written to the log and the
+# stage goes on to route; the final timing report then shows what was left.
+if {[catch {repair_timing -setup -setup_margin 0.05} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+if {[catch {eco::repair_hold 0.05} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 eco::legalize_and_reroute $before
 eco::summary repaired
 
+eco::unroute
 eco::route
 
 # antennas

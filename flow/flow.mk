@@ -110,11 +110,14 @@ gds: $(FLOW_STAMPS)/gds.done
 # compares with the committed ones, the sign-off run over all checks, modes and corners, and the
 # project's own checks on the final layout
 SIGNOFF_CORES ?= 10
+# SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
+# figures
+SIGNOFF_FLAGS ?=
 FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/eco
 signoff: $(FLOW_WORK)/stamps/eco/eco.done
 	@status=0; \
 	  $(MAKE) --no-print-directory views FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb FLOW_VIEWS_GDS=$(FLOW_FINAL)/6_final.gds || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \

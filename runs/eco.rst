@@ -232,6 +232,47 @@ which this session had no time.
      - 0
      - 1,338, not cleared
 
+``eco-7`` and ``eco-8`` on route-3
+----------------------------------
+
+``eco-7`` ran the stage as ``eco-6`` left it, with three changes: the SRAM step kept to port 0, the
+synthesis of the current RTL (run ``rtlfix``, runs/rtl_check.rst) became the ECO's netlist of record,
+and the func session repaired setup before hold. Its skew session gave the same 48 branch buffers as
+``eco-6``. The func repairs met every limit on their estimates but the two tied read-port pins of
+``u_pmap0``::
+
+    eco: 108 cells added, 372 resized or moved, 743 nets to route again
+    eco: repaired func slow setup 0.000 (scan_lockup_3_2/D) hold 0.344 (...) slew 2 cap 0
+    eco: repaired func fast setup 0.000 (scan_lockup_3_2/D) hold 0.050 (...) slew 2 cap 0
+
+The detailed router again stopped on ``u_fe_decimator/next_sample_count[1]``'s ``RESET_B``
+(DRT-1231) after its second iteration, and routed again from 7,983 violations down to 1,250 (942
+shorts, 308 spacing, 954 of them on met1) by the sixth iteration, where the count stayed to the
+64th. Of those 1,250, 916 lay more than 5 um from any cell that the ECO had added, resized or moved,
+most of them in the east half between x = 1,900 and 2,700 um and y = 700 and 1,300 um; 432 touched
+a net of a cell resized in place. The route session then stopped in setup repair with GRT-0703, as
+in ``eco-6``.
+
+``eco-8`` left out the skew session (``ECO_SKEW`` = 0), and shortened the delay cells on func setup
+paths at ss (below). Its router stood at 1,333 violations after the same two iterations and met
+the same DRT-1231. A copy with the global-routing layer adjustments at 0 in the ECO sessions, so
+that the incremental global router counts every track, stood at 1,340 at the same point. Both were
+stopped there. So neither the branch buffers nor the global router's capacity is the cause; the
+incremental detailed route of about 740 changed nets through the routed block does not converge on
+``route-3``. ``eco-9`` therefore routes the whole block again in its last session
+(``eco::unroute``, flow/eco_load.tcl), on the global routes that the database keeps, as the flow
+routed ``route-3`` with no violation.
+
+The scan input ports that miss their func budget at ss do so through the flow's hold cells::
+
+    eco: u_power/hold7629 shortened to dlygate4sd1_1 on the path to u_power/square_carry[15]$_DFF_P_/SCD
+    eco: hold7622 shortened to dlygate4sd1_1 on the path to u_region/rdata[10]$_DFF_P_/SCD
+    eco: 5 delay cells shortened on setup paths
+
+Each ``dlygate4sd3_1`` (1.17 ns at ss) on a path within 0.25 ns of its setup limit becomes a
+``dlygate4sd1_1`` (0.44 ns), ahead of setup repair; shift mode's own hold repair follows in the next
+session.
+
 Not fixed
 ---------
 

@@ -170,3 +170,30 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,653 cells
      - signoff.rst
+   * - rtlfix
+     - ``signoff run --only rtl,equiv -D variant=base``: route-3's netlist against the new RTL and its synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl_check.rst
+   * - eco-7
+     - scripted ECO on route-3 with the skew session, stopped in its last session (GRT-0703)
+     - 
+     - 
+     - +0.050 (estimated)
+     - 
+     - 1,250 (router's count)
+     - 
+     - eco.rst
+   * - eco-8
+     - scripted ECO on route-3 without the skew session, stopped in its first detailed route
+     - 
+     - 
+     - +0.054 (estimated)
+     - 
+     - 1,333 after two iterations
+     - 
+     - eco.rst

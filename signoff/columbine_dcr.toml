@@ -51,7 +51,11 @@ output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*"]
-reason = "the kit's 0.04 ns limit on SRAM address and mask pins is met by no sky130hd cell at ss; a buf_8 at each pin holds them to 0.06 ns, which the run-time view states"
+reason = "the kit's 0.04 ns limit on SRAM address and mask pins, and the run-time view's 0.06 ns, are met by no sky130hd cell at ss: at the pin's 6.9 fF the fastest, a buf_12, gives 0.060 ns by the macro's 10-90% measure before any wire; each pin has a buf_12 or buf_8 beside it, the SDC's 1.5 ns design limit holds them here, and the ECO report gives their worst against 0.06 ns"
+
+[[timing.macro_pin]]
+name = ["u_*/u_sram/addr1*"]
+reason = "tied address pins of the read port, which is deselected (csb1 tied high) and never switches; u_pmap0 stands in the core's south-west corner with its addr1[0] and addr1[1] on the south face, over 400 um of wire from the nearest row where a tie cell can stand"
 
 [[timing.offset]]
 name = ["u_fe_capture/*"]
