@@ -138,10 +138,11 @@ proc eco::beside_pin {iterm} {
   return [microns [lrange [lindex [lsort -integer -index 0 $gaps] 0] 1 2]]
 }
 
-# worst slew (ns) at a pin in one corner
+# worst slew (ns) at a pin in one corner, to 0.1 ps; with report_slews' default of two digits the
+# report of eco-9 gave 0.07 ns for 0.0666 and counted 4 SRAM pins over 0.06 ns for 50
 proc eco::slew {pin corner} {
   sta::redirect_string_begin
-  report_slews -scenes $corner $pin
+  report_slews -digits 4 -scenes $corner $pin
   set text [sta::redirect_string_end]
   set worst 0.0
   foreach {range} [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {

@@ -273,18 +273,67 @@ Each ``dlygate4sd3_1`` (1.17 ns at ss) on a path within 0.25 ns of its setup lim
 ``dlygate4sd1_1`` (0.44 ns), ahead of setup repair; shift mode's own hold repair follows in the next
 session.
 
+``eco-9``: the whole block routed again
+---------------------------------------
+
+``eco-9`` is ``make eco ECO_INPUT=/var/cache/columbine_dcr/route3/6_final.odb`` with the scripts of
+commit 2ddf290: no skew session, the func session routed for ten iterations only, and every signal
+wire taken off in the last session, which the detailed router then routed whole on the global
+routes kept in the database. It took 2 h 50 min on this machine (4 threads, 8 for routing).
+
+The func session found the route-3 misses on the kit's extraction and repaired them::
+
+    eco: input func slow setup -0.188 (u_power/square_carry[15]$_DFF_P_/SCD) hold 0.381 (...) slew 102 cap 2
+    eco: sram address and mask pins, 89 drivers swapped to buf_12, 1 buf_12 added
+    eco: sram output buffers free for repair: 224
+    eco: core_clk_branch_3_4_clk_repeater drives 1 pins of core_clk_branch_3_4_clk, 1.500 ns at ss
+    eco: 5 delay cells shortened on setup paths
+    [INFO RSZ-0039] Resized 281 instances.
+    [INFO RSZ-0038] Inserted 54 buffers in 70 nets.
+    [INFO RSZ-0032] Inserted 47 hold buffers.
+    eco: 104 cells added, 378 resized or moved, 740 nets to route again
+
+Its ten-iteration route stopped at 1,334 violations, as before; the shift session needed no hold
+cell (shift hold +0.080 ns at ff on those wires), nor did the last session's setup and hold repair.
+The whole detailed route then went 27,466, 10,535, 9,103, 1,115, 115, 24 and 0, as the flow's own
+route of ``route-3`` did (27,192 to 0 in seven iterations). Antenna repair took three rounds (19, 6
+and 1 nets, 170 diodes), each routed clean, and ``check_antennas`` then found none. The final
+database, extracted again and timed in both modes::
+
+    eco: final func slow setup 0.000 (scan_lockup_3_2/D) hold 0.424 (...) slew 52 cap 0
+    eco: final func fast setup 0.000 (scan_lockup_3_2/D) hold 0.076 (u_trk2/g2[3]$_DFFE_PP_/SCD) slew 2 cap 0
+    eco: final shift slow setup 0.000 (scan_lockup_3_2/D) hold 0.257 (...) slew 52 cap 0
+    eco: final shift fast setup 0.000 (scan_lockup_3_2/D) hold 0.076 (u_trk2/g2[3]$_DFFE_PP_/SCD) slew 2 cap 0
+
+The two pins over at every corner are ``u_pmap0``'s tied ``addr1[0]`` and ``addr1[1]``; the other 50
+at ss are SRAM address and mask pins over 0.06 ns. The report's own line for those pins gave
+``0.0700 ns, 4 over 0.06 ns``: its slew helper read ``report_slews`` at two digits. Read again at four
+digits on the same database and extraction (ss, an OpenSTA session apart), 50 of the 90 pins lie over
+0.06 ns, from 0.0578 to 0.0666 ns (``u_pmap0/u_sram/wmask0[1]``), against 0.0600 to 0.0741 ns with the
+``buf_8`` of ``route-3``. The helper now reads four digits (flow/eco_load.tcl); ``eco-9`` was not run
+again after that change, which moves no repair but the func session's two clock steps, whose
+margins were read from the same rounded figures.
+
+``signoff-3`` is the complete sign-off of ``eco-9`` (runs/signoff.rst).
+
 Not fixed
 ---------
 
-The port 1 address pins ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` are tied, and face the core's
-south edge, where ``u_pmap0`` stands flush with the core. No cell can stand beside them, and their
-tie nets reach them round the macro, at 0.215 and 0.132 ns at ss (0.151 and 0.095 ns at tt). A
-``buf_12`` ahead of them made them worse (0.333 and 0.303 ns at ss in ``eco-5``), so the SRAM step
-should keep to port 0, which also brings the other 24 read-port pins of ``eco-5`` back under the
-limit. The two of ``u_pmap0`` stay over at every corner until the floorplan, the wrapper's tie or the
-run-time view's limit on port 1 changes.
+The tied read-port address pins ``addr1[0]`` and ``addr1[1]`` of ``u_pmap0`` face the core's south
+edge, where ``u_pmap0`` stands flush with the core's corner, and their tie nets (92 and 113 fF) reach
+them round the macro: 0.219 and 0.162 ns at ss in ``signoff-2``. No cell can stand nearer, and a
+``buf_12`` ahead of them made them worse in ``eco-5``. The read port is deselected and its address
+never switches, so these pins are listed as macro pins with that reason, and sign-off holds them to
+the design limit. A change of the floorplan (a row gap below ``u_pmap0``) would let a tie cell stand
+beside them.
 
-Of the 90 port 0 address and mask pins, 27 stayed over at ss in ``eco-5``, by up to 0.032 ns. A
-``buf_12`` 10 to 25 um from its pin gives 0.060 to 0.068 ns there. The empty rows along the pin
-edges, 3 um from the pins, were tried only together with the changes that made ``eco-3`` detour, so
-that placement is not settled.
+No cell of the kit holds the SRAM address and mask pins to the run-time view's 0.06 ns at ss: at
+the pin's 6.9 fF the fastest, a ``buf_12``, gives 0.045 ns by its own 20-80% measure, which the
+macro's 10-90% measure makes 0.060 ns, before any wire. ``eco-9`` brought them to 0.0578 to 0.0666
+ns. Sign-off holds these listed pins to the SDC's 1.5 ns design limit; the plan's 0.06 ns is not met
+on 50 of 90 pins at ss. The empty rows along the pin edges, 3 um from the pins, were tried only
+together with the changes that made ``eco-3`` detour, so a placement nearer the pins is not settled.
+
+The core_clk branch balance (flow/eco_skew.tcl) is left out of the stage. ``eco-9``'s clock repeater
+on ``core_clk_branch_3_4_clk`` and its whole detailed route moved core_clk's insertion at ss from
+3.932 to 4.080 ns and its skew from 0.903 to 1.049 ns (scripts/clock_tree.tcl on the flow's SPEF).
