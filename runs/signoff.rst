@@ -216,3 +216,75 @@ database, the committed configuration with the views of ``route-3`` under ``[[re
 The electrical, slack and rtl items fail as in ``signoff-2``. The record item compares the run's
 figures with runs/signoff.csv, which holds ``signoff-1``'s; the release bars do not allow a run to
 write the record, and no third complete run was made to record ``route-3``.
+
+Third sign-off run
+------------------
+
+Run ``signoff-3`` was the complete ``signoff run signoff/columbine_dcr.toml -j 12 --out
+build/signoff/full --record`` on the GDS and final database of ``eco-9`` (runs/eco.rst), the
+committed configuration with the views of ``eco-9`` under ``[[rebuilt]]``. It took 64 minutes, with
+the release run below started 15 minutes after it. Its lines, each cut::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  crossings    6 of 6 items passed, 204 s
+    FAIL  electrical   19 of 21 items passed, 493 s
+            fail pending/slew/*: nothing fails under the pending row columbine_dcr:electrical:slew/*: remove the row
+            fail pending/capacitance/*: nothing fails under the pending row columbine_dcr:electrical:capacitance/*: remove the row
+            note: 152 listed macro pins are held to the SDC's limits in place of their own
+    FAIL  slack        42 of 43 items passed, 497 s
+            fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row columbine_dcr:slack:setup/func/ss_100C_1v60: remove the row
+    PASS  gatesim      18 of 18 items passed, 594 s
+    PASS  clocks       13 of 13 items passed, 842 s
+    PASS  lvs          11 of 11 items passed, 2260 s
+    PASS  rtl          6 of 6 items passed, 2387 s
+    PASS  drc          3 of 3 items passed, 3639 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL columbine_dcr (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
+
+Every limit item of the electrical and slack checks passed; the three failing items are the pending
+rows that the ECO had made stale, which were then removed from signoff/pending. Against
+``signoff-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-2`` on ``route-3``
+     - ``signoff-3`` on ``eco-9``
+   * - rtl
+     - 1 register
+     - 11,135 of 11,135 proved
+   * - slew / capacitance pins over at ss
+     - 101 / 2
+     - 0 / 0 (152 SRAM pins listed)
+   * - func setup at ss
+     - -0.185 ns, 5 endpoints
+     - 0.000 ns (a lockup latch), none missed
+   * - func hold at ss / tt / ff
+     - +0.381 / +0.159 / +0.083 ns
+     - +0.424 / +0.160 / +0.076 ns
+   * - shift hold at ss / tt / ff
+     - +0.258 / +0.159 / +0.083 ns
+     - +0.257 / +0.156 / +0.076 ns
+   * - clock-pin slew at tt
+     - within 150 ps
+     - 142.5 ps
+   * - core_clk port registers from the mean at ss
+     - within 0.5 ns
+     - 0.489 ns (``u_mem_window/wake_irq``, behind the ECO's clock buffer)
+   * - IR drop, power
+     - 0.080%, 118.9 mW
+     - 0.079%, 118.9 mW
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - placed cells
+     - 63,653
+     - 63,927
+
+The listed SRAM pins are the address and mask pins of port 0 (``addr0``, ``wmask0``) and the tied
+address pins of the deselected read port (``addr1``), held to the SDC's 1.5 ns design limit
+(signoff/columbine_dcr.toml gives the reasons). Their own figures are in runs/eco.rst: 0.0578 to
+0.0666 ns at ss on port 0, against the run-time view's 0.06 ns, and 0.221 ns on ``u_pmap0``'s
+``addr1[0]``.
