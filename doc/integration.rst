@@ -363,11 +363,12 @@ straps from 19.78 to 2,957.34 um east, except that those north of 1,632 um start
 the keep-out. The chip grid must connect to them along their length. Signal and clock routing inside
 the block stay on met1 to met4, and met5 carries only these straps.
 
-On the layout of ``route-2``, run ``signoff-1`` gave 118.9 mW at tt_025C_1v80 over the bench
+On the layout of ``eco-9``, run ``signoff-3`` gave 118.9 mW at tt_025C_1v80 over the bench
 workload, an average of 66 mA, of which 46.0 mW is the SRAMs as the sign-off configuration counts
 them (2.5 mA at 1.8 V for each while active, besides what their views state). Its static analysis
 fed every met5 strap as an ideal supply (69 for ``VPWR``, 70 for ``VGND``) and found a worst drop of
-1.19 mV (0.066%) on ``VPWR`` and 1.60 mV (0.089%) on ``VGND``. The drops of the block and of the
+1.26 mV (0.070%) on ``VPWR`` and 1.43 mV (0.079%) on ``VGND`` (``signoff-1`` on ``route-2``: 1.19 and
+1.60 mV). The drops of the block and of the
 chip grid add, so of the specification's 3% (54 mV at 1.8 V) on each rail the chip grid up to the
 block's straps may take about 52 mV. That holds only while every strap is fed along its length as in
 the analysis, and the SRAM currents are the assumed 2.5 mA.
@@ -384,13 +385,13 @@ transition against 0.06 ns. The address pins of the deselected read port are tie
 same way. These figures rest on the view:
 
 - every setup and hold slack of a path that starts or ends at an SRAM pin, at ss and at ff, in
-  ``signoff-1`` and in the Liberty models of both corners, which use the same typical view
+  ``signoff-3`` and in the Liberty models of both corners, which use the same typical view
 - the ``core_clk`` arrivals at the seven SRAM clock pins, whose loads come from the typical view
-- the slew and capacitance limits of the SRAM pins, among them the 27.56 fF limit on ``dout0`` that
-  ``u_region`` exceeds in ``signoff-1``
-- the power of 118.9 mW and the IR drop of ``signoff-1``, which count each SRAM at 2.5 mA
+- the slew and capacitance limits of the SRAM pins, among them the 27.56 fF limit on ``dout0``
+  (11.3 fF at most in ``signoff-3``; ``u_region`` exceeded it in ``signoff-1``)
+- the power of 118.9 mW and the IR drop of ``signoff-3``, which count each SRAM at 2.5 mA
 
-DRC and LVS in ``signoff-1`` treat the SRAMs as the kit's black boxes.
+DRC and LVS in ``signoff-3`` treat the SRAMs as the kit's black boxes.
 
 Views
 -----

@@ -197,3 +197,30 @@ the keep-out. A record of each run that decided something follows the table.
      - 1,333 after two iterations
      - 
      - eco.rst
+   * - eco-9
+     - scripted ECO on route-3 through GDS, the whole block routed again in its last session
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 0 (router's count)
+     - 
+     - eco.rst
+   * - signoff-3
+     - the complete sign-off run on eco-9, with --record
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 63,927 cells, 46.9%
+     - signoff.rst
+   * - release-2
+     - signoff run --release on eco-9, the committed configuration
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 
+     - signoff.rst

@@ -288,3 +288,23 @@ address pins of the deselected read port (``addr1``), held to the SDC's 1.5 ns d
 (signoff/columbine_dcr.toml gives the reasons). Their own figures are in runs/eco.rst: 0.0578 to
 0.0666 ns at ss on port 0, against the run-time view's 0.06 ns, and 0.221 ns on ``u_pmap0``'s
 ``addr1[0]``.
+
+Release run on eco-9
+--------------------
+
+Run ``release-2`` was ``signoff run signoff/columbine_dcr.toml -j 8 --out build/signoff/release2
+--release`` on the same database, started 15 minutes after ``signoff-3`` and after the three stale
+rows had left signoff/pending. It took 59 minutes. Its last lines::
+
+    PASS  electrical   19 of 19 items passed, 578 s
+            note: 152 listed macro pins are held to the SDC's limits in place of their own
+    PASS  slack        42 of 42 items passed, 584 s
+    PASS  rtl          6 of 6 items passed, 2379 s
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_pass_cycles=4112 synth_cells=55494 ... setup_slack_ns=0 hold_slack_ns=0.07574 ... excepted_endpoints=64 max_delays_ns=22.8
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+Its record item compared the run's figures with the ones ``signoff-3`` had written to
+runs/signoff.csv. The project's own clock tree script, which sign-off does not run, still fails
+core_clk at ss (signoff/pending).
