@@ -23,8 +23,9 @@ FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/scan.tcl flow/resize.tcl 
 FLOW_CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts.tcl flow/legalize.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_CONFIG) flow/global_route.tcl flow/antennas.tcl flow/detail_route.tcl flow/legalize.tcl
 FLOW_GDS_INPUTS = $(FLOW_CONFIG)
-# detailed routing takes twice the threads of the other stages
-FLOW_ROUTE_CORES ?= 8
+# detailed routing takes three times the threads of the other stages; the machine has 15 cores, and
+# three stay free for the reports that run beside it
+FLOW_ROUTE_CORES ?= 12
 
 .PHONY: synth floorplan place cts route gds signoff ci-flow ci-flow-fails flow-images flow-images-final flow-timing check-floorplan check-floorplan-fails FORCE
 
@@ -109,7 +110,7 @@ gds: $(FLOW_STAMPS)/gds.done
 # every result and the ECO on the routed database, then the hand-off views, which the rebuilt check
 # compares with the committed ones, the sign-off run over all checks, modes and corners, and the
 # project's own checks on the final layout
-SIGNOFF_CORES ?= 10
+SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
 # figures
 SIGNOFF_FLAGS ?=

@@ -131,12 +131,12 @@ through global placement with its checks (`make ci-flow`, `make ci-flow-fails`),
 
 `make signoff` rebuilds every stage from a clean checkout, runs the scripted ECO on the routed
 database (`make eco`, flow/eco.mk; `ECO_INPUT` names another routed database), builds the hand-off views (`make views`), which the sign-off
-run's rebuilt check compares with views/, and runs the whole sign-off (`-j 10`) on the ECO's variant
+run's rebuilt check compares with views/, and runs the whole sign-off (`-j 12`) on the ECO's variant
 and the project's own scripts: the scan shift simulation (`make scan-sim`), the four-state reset
 check (`make xcheck`), the floorplan check, the lane skew and clock tree scripts at ss and ff on the
 final SPEF (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and the
 utilization script (`make utilization`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
-alone takes about four hours (4 threads a stage, 8 for detailed routing), the ECO about three, and
+alone takes about four hours (4 threads a stage, 12 for detailed routing), the ECO about three, and
 the sign-off run about an hour. `signoff run
 signoff/columbine_dcr.toml -D variant=base` signs off the flow's own routed database instead.
 `make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
