@@ -5,9 +5,11 @@ foreach blockage $::sram_edge_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+source flow/antenna_repair.tcl
+
 # antennas
 # The flow's own repair runs without a margin, and nets into the SRAMs then break the rule in the GDS,
 # so the repair here keeps 30% below each ratio.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_held -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

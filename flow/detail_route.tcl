@@ -1,4 +1,5 @@
 source flow/legalize.tcl
+source flow/antenna_repair.tcl
 
 # guides
 # The incremental routes after the repair of global routing keep their overflow
@@ -21,6 +22,6 @@ if {![grt::have_routes]} {
 # New guides need their own diodes, or every antenna is left to the router's rounds (two extra
 # rounds, about 40 minutes, in run route-2).
 if {$rerouted} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas_held -iterations 5 -ratio_margin 30
   check_placement -verbose
 }

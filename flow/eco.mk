@@ -10,7 +10,7 @@ ECO_THREADS ?= 4
 # route-3 (eco-6, eco-7) the detailed router stopped with 1,338 and 1,250 shorts and spacing errors
 # that no later iteration reduced; eco-5, without it, routed clean (runs/eco.rst).
 ECO_SKEW ?= 0
-ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/legalize.tcl flow/plan.tcl \
+ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/antenna_repair.tcl flow/legalize.tcl flow/plan.tcl \
   constraints/func.sdc constraints/shift.sdc
 # The flow's own result waits for the flow; a database named on the command line is taken as it is.
 ECO_AFTER = $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(ECO_INPUT)),$(FLOW_STAMPS)/gds.done)

@@ -1,4 +1,5 @@
 source flow/eco_load.tcl
+source flow/antenna_repair.tcl
 set_thread_count $::env(ECO_THREADS)
 eco::start
 eco::summary input
@@ -24,7 +25,7 @@ eco::route
 # antennas
 # The rerouted nets can break antenna rules again. Repair keeps the flow's 30% below each ratio.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
+  repair_antennas_held -ratio_margin 30
   eco::route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log

@@ -21,7 +21,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/sram_views.tcl $(FLO
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/floorplan.tcl flow/plan.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_CONFIG) flow/place.tcl flow/scan.tcl flow/resize.tcl flow/legalize.tcl flow/plan.tcl
 FLOW_CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_CONSTRAINTS) flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts.tcl flow/legalize.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_CONFIG) flow/global_route.tcl flow/antennas.tcl flow/detail_route.tcl flow/legalize.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_CONFIG) flow/global_route.tcl flow/antennas.tcl flow/antenna_repair.tcl flow/detail_route.tcl flow/legalize.tcl
 FLOW_GDS_INPUTS = $(FLOW_CONFIG)
 # detailed routing takes three times the threads of the other stages; the machine has 15 cores, and
 # three stay free for the reports that run beside it
