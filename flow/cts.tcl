@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the axi_clk mux, held beside its port through the tree builder, is free again
-[$block findInst $::axi_clock_mux] setPlacementStatus PLACED
+# the axi_clk and fe_clk muxes, held beside their ports through the tree builder, are free again
+foreach name $::held_clock_muxes {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 proc centre {object} {
   set box [$object getBBox]

@@ -74,15 +74,22 @@ $buffer setPlacementStatus PLACED
 global_connect
 puts "capture flops on their own clock buffer: [llength $capture_flops], after $::capture_clock_mux"
 
-# axi_clk mux
+# axi_clk and fe_clk muxes
 # The tree builder moves a root's driver to the middle of the tree's sinks. It took the axi_clk mux
 # 2.2 mm from its port (run route-2), and the port buffer then drove that wire, 64 antenna diodes and
-# a mux2_2 through a 1.2 ns slew. The mux is held beside its port until the tree is built.
+# a mux2_2 through a 1.2 ns slew. In the first layout of the current RTL it took the fe_clk mux 700 um
+# from its port, into the front-end pocket, and the mux then drove the wire back to the capture
+# flops' clock buffer at the port: 0.25 pF, a 1.97 ns slew and fe_clk insertion of 4.6 ns at ss,
+# against 3.0 ns. Both muxes are held beside their ports until the tree is built.
+set ::held_clock_muxes {}
 foreach inst [$block getInsts] {
-  if {[string match u_axi_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
-    set ::axi_clock_mux [$inst getName]
+  if {[regexp {^u_(axi|fe)_clk_mux/} [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
+    lappend ::held_clock_muxes [$inst getName]
     $inst setPlacementStatus FIRM
   }
+}
+if {[llength $::held_clock_muxes] != 2} {
+  error "cts: [llength $::held_clock_muxes] axi_clk and fe_clk muxes found, not 2"
 }
 
 # core_clk trunk and the nets that the tree builder buffers
