@@ -212,4 +212,10 @@ eco::summary repaired
 # iterations leave a few hundred shorts at most, which change the extracted loads little; the last
 # session routes the whole block again.
 eco::route 10
+# The router's count tells the last session whether an incremental route converges on this database.
+set drvs [detailed_route_num_drvs]
+puts "eco: func session's route left $drvs violations"
+set file [open $::env(ECO_OUTPUT).drvs w]
+puts $file $drvs
+close $file
 write_db $::env(ECO_OUTPUT)

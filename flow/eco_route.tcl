@@ -19,8 +19,29 @@ if {[catch {eco::repair_hold 0.05} message]} {
 eco::legalize_and_reroute $before
 eco::summary repaired
 
-eco::unroute
-eco::route
+# The changed nets are routed incrementally when the func session's route of its own changes reached
+# no violation on this database. Otherwise, and whenever the incremental route leaves any, every
+# signal wire goes and the whole block is routed again: on route-3 the incremental route stuck at
+# 1,250 to 1,340 violations, and the whole route ended at 0 (eco-9).
+set func_drvs_file [file dirname $::env(ECO_ODB)]/func.odb.drvs
+if {![file exists $func_drvs_file]} {
+  error "eco: $func_drvs_file, the func session's router count, is missing"
+}
+set func_drvs [string trim [read [open $func_drvs_file]]]
+if {![string is integer -strict $func_drvs]} {
+  error "eco: $func_drvs_file holds no count: $func_drvs"
+}
+set whole 1
+if {$func_drvs == 0} {
+  eco::route 10
+  set drvs [detailed_route_num_drvs]
+  puts "eco: incremental route left $drvs violations"
+  set whole [expr {$drvs > 0}]
+}
+if {$whole} {
+  eco::unroute
+  eco::route
+}
 
 # antennas
 # The rerouted nets can break antenna rules again. Repair keeps the flow's 30% below each ratio.
