@@ -213,7 +213,12 @@ eco::summary repaired
 # session routes the whole block again.
 eco::route 10
 # The router's count tells the last session whether an incremental route converges on this database.
-set drvs [detailed_route_num_drvs]
+# A count that cannot be read is written as -1, which the last session takes as a route that did not
+# converge.
+if {[catch {detailed_route_num_drvs} drvs]} {
+  puts "eco: the router's count cannot be read: $drvs"
+  set drvs -1
+}
 puts "eco: func session's route left $drvs violations"
 set file [open $::env(ECO_OUTPUT).drvs w]
 puts $file $drvs

@@ -34,9 +34,12 @@ if {![string is integer -strict $func_drvs]} {
 set whole 1
 if {$func_drvs == 0} {
   eco::route 10
-  set drvs [detailed_route_num_drvs]
+  if {[catch {detailed_route_num_drvs} drvs]} {
+    puts "eco: the router's count cannot be read: $drvs"
+    set drvs -1
+  }
   puts "eco: incremental route left $drvs violations"
-  set whole [expr {$drvs > 0}]
+  set whole [expr {$drvs != 0}]
 }
 if {$whole} {
   eco::unroute
