@@ -114,11 +114,13 @@ SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
 # figures
 SIGNOFF_FLAGS ?=
-FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/eco
-signoff: $(FLOW_WORK)/stamps/eco/eco.done
+# ECO_VARIANT (flow/eco.mk) names the ECO's variant, which sign-off reads with -D variant
+ECO_VARIANT ?= eco
+FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO_VARIANT)
+signoff: $(FLOW_WORK)/stamps/$(ECO_VARIANT)/eco.done
 	@status=0; \
 	  $(MAKE) --no-print-directory views FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb FLOW_VIEWS_GDS=$(FLOW_FINAL)/6_final.gds || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
