@@ -164,31 +164,20 @@ foreach net [$block getNets] {
   incr repeated
 }
 
-# An SRAM's clock pin counts as a register's. Its buffer stands beside the pin, outside the macro: in
-# the first layout of the current RTL the tree's leaves reached three SRAM clock pins over 258 to
-# 383 um of wire from clkbuf_16 drivers, 152 to 165 ps at tt. The SRAMs' clocks arrive earlier than
-# the registers' mean, so the buffer's delay does not add to the tree's insertion.
 set split 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set pin_slew [eco::slew $pin typical]
-  if {$pin_slew <= 0.95 * 0.150} {
+  if {[[[$iterm getInst] getMaster] isBlock] || $pin_slew <= 0.95 * 0.150} {
     continue
   }
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set location [eco::beside_pin $iterm]
-    set name [regsub -all {[^A-Za-z0-9_]} [eco::pin_name $iterm] _]_clock
-  } else {
-    set location [eco::microns [eco::centre $inst]]
-    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock
-  }
+  set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_clock
   insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-    -location $location -buffer_name $name -net_name ${name}_clk
+    -location [eco::microns [eco::centre [$iterm getInst]]] -buffer_name $name -net_name ${name}_clk
   puts [format "eco: %s ahead of %s, %.1f ps at tt" $name [get_full_name $pin] [expr {$pin_slew * 1000}]]
   incr split
 }
-puts "eco: clock nets, $repeated repeaters, $split register and SRAM clock pins on their own buffer"
+puts "eco: clock nets, $repeated repeaters, $split register clock pins on their own buffer"
 
 # setup
 # A few scan input ports miss their func budget through delay cells that the flow's hold repair put
