@@ -51,10 +51,11 @@ at ``u_region``'s north pin edge near (2540, 897).
 
 Neither run had a clock tree, scan chains or routing, so hold and port budgets are not final.
 
-Units of run place-3
+Units of run clean-1
 --------------------
 
-The picture below is the detailed placement of run ``place-3`` (``3_place.odb`` of the base variant)
+The picture below is the detailed placement of run ``clean-1``, the clean-checkout ``make signoff``
+(``3_place.odb`` of the base variant, runs/clean.rst),
 with the cells of each unit in their own colour. It is drawn at the scale of the routed layout in
 ``route.png``, 1400 pixels wide, and is made by ``make flow-images-units`` with
 ``flow/unit_image.tcl``. The GUI has fifteen distinct highlight colours and several of them are too
@@ -64,7 +65,7 @@ without writing the picture. The SRAM macros take the colour of the group they s
 centres count standard cells only.
 
 .. image:: placement_units.png
-   :alt: Placement of run place-3 coloured by unit
+   :alt: Placement of run clean-1 coloured by unit
 
 .. list-table::
    :header-rows: 1
@@ -77,53 +78,53 @@ centres count standard cells only.
    * - green
      - front end
      - ``u_fe_*``, ``u_fifo_*_rst_sync``
-     - 998
-     - 240, 1222
+     - 996
+     - 236, 1222
    * - yellow
      - snapshot
      - ``u_snapshot``, ``u_snap0``, ``u_snap1``
-     - 1,066
-     - 1618, 1426
+     - 1,068
+     - 1629, 1421
    * - cyan
      - acquisition control
      - ``u_acq``
-     - 2,303
-     - 1746, 1072
+     - 2,312
+     - 1736, 1061
    * - magenta
      - correlator bank
      - ``u_corr_bank``
-     - 22,358
-     - 1259, 949
+     - 22,378
+     - 1258, 948
    * - red
      - power map and peak search
      - ``u_power``, ``u_pmap0``, ``u_pmap1``
-     - 3,075
-     - 1885, 605
+     - 3,078
+     - 1883, 593
    * - dark green
      - tracking channels
      - ``u_trk0`` to ``u_trk3``
-     - 7,621
-     - 2338, 1112
+     - 7,617
+     - 2325, 1122
    * - purple
      - loop filter
      - ``u_loop_filter``
-     - 3,197
-     - 2495, 1153
+     - 3,187
+     - 2489, 1151
    * - orange
      - decoder
      - ``u_symbol_select``, ``u_viterbi_acs``, ``u_viterbi_traceback``, ``u_surv``
-     - 3,640
-     - 2043, 1239
+     - 3,630
+     - 2044, 1237
    * - lime
      - framing and reporting
      - ``u_frame_sync``, ``u_msg_queue``, ``u_msgq``, ``u_region_match``, ``u_region``
      - 3,634
-     - 2144, 789
+     - 2160, 777
    * - pink
      - bus and registers
      - ``u_axi_slave``, ``u_reg_bank``, ``u_mem_window``
-     - 7,985
-     - 2203, 1100
+     - 7,954
+     - 2208, 1100
    * - grey (not highlighted)
      - top level
      - port and repair buffers, lockup latches, ``u_core_clk_mux``, ``u_axi_clk_mux``,
@@ -135,5 +136,5 @@ The front end stays in the pocket south of the keep-out, the correlator bank fil
 between the snapshot and power-map rows, the decoder lies below ``u_surv``, and the framing logic
 lies between ``u_msgq`` and ``u_region``, as the floorplan intends. The tracking channels, the loop
 filter and the bus registers share the east half and are interleaved. The power unit does not sit
-above its own macros. Nine tenths of its cells lie between x = 1,858 and 2,102 um, above ``u_msgq``
-and 400 to 660 um east of ``u_pmap1`` (x = 763 to 1,446 um).
+above its own macros: the centre of its cells lies at x = 1,883 um, above ``u_msgq`` and east of
+``u_pmap1`` (x = 763 to 1,446 um). The earlier run ``place-3`` put each group's centre within 16 um of these in either axis.
