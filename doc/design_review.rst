@@ -82,13 +82,13 @@ First review
      - medium
      - Every timed port has 10.0 ns on ``scan_clk`` in shift.
      - ``signoff run --early`` on the placed database in CI; the constrained and crossings checks of
-       the full sign-off run ``signoff-3`` on ``eco-9``
+       the full sign-off run ``signoff-4`` on ``eco-10`` (run ``clean-1``)
    * - L5
      - A chain can pass from a synchronizer's first stage to a lockup latch.
      - medium
      - Each synchronizer is stitched as one unit.
      - the floorplan check's chain item, the scan shift simulation on the final netlist and the
-       crossings check of the full sign-off run ``signoff-3``, all on ``eco-9``
+       crossings check of the full sign-off run ``signoff-4``, all on ``eco-10`` (run ``clean-1``)
    * - B1
      - The port buffer, clock mux and two clock buffer levels put the capture clock 1.15 ns (rising)
        and 1.46 ns (falling) after ``FE_CLK``, against 0.18 to 0.24 ns of data path, so the lane
@@ -96,16 +96,16 @@ First review
      - high
      - Capture flops on one buffer right after the clock mux, outside balancing, and matched delays
        in each lane. ``FE_D`` input -max rounded up to 12.274 ns.
-     - the lane skew script at ss and ff on ``cts-5``, ``route-3`` and ``eco-9`` with extracted
-       parasitics
+     - the lane skew script at ss and ff on ``cts-5``, ``route-3``, ``eco-9`` and ``eco-10`` with
+       extracted parasitics
    * - B2
      - The pocket is 2.8 mm from the clock root, and a stock trunk gives about 3.3 ns of insertion
        with OCV against 3.5 ns.
      - medium
      - No core_clk sinks in the far pocket, macro clock pins toward the root, a planned trunk with an
        insertion estimate before tree synthesis.
-     - the clock insertion and skew script at ss and ff on ``cts-5``, ``route-3`` and ``eco-9`` with
-       extracted parasitics (runs/clock_trunk.rst)
+     - the clock insertion and skew script at ss and ff on ``cts-5``, ``route-3``, ``eco-9`` and
+       ``eco-10`` with extracted parasitics (runs/clock_trunk.rst, runs/clean.rst)
    * - B3
      - The SRAMs' 0.04 ns address and mask transition limit cannot be met at ss, so repair stops and
        the slew check fails.
@@ -115,15 +115,15 @@ First review
        SDC, so sign-off holds the listed pins to the SDC's design limit of 1.5 ns, and the ECO report
        gives their own worst transition against 0.06 ns, which no cell of the kit can hold at ss
        once a wire joins the pin (runs/eco.rst).
-     - the electrical check of the full sign-off run ``signoff-3`` on ``eco-9``, and the ECO report
-       of ``eco-9``
+     - the electrical check of the full sign-off run ``signoff-4`` on ``eco-10``, and the ECO report
+       of ``eco-10``
    * - B4
      - ``fe_rst_n`` comes from the south edge, 2 mm from the pocket, which breaks either the 50 um
        port-register rule or the lane skew.
      - medium
      - Asynchronous resets are exempt, run as buffered nets bounded by ``set_max_delay``, and
        ``fe_rst_n`` takes the westernmost south slot.
-     - the floorplan check in CI and on ``eco-9``; the lane skew script on ``eco-9``
+     - the floorplan check in CI and on ``eco-10``; the lane skew script on ``eco-10``
 
 Second review
 -------------

@@ -8,9 +8,11 @@ each corner. This note gives what the chip must provide around the block and the
 against. What is seen at the pins and in the registers is specified in the interface document
 (Columbine-DCR interface).
 
-Every figure below is named with the run that gave it. The final runs are ``route-3``, the rebuilt
-layout (placement ``place-3``, clock tree ``cts-5`` and routing ``route-3``), ``eco-9``, the scripted
-ECO on the routed database of ``route-3``, and ``signoff-3``, the complete sign-off of ``eco-9``.
+Every figure below is named with the run that gave it. The final runs are those of ``clean-1``, the
+clean-checkout ``make signoff`` (runs/clean.rst): ``route-4``, the flow's layout, ``eco-10``, the
+scripted ECO on its routed database, and ``signoff-4``, the complete sign-off of ``eco-10``. Some
+figures below still come from the earlier layouts ``route-3`` and ``eco-9`` (signed off in
+``signoff-3``), and are named so.
 Figures that have not been measured again come from the previous routed database, ``route-2``, or
 from ``signoff-1``, the complete sign-off on ``route-2``.
 
@@ -69,7 +71,7 @@ Registers on the chip side of a port should be clocked near the block's mean arr
 clock, since the port budgets below count from it. The table gives the arrival of each clock at its
 sinks, from the clock pin to every register, latch and SRAM clock pin. The figures are late arrivals
 with the constraints' 5% derate, from the project's clock tree script (scripts/clock_tree.tcl) on the
-routed database of ``eco-9`` (the ECO on ``route-3``) and the flow's extracted parasitics
+routed database of ``eco-10`` (the ECO of ``clean-1``) and the flow's extracted parasitics
 (OpenRCX with the kit's maximum rules, read at both corners).
 
 .. list-table::
@@ -85,61 +87,59 @@ routed database of ``eco-9`` (the ECO on ``route-3``) and the flow's extracted p
    * - ``core_clk``
      - 9,853
      - ss_100C_1v60
-     - 3.032 ns
-     - 4.080 ns
-     - 3.449 ns
-     - ``eco-9``
+     - 3.088 ns
+     - 3.712 ns
+     - 3.387 ns
+     - ``eco-10``
    * - ``core_clk``
      - 9,853
      - ff_n40C_1v95
-     - 1.202 ns
-     - 1.602 ns
-     - 1.346 ns
-     - ``eco-9``
+     - 1.222 ns
+     - 1.570 ns
+     - 1.323 ns
+     - ``eco-10``
    * - ``axi_clk``
-     - 593
+     - 592
      - ss_100C_1v60
-     - 3.257 ns
-     - 3.728 ns
-     - 3.489 ns
-     - ``eco-9``
+     - 3.204 ns
+     - 3.533 ns
+     - 3.399 ns
+     - ``eco-10``
    * - ``axi_clk``
-     - 593
+     - 592
      - ff_n40C_1v95
-     - 1.289 ns
-     - 1.489 ns
-     - 1.387 ns
-     - ``eco-9``
+     - 1.269 ns
+     - 1.410 ns
+     - 1.351 ns
+     - ``eco-10``
    * - ``fe_clk``
-     - 76
+     - 77
      - ss_100C_1v60
-     - 1.682 ns
-     - 2.301 ns
-     - 2.237 ns
-     - ``eco-9``
+     - 0.900 ns
+     - 2.570 ns
+     - 1.985 ns
+     - ``eco-10``
    * - ``fe_clk``
-     - 76
+     - 77
      - ff_n40C_1v95
-     - 0.589 ns
-     - 0.866 ns
-     - 0.836 ns
-     - ``eco-9``
+     - 0.317 ns
+     - 0.999 ns
+     - 0.767 ns
+     - ``eco-10``
 
-The ``core_clk`` insertion of 4.080 ns and skew of 1.049 ns at ss exceed the specification's 3.5 ns
-and 0.6 ns, and the miss is listed as open in signoff/pending; ``route-3`` had 3.932 and 0.903 ns
-before the ECO, whose clock repeater on one branch and whole detailed route moved them. At ff they
-are 1.602 ns and 0.400 ns. The ``axi_clk`` mean lies 0.040 ns after the ``core_clk`` mean at ss and
-0.041 ns at ff. The least ``fe_clk`` arrival is at a capture flop (``u_fe_capture/rise_i[1]`` at ss,
-``u_fe_capture/fall_q[1]`` at ff), because the six capture flops are clocked from their own buffer
-after the clock mux, outside tree balancing. The greatest is at the FIFO flop
-``u_fe_fifo/storage[1][0]`` at both corners.
+The ``core_clk`` insertion of 3.712 ns and skew of 0.624 ns at ss exceed the specification's 3.5 ns
+and 0.6 ns, and the miss is listed as open in signoff/pending; ``eco-9`` had 4.080 and 1.049 ns. At
+ff they are 1.570 ns and 0.349 ns. The ``axi_clk`` mean lies 0.012 ns after the ``core_clk`` mean at
+ss and 0.028 ns at ff. The least ``fe_clk`` arrival is at a capture flop (``u_fe_capture/rise_i[1]``),
+because the six capture flops are clocked from their own buffer after the clock mux, outside tree
+balancing. The greatest is at the lockup latch ``scan_lockup_3_3``.
 
 The FE lane skew is the data arrival minus the ``fe_clk`` arrival at each lane's capture flop, late
 data against early clock and early data against late clock, from the project's lane skew script
-(scripts/lane_skew.tcl) on the same database and parasitics. On each edge the three lanes lie within
-0.040 ns of each other at ss and 0.016 ns at ff. runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt
-give the same script on ``eco-9`` with the hand-off SPEF of each corner, extracted with the kit's
-via resistances: there the lanes lie within 0.045 ns at ss and 0.014 ns at ff.
+(scripts/lane_skew.tcl) on ``eco-10`` with the hand-off SPEF of each corner, extracted with the kit's
+via resistances (runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt). On each edge the three lanes lie
+within 0.010 ns of each other at ss and 0.003 ns at ff; on the flow's SPEF, as ``make signoff`` runs
+the script, within 0.006 and 0.001 ns.
 
 .. list-table::
    :header-rows: 1
@@ -151,24 +151,24 @@ via resistances: there the lanes lie within 0.045 ns at ss and 0.014 ns at ff.
      - Run
    * - rising (``rise_i``)
      - ss_100C_1v60
-     - -0.092 ns
-     - +0.736 ns
-     - ``eco-9``
+     - -0.003 ns
+     - +0.443 ns
+     - ``eco-10``
    * - falling (``fall_q``)
      - ss_100C_1v60
-     - -0.136 ns
-     - +0.697 ns
-     - ``eco-9``
+     - -0.287 ns
+     - +0.185 ns
+     - ``eco-10``
    * - rising (``rise_i``)
      - ff_n40C_1v95
-     - -0.075 ns
-     - +0.140 ns
-     - ``eco-9``
+     - -0.009 ns
+     - +0.107 ns
+     - ``eco-10``
    * - falling (``fall_q``)
      - ff_n40C_1v95
-     - -0.049 ns
-     - +0.166 ns
-     - ``eco-9``
+     - -0.069 ns
+     - +0.053 ns
+     - ``eco-10``
 
 Port budgets
 ------------
@@ -363,12 +363,12 @@ straps from 19.78 to 2,957.34 um east, except that those north of 1,632 um start
 the keep-out. The chip grid must connect to them along their length. Signal and clock routing inside
 the block stay on met1 to met4, and met5 carries only these straps.
 
-On the layout of ``eco-9``, run ``signoff-3`` gave 118.9 mW at tt_025C_1v80 over the bench
+On the layout of ``eco-10``, run ``signoff-4`` gave 119.4 mW at tt_025C_1v80 over the bench
 workload, an average of 66 mA, of which 46.0 mW is the SRAMs as the sign-off configuration counts
 them (2.5 mA at 1.8 V for each while active, besides what their views state). Its static analysis
 fed every met5 strap as an ideal supply (69 for ``VPWR``, 70 for ``VGND``) and found a worst drop of
-1.26 mV (0.070%) on ``VPWR`` and 1.43 mV (0.079%) on ``VGND`` (``signoff-1`` on ``route-2``: 1.19 and
-1.60 mV). The drops of the block and of the
+1.453 mV (0.081%) over both rails (``signoff-3`` on ``eco-9``: 1.26 mV on ``VPWR`` and 1.43 mV on
+``VGND``). The drops of the block and of the
 chip grid add, so of the specification's 3% (54 mV at 1.8 V) on each rail the chip grid up to the
 block's straps may take about 52 mV. That holds only while every strap is fed along its length as in
 the analysis, and the SRAM currents are the assumed 2.5 mA.
@@ -389,7 +389,7 @@ same way. These figures rest on the view:
 - the ``core_clk`` arrivals at the seven SRAM clock pins, whose loads come from the typical view
 - the slew and capacitance limits of the SRAM pins, among them the 27.56 fF limit on ``dout0``
   (11.3 fF at most in ``signoff-3``; ``u_region`` exceeded it in ``signoff-1``)
-- the power of 118.9 mW and the IR drop of ``signoff-3``, which count each SRAM at 2.5 mA
+- the power of 119.4 mW and the IR drop of ``signoff-4``, which count each SRAM at 2.5 mA
 
 DRC and LVS in ``signoff-3`` treat the SRAMs as the kit's black boxes.
 

@@ -224,3 +224,39 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - signoff.rst
+   * - route-4
+     - the flow of clean-1 through GDS, from the synthesis of the current RTL
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router's count)
+     - 55,501 synthesized
+     - clean.rst
+   * - eco-10
+     - scripted ECO on route-4 (clean-1), changed nets routed incrementally
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 0 (router's count)
+     - 
+     - clean.rst
+   * - eco-11
+     - eco-10 with a clkbuf_8 beside three SRAM clock pins, taken back
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.074 (ECO's own timing)
+     - 
+     - 0 (router's count)
+     - 
+     - clean.rst
+   * - signoff-4
+     - the complete sign-off run of clean-1 on eco-10, with --record
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 63,109 cells, 46.9%
+     - clean.rst

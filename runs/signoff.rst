@@ -308,3 +308,18 @@ rows had left signoff/pending. It took 59 minutes. Its last lines::
 Its record item compared the run's figures with the ones ``signoff-3`` had written to
 runs/signoff.csv. The project's own clock tree script, which sign-off does not run, still fails
 core_clk at ss (signoff/pending).
+
+``signoff-4`` and ``release-3`` on ``eco-10``
+---------------------------------------------
+
+Run ``signoff-4`` is the sign-off step of the clean-checkout ``make signoff SIGNOFF_FLAGS=--record``
+(run ``clean-1``, runs/clean.rst), on ``eco-10``. It took 54 minutes (DRC 3,220 s, LVS 1,889 s and the
+rtl check 2,116 s of it, in parallel). Its verdict::
+
+    SIGNOFF FAIL columbine_dcr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+    figures: bench_pass_cycles=4112 synth_cells=55494 ... setup_slack_ns=0 hold_slack_ns=0.058991 ... excepted_endpoints=68 max_delays_ns=22.8
+
+The rebuilt check compared the views it had just built with those of ``eco-9`` in views/: the LEF was
+equal, and 549 (ff) and 568 (ss) Liberty entries differed, the first of them FE_CLK's own arcs
+(0.555 against 0.280 ns at ff), since the fe_clk tree of ``route-4`` differs. Its figures went to
+runs/signoff.csv, and its views to views/ (``make views-commit``).
