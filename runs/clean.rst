@@ -5,9 +5,12 @@ Run ``clean-1`` is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh checkout w
 folder, on this machine (15 cores): synthesis of the current RTL, floorplan, placement, clock tree and
 routing (the base variant, here called ``route-4``), the scripted ECO on its routed database
 (``eco-10``, the eco variant), the hand-off views, the complete sign-off run (``signoff-4``) and the
-project's own scripts. Every stage's inputs are those of the commit that records this run: the stamps
-of the build, read by ``make`` at that commit, find nothing to redo. Figures come from the logs and
-reports of the run named; none was edited.
+project's own scripts. Synthesis to placement ran at commit ad94c02, the clock tree and routing at
+94e5aab (after the two stops below), the ECO at 508dbec, and sign-off after it. What changed later in
+the repository lies outside each stage's inputs: the sign-off step of flow/flow.mk, and the ECO
+script's change for ``eco-11`` (below), taken back; the ECO's input digest, computed again at the
+release commit, equals the run's. Figures come from the logs and reports of the run named; none was
+edited.
 
 Two stops before the run of record
 ----------------------------------

@@ -260,3 +260,12 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,109 cells, 46.9%
      - clean.rst
+   * - release-3
+     - signoff run --release on eco-10, the committed configuration and views
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 
+     - signoff.rst

@@ -323,3 +323,19 @@ The rebuilt check compared the views it had just built with those of ``eco-9`` i
 equal, and 549 (ff) and 568 (ss) Liberty entries differed, the first of them FE_CLK's own arcs
 (0.555 against 0.280 ns at ff), since the fe_clk tree of ``route-4`` differs. Its figures went to
 runs/signoff.csv, and its views to views/ (``make views-commit``).
+
+Run ``release-3`` was ``signoff run signoff/columbine_dcr.toml --release -j 12 --out
+build/signoff/release3`` on the same database, with the views of ``eco-10`` committed. It took 63
+minutes, part of it beside another run. Its last lines::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 790 s
+    PASS  slack        42 of 42 items passed, 820 s
+    PASS  clocks       13 of 13 items passed, 1103 s
+    PASS  lvs          11 of 11 items passed, 2063 s
+    PASS  rtl          6 of 6 items passed, 2250 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+The project's own clock tree script, which sign-off does not run, still fails core_clk at ss
+(signoff/pending, runs/clean.rst).

@@ -10,50 +10,47 @@ modes (func, shift).
 
 ![Routed layout of columbine_dcr](runs/route.png)
 
-The picture is the routed layout of run `eco-9`, the scripted ECO on the routed database of run
-`route-3` (runs/eco.rst), with the seven SRAMs, the keep-out at the northwest corner and the signal
-and clock wires on met1 to met4. Its placement, coloured by unit, is in runs/placement_units.png
-(runs/placement.rst).
+The picture is the routed layout of run `eco-10`, the scripted ECO on the routed database of run
+`route-4`, both made by the clean-checkout `make signoff` of run `clean-1` (runs/clean.rst), with the
+seven SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4. Its
+placement, coloured by unit, is in runs/placement_units.png (runs/placement.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 (tag `v1.1`) hands off `eco-9`, the scripted ECO (`make eco`, flow/eco.mk) on the routed
-database of `route-3`, with the scripts of commit 2ddf290 (runs/eco.rst). The release run,
-`signoff run signoff/columbine_dcr.toml --release -j 8` (run `release-2`, the committed configuration
-with the eco variant and the views of `eco-9`), ended in `SIGNOFF PASS columbine_dcr: 31 passed; not
-applicable: frozen, levels, faults`, with DRC 0 and LVS clean. Its record item compared its figures
-with those that `signoff-3`, the complete `--record` run on the same database, wrote to
-runs/signoff.csv. `signoff-3` itself ended in `SIGNOFF FAIL ... failed: slack, electrical` only on
-three pending rows that the ECO had made stale (`nothing fails under the pending row ...: remove the
-row`); they were removed before the release run read signoff/pending.
+Release 1.2 (tag `v1.2`) hands off `eco-10`. It was built by one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout with an empty build folder (run `clean-1`, runs/clean.rst): synthesis of the
+current RTL, the flow to GDS (`route-4`), the scripted ECO (`eco-10`), the views, the complete sign-off
+run (`signoff-4`) and the project's scripts. The files that each stage read are unchanged at the
+release commit (runs/clean.rst).
+`signoff-4` ended in `SIGNOFF FAIL columbine_dcr (not signed off): 29 passed; failed: rebuilt; not
+applicable: frozen, levels, faults, record` only because views/ still held the Liberty files of `eco-9`; the views of `eco-10` were then committed
+(`make views-commit`). The release run, `signoff run signoff/columbine_dcr.toml --release -j 12`
+(run `release-3`, the committed configuration and views), ended in
+`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`, with the rebuilt
+check passing on the committed views, DRC 0 and LVS clean; its record item compared its figures with
+those that `signoff-4` wrote to runs/signoff.csv. The project's clock tree script, which sign-off does
+not run, still fails core_clk at ss, so the design is not signed off against every target of the
+specification.
 
-Release 1.0 (tag `v1.0`) had handed off `route-3` itself, whose release run ended in SIGNOFF FAIL
-on rtl, slack, electrical and record. Closed since then:
+Closed since release 1.1: `make signoff` from a clean checkout, which needed two fixes on the way
+(antenna repair on the SRAM pin nets, and the fe_clk mux held at its port through the tree builder);
+core_clk at ss improved from 4.080 to 3.712 ns of insertion and from 1.049 to 0.624 ns of skew.
 
-- slack: func setup at ss, from -0.185 ns on 5 scan_in endpoints to met, by shortening the flow's hold
-  cells on those port nets, with hold still met in both modes (+0.076 ns at ff);
-- electrical: the 101 slew and 2 capacitance pins at ss. The SRAM output buffer's long net and the
-  other cells were repaired by the ECO. The SRAM address and mask pins, and the tied address pins of
-  the deselected read port, are listed as macro pins, which sign-off holds to the SDC's design limit
-  of 1.5 ns (the cells' own), since no cell of the kit holds the views' 0.06 ns at ss once a wire joins
-  the pin. Their own worst is 0.0666 ns at ss, with 50 of 90 pins over 0.06 ns; the two tied pins of
-  `u_pmap0` reach 0.221 ns on about 100 fF of tie net round the macro;
-- rtl: bit 0 of the region matcher's width mask is written as a constant, and the check proves 11,135
-  of 11,135 registers (runs/rtl_check.rst). `route-3` was laid out from the synthesis before that
-  change; the synthesis of the current RTL is the ECO's netlist of record, and the equiv check proves
-  the final netlist equal to it.
-
-Open: core_clk insertion (4.080 ns) and skew (1.049 ns) at ss, against the specification's 3.5 and
+Open: core_clk insertion (3.712 ns) and skew (0.624 ns) at ss, against the specification's 3.5 and
 0.6 ns, measured by the project's clock tree script, after three recorded attempts (signoff/pending,
 runs/clock_trunk.rst); at ff they pass. The plan's 0.06 ns at the SRAM address and mask pins is met
-by 40 of 90 pins at ss. `make signoff` was not run from a clean checkout (see Status). Mutants 9, 93
-and 97 still survive, each with its reason in runs/mutants.rst.
+by 38 of 90 pins at ss. Mutants 9, 93 and 97 still survive, each with its reason in runs/mutants.rst.
+
+Release 1.1 (tag `v1.1`) had handed off `eco-9`, the ECO on `route-3`, whose release run passed; that
+layout came from the synthesis before the region matcher's change and was not rebuilt from a clean
+checkout. Release 1.0 (tag `v1.0`) had handed off `route-3` itself (SIGNOFF FAIL on rtl, slack,
+electrical and record).
 
 The hand-off views are built by `make views` from the final database and are committed under
-views/ (LEF, and Liberty at ss_100C_1v60 and ff_n40C_1v95), now from `eco-9`; `make liberty-check`
+views/ (LEF, and Liberty at ss_100C_1v60 and ff_n40C_1v95), now from `eco-10`; `make liberty-check`
 compares the models with the block's own timing. doc/integration.rst gives the clock arrivals, port
 budgets, resets, scan chains, supplies and keep-out, and runs/lane_skew_ss.rpt and
-runs/lane_skew_ff.rpt the lane skew of `eco-9`.
+runs/lane_skew_ff.rpt the lane skew of `clean-1`.
 
 ## Targets and results
 
@@ -64,32 +61,32 @@ derate, read by the project's scripts with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,927 (55,494 synthesized) | eco-9, signoff-3 |
-| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | route-3, signoff-3 |
-| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-3 |
-| hold, func, ss / tt / ff | 0 | +0.424 / +0.160 / +0.076 ns | signoff-3 |
-| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-3 |
-| hold, shift, ss / tt / ff | 0 | +0.257 / +0.156 / +0.076 ns | signoff-3 |
-| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; 152 listed SRAM pins held to the SDC's 1.5 ns | signoff-3 |
-| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | 0.0578 to 0.0666 ns; 50 of 90 pins over (missed) | eco-9 |
-| clock-pin slew | 150 ps at tt | 142.5 ps | signoff-3 |
-| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.489 / 0.086 ns | signoff-3 |
-| FE lane skew, ss / ff | within 1.0 ns | -0.092 to +0.736 / -0.075 to +0.166 ns | eco-9 |
-| spread between lanes, ss / ff | 0.3 ns | 0.040 / 0.016 ns | eco-9 |
-| core_clk insertion, ss / ff | 3.5 ns | 4.080 (missed) / 1.602 ns | eco-9 |
-| core_clk skew, ss / ff | 0.6 ns | 1.049 (missed) / 0.400 ns | eco-9 |
-| fe_clk insertion, ss / ff | 3.0 ns | 2.301 / 0.866 ns | eco-9 |
-| axi_clk mean less core_clk mean, ss / ff | balanced | +0.040 / +0.041 ns | eco-9 |
-| static IR drop | 3% | 0.079% (1.43 mV), fed over every met5 pin shape, at 118.9 mW | signoff-3 |
-| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-3 |
-| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-3 |
-| router violations, antennas | 0 | 0, 0 | eco-9, signoff-3 |
+| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-4 |
+| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-1, signoff-4 |
+| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-4 |
+| hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-4 |
+| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-4 |
+| hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-4 |
+| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-4 |
+| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-10 |
+| clock-pin slew | 150 ps at tt | 131.2 ps at registers; three SRAM clock pins 152 to 165 ps, which sign-off does not hold | signoff-4, eco-10 |
+| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-4 |
+| FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-1 |
+| spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-1 |
+| core_clk insertion, ss / ff | 3.5 ns | 3.712 (missed) / 1.570 ns | clean-1 |
+| core_clk skew, ss / ff | 0.6 ns | 0.624 (missed) / 0.349 ns | clean-1 |
+| fe_clk insertion, ss / ff | 3.0 ns | 2.570 / 0.999 ns | clean-1 |
+| axi_clk mean less core_clk mean, ss / ff | balanced | +0.012 / +0.028 ns | clean-1 |
+| static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-4 |
+| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-4 |
+| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-4 |
+| router violations, antennas | 0 | 0, 0 | eco-10, signoff-4 |
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
-| bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-3 |
-| final netlist against the RTL | proved or matched | 11,135 of 11,135 registers proved | signoff-3 |
-| mutants | 85% of 30 and 70% of 20 | 97% and 90% (29 of 30 and 18 of 20) | signoff-3 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-3 |
-| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 0.3 ps at most, 61 figures each | eco-9 |
+| bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-4 |
+| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-4 |
+| mutants | 85% of 30 and 70% of 20 | 97% and 90% (29 of 30 and 18 of 20) | signoff-4 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-4 |
+| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 0.3 ps at most, 61 figures each | clean-1 |
 
 A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time.
 
@@ -99,22 +96,19 @@ The RTL is frozen at commit 7645c4c, and coverage runs in CI. Two changes follow
 check's report as its reason: the tracking channels' digit ring became a packed array, and the
 region matcher's constant mask bit is no longer a register.
 
-`make signoff` was not run from a clean checkout. From a clean checkout it synthesizes the current
-RTL and lays it out anew, which has not been done: `route-3` was built by the scripts of commit dfc6beb
-from the synthesis before the region matcher's change, and one later change to flow/place.tcl (the
-SRAM buffers' dont_touch marks set after `global_connect`) was carried over to its stage stamps by
-hand. The steps of `make signoff` were run one by one on it: `make eco` with `ECO_INPUT` naming a
-copy of `route-3`'s final database, `make views` and `make views-commit` on `eco-9`, the sign-off run
-`signoff-3` as `make signoff SIGNOFF_FLAGS=--record` runs it, then the release run, and the project's scripts on `eco-9`: the scan shift simulation PASS (every chain, 0 wrong
-bits), the four-state reset check PASS, the floorplan check PASS (0 of 120 port registers beyond 50
-um, chains of 1,313 and 1,314 flops, 47.6%), the utilization script PASS (45.97% at the floorplan),
-the lane skew script PASS at ss and ff, the Liberty check PASS at both corners (0.3 ps at most), and
-the clock tree script FAIL at ss and PASS at ff.
+`make signoff` was run from a clean checkout with an empty build folder as run `clean-1`
+(runs/clean.rst), at the scripts of the release commit. Its sign-off run failed only on the rebuilt
+check, against the views of the earlier layout, which were then replaced by its own; the project's
+scripts on its final database all pass but the clock tree script at ss: the scan shift simulation,
+the four-state reset check, the floorplan check (0 of 120 port registers beyond 50 um), the
+utilization script (45.97%), the lane skew script at ss and ff, the Liberty check (0.3 ps at most)
+and the clock tree script at ff. The flow takes about two and a half hours on this machine (4
+threads a stage, 12 for detailed routing), the ECO about 50 minutes and the sign-off run about an
+hour.
 
 The project's clock tree and lane skew scripts read the flow's own SPEF, whose via resistances are
 the platform's, about a tenth of the kit's for via3 and via4. The lane skew reports in runs/ read the
-hand-off SPEF, extracted with the kit's via resistances, instead. The ECO report's own line for the
-SRAM pins' transition read two digits in `eco-9` (corrected since, not run again).
+hand-off SPEF, extracted with the kit's via resistances, instead.
 
 ## Using it
 
@@ -136,8 +130,9 @@ and the project's own scripts: the scan shift simulation (`make scan-sim`), the 
 check (`make xcheck`), the floorplan check, the lane skew and clock tree scripts at ss and ff on the
 final SPEF (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and the
 utilization script (`make utilization`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
-alone takes about four hours (4 threads a stage, 12 for detailed routing), the ECO about three, and
-the sign-off run about an hour. `signoff run
+alone took about two and a half hours in `clean-1` (4 threads a stage, 12 for detailed routing), the
+ECO about 50 minutes, and the sign-off run about an hour. `ECO_VARIANT` names another variant for
+both the ECO and `make signoff`. `signoff run
 signoff/columbine_dcr.toml -D variant=base` signs off the flow's own routed database instead.
 `make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
 without supply pins, SPEF at both corners, standalone SDC for each mode and corner) from the final
