@@ -27,6 +27,48 @@ foreach cell [get_cells *] {
   }
 }
 
+# write_timing_model puts a pin's timing groups in an order that differs from one session to the next
+# (the dual-edge FE_D inputs of two clean builds of one layout came out in different orders), and the
+# rebuilt check compares the groups in order. Each run of adjacent timing() groups is therefore sorted
+# by its text; the order of timing groups has no meaning in Liberty. A group that is not closed at its
+# own indentation stops the script.
+proc canonical_timing_order {text} {
+  set lines [split $text "\n"]
+  set out {}
+  set count [llength $lines]
+  set i 0
+  set sorted_runs 0
+  while {$i < $count} {
+    set line [lindex $lines $i]
+    if {![regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      lappend out $line
+      incr i
+      continue
+    }
+    set groups {}
+    while {$i < $count && [lindex $lines $i] eq "${indent}timing() \{"} {
+      set group [list [lindex $lines $i]]
+      incr i
+      while {$i < $count && [lindex $lines $i] ne "${indent}\}"} {
+        lappend group [lindex $lines $i]
+        incr i
+      }
+      if {$i >= $count} {
+        error "views: a timing group is not closed: [lindex $group 0] [lindex $group 1]"
+      }
+      lappend group [lindex $lines $i]
+      incr i
+      lappend groups [join $group "\n"]
+    }
+    if {[llength $groups] > 1} {
+      incr sorted_runs
+    }
+    lappend out {*}[lsort $groups]
+  }
+  puts "views: timing groups sorted in $sorted_runs runs"
+  return [join $out "\n"]
+}
+
 # constraints
 # The port budgets count from the registers' mean clock arrival, which the SDC finds on the built tree.
 # OpenSTA times a port load that is set after the parasitics wrongly until they are read again.
@@ -46,7 +88,7 @@ report_parasitic_annotation
 if {$liberty} {
   write_timing_model -library_name ${name}_$corner -cell_name $name $work/${name}_$corner.lib
   set channel [open $work/${name}_$corner.lib r]
-  set text [read $channel]
+  set text [canonical_timing_order [read $channel]]
   close $channel
   set lib $::env(VIEWS_DIR)/${name}_$corner.lib
   set channel [open $lib w]
