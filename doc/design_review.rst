@@ -82,13 +82,13 @@ First review
      - medium
      - Every timed port has 10.0 ns on ``scan_clk`` in shift.
      - ``signoff run --early`` on the placed database in CI; the constrained and crossings checks of
-       the full sign-off run ``signoff-4`` on ``eco-10`` (run ``clean-1``)
+       the full sign-off runs ``signoff-4`` on ``eco-10`` (run ``clean-1``) and ``signoff-6`` on ``eco-12`` (run ``clean-2``)
    * - L5
      - A chain can pass from a synchronizer's first stage to a lockup latch.
      - medium
      - Each synchronizer is stitched as one unit.
      - the floorplan check's chain item, the scan shift simulation on the final netlist and the
-       crossings check of the full sign-off run ``signoff-4``, all on ``eco-10`` (run ``clean-1``)
+       crossings check of the full sign-off runs ``signoff-4`` on ``eco-10`` (run ``clean-1``) and ``signoff-6`` on ``eco-12`` (run ``clean-2``)
    * - B1
      - The port buffer, clock mux and two clock buffer levels put the capture clock 1.15 ns (rising)
        and 1.46 ns (falling) after ``FE_CLK``, against 0.18 to 0.24 ns of data path, so the lane

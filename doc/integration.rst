@@ -10,7 +10,10 @@ against. What is seen at the pins and in the registers is specified in the inter
 
 Every figure below is named with the run that gave it. The final runs are those of ``clean-1``, the
 clean-checkout ``make signoff`` (runs/clean.rst): ``route-4``, the flow's layout, ``eco-10``, the
-scripted ECO on its routed database, and ``signoff-4``, the complete sign-off of ``eco-10``. Some
+scripted ECO on its routed database, and ``signoff-4``, the complete sign-off of ``eco-10``. The
+second clean-checkout ``make signoff``, ``clean-2``, rebuilt that layout byte for byte as ``eco-12``
+and signed it off in ``signoff-6`` with the same figures, so every figure named with ``eco-10`` or
+``signoff-4`` holds for the hand-off layout of release 1.3 as it stands. Some
 figures below still come from the earlier layouts ``route-3`` and ``eco-9`` (signed off in
 ``signoff-3``), and are named so.
 Figures that have not been measured again come from the previous routed database, ``route-2``, or
@@ -439,7 +442,12 @@ views/, where sign-off compares them with a rebuild.
 
 Each Liberty model is made in its own session from the functional constraints without
 ``set_driving_cell`` and ``set_load``, because the model would otherwise count the chip's own driver
-and load a second time. Both use the SRAMs' typical view, and both hold arcs against ``core_clk``,
+and load a second time. With both corners loaded in one session, ``write_timing_model`` would give the
+fast model the slow corner's clock-to-output and hide hold misses at the chip level; in the committed
+models of ``eco-10`` the clock-to-output of ``wake_irq`` starts at 1.728 ns at ff and 4.845 ns at ss
+(the first entry of each table). ``write_timing_model`` orders a pin's timing groups differently from
+one session to the next, so flow/views_timing.tcl sorts them; the models of two builds of one layout
+are then the same file. Both use the SRAMs' typical view, and both hold arcs against ``core_clk``,
 ``axi_clk`` and ``FE_CLK`` only. Shift mode has no model, and the chip times it from the netlist,
 the parasitics and the shift constraints.
 
@@ -463,7 +471,8 @@ not judged, because ``write_timing_model`` keeps only the late one. ``make liber
 lowers one hold requirement of ``FE_D[1]`` by 50 ps in a copy of a model, and the check must fail on
 it. On the views of ``route-2`` the check passed at both corners with 61 figures, the largest
 difference 0.5 ps at ss and 0.3 ps at ff, and it failed on the spoiled copy at 1 of the 61 at each
-corner. It has not been run on views of ``route-3``.
+corner. On the views of ``eco-12``, in ``make signoff`` of ``clean-2``, it passed at both corners with
+61 figures, the largest difference 0.4 ps at ss and 0.3 ps at ff.
 
 In both SPEF files the nets of the delay cells inside the clock-gate wrappers (``u_icg_delay_*``)
 carry a doubled hierarchical prefix, so those few nets are not annotated when the files are read with

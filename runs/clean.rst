@@ -139,7 +139,7 @@ The project's scripts
 - lane skew at ss and ff: PASS (runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt, on the hand-off
   SPEF);
 - clock tree at ss: FAIL; at ff: PASS;
-- Liberty check: PASS at both corners, 61 figures each, 0.3 ps at most;
+- Liberty check: PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff;
 - utilization: PASS, 45.97% at the floorplan.
 
 The clock tree script, late arrivals with the 5% derate on the flow's SPEF:
@@ -165,3 +165,114 @@ core_clk misses 3.5 ns and 0.6 ns at ss by 0.212 and 0.024 ns, against 4.080 and
 block again and put a repeater on one branch. The latest sink is ``u_trk3/code_word[17]``. axi_clk's
 mean is +0.012 ns from core_clk's at ss and +0.028 ns at ff. fe_clk's skew is the capture flops' own
 early buffer, which the lane delays match, not a limit.
+
+The second clean-checkout make signoff (clean-2)
+================================================
+
+Run ``clean-2`` is ``make signoff``, with no flags, on a fresh clone of commit 9061a96 (tag ``v1.2``)
+with an empty build folder, on this machine (15 cores). It was run to show that one ``make signoff``
+from a clean checkout rebuilds the layout of ``clean-1`` and passes the rebuilt check against the
+committed views.
+
+Flow and ECO (route-5, eco-12)
+------------------------------
+
+Stage times, from the logs' dates: synthesis 2 min, floorplan 1 min, global placement 5.5 min,
+repair 11.2 min, detailed placement 1.3 min, clock tree 6.6 min, global route with antenna repair
+15.2 min, detailed route 63.4 min on 12 threads, final report and GDS 4.5 min; 1 h 51 min to GDS.
+The ECO took 52 minutes.
+
+Every result compared came out equal to ``clean-1``'s:
+
+- the synthesized netlist (``1_2_yosys.v``), byte for byte;
+- the figures that the placement and clock-tree logs print (the branch balance, the lane delays and
+  the insertion of each clock at both corners), and the tree's SDC;
+- the router's violation count after each iteration (26,989 after the first, 0 after the eighth);
+- ``route-5``'s final netlist, byte for byte, and its SPEF apart from its date line, so ``route-5`` is
+  ``route-4``;
+- ``eco-12``'s final netlist and SPEF in the same way, and every ``eco:`` line of its logs, so
+  ``eco-12`` is ``eco-10``.
+
+The thread counts are pinned (4 a stage, 12 for global and detailed routing and the ECO's routes),
+and the flow repeated exactly.
+
+A stop in the first sign-off run (signoff-5)
+--------------------------------------------
+
+The sign-off run that ``make signoff`` started (``signoff-5``) failed the rebuilt check::
+
+    FAIL  rebuilt      1 of 3 items passed, 0 s
+        fail views/columbine_dcr_ss_100C_1v60.lib: 36 entries differ from build/views/columbine_dcr_ss_100C_1v60.lib:
+        columbine_dcr/bus/FE_D[2]/timing/timing_type (hold_rising against hold_falling), ...
+
+The LEF was equal. The two Liberty files of each corner held the same groups and values, but the
+four timing groups of each ``FE_D`` pin, which is captured on both clock edges, stood in another
+order: ``write_timing_model`` orders a pin's timing groups differently from one session to the
+next, and the rebuilt check compares them in order. The run was stopped, with 24 checks passed and
+drc, lvs, rtl and record still running. flow/views_timing.tcl now sorts each run of adjacent timing
+groups by its text, which Liberty allows, since their order has no meaning (commit 16b0430). The
+models of ``eco-10`` written again with it in ``clean-1``'s build equal ``clean-2``'s models sorted
+the same way, byte for byte, and were committed (7991857).
+
+The same checkout was then brought to 7991857 and ``make signoff`` run again. The flow's and the
+ECO's stages were up to date by their input digests, since the views' generator is none of their
+inputs, so make built the views again and ran the sign-off run (``signoff-6``) and the project's
+scripts. The Liberty files of that third session equalled the committed ones byte for byte. The
+lock check of ``signoff-5`` was N/A, since no locked limits could be found from the folder of the
+first checkout; from the folder where the checkout was then moved it passed.
+
+Sign-off (signoff-6)
+--------------------
+
+``signoff run signoff/columbine_dcr.toml -j 12 --out build/signoff/full -D variant=eco``, as
+``make signoff`` runs it, at 7991857::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  rtl          6 of 6 items passed, 2198 s
+    PASS  drc          3 of 3 items passed, 3351 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+The record check compared the run's figures with those that ``signoff-4`` wrote to
+runs/signoff.csv. Every figure in its report.json that the table of ``signoff-4`` above gives came out
+the same: setup 0.000 ns in both modes at every corner, hold +0.409 / +0.114 / +0.077 ns (func) and
++0.272 / +0.114 / +0.059 ns (shift) at ss / tt / ff, 63,109 placed cells, 46.9% utilization,
+2,921,695 um of wire, 119.4 mW, static IR drop 0.081% (1.453 mV), 0 router violations, DRC 0 and LVS
+11 of 11. The run took 57 minutes, beside the release run below.
+
+The project's scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` then ran, on ``eco-12``:
+
+- scan shift simulation: PASS;
+- four-state reset check: PASS;
+- floorplan check: PASS, 0 of 120 port registers beyond 50 um of their pins, 47.5%, eight chains of
+  1,313 and 1,314 flops;
+- lane skew at ss and ff: PASS, on the flow's SPEF lanes within 0.005 / 0.006 ns of each other at
+  ss and 0.001 / 0.001 ns at ff (rise / fall edge);
+- clock tree at ss: FAIL, core_clk insertion 3.712 ns and skew 0.624 ns, as on ``eco-10``; at ff:
+  PASS, 1.570 and 0.349 ns;
+- Liberty check: PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff;
+- utilization: PASS, 45.97% at the floorplan.
+
+``make signoff`` exited with status 2, from the clock tree script at ss alone. That miss stays in
+signoff/pending with its three attempts (runs/clock_trunk.rst).
+
+``make views`` run after it in the same checkout wrote the LEF and both Liberty files again, each
+equal byte for byte to the committed ones. runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt were
+written again from ``eco-12`` with the hand-off SPEF (``make lane-skew-report RUN=clean-2``); they
+differ from ``clean-1``'s only in the run's name.
+
+Release run (release-4)
+-----------------------
+
+``signoff run signoff/columbine_dcr.toml --release -j 12 --out build/signoff/release4`` in the same
+checkout at 7991857, on ``eco-12``, ran beside ``signoff-6`` and took 56 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3370 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults

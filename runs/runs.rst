@@ -269,3 +269,48 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - signoff.rst
+   * - route-5
+     - the flow of clean-2 through GDS, from an empty build folder at v1.2; the same netlist and SPEF as route-4
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router's count)
+     - 55,501 synthesized
+     - clean.rst
+   * - eco-12
+     - scripted ECO on route-5 (clean-2); the same netlist, SPEF and ECO figures as eco-10
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 0 (router's count)
+     - 
+     - clean.rst
+   * - signoff-5
+     - the first sign-off run of clean-2 on eco-12, stopped after rebuilt failed on the order of timing groups
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean.rst
+   * - signoff-6
+     - the complete sign-off run of clean-2's make signoff at 7991857 on eco-12: SIGNOFF PASS
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 63,109 cells, 46.9%
+     - clean.rst
+   * - release-4
+     - signoff run --release on eco-12, at 7991857 in clean-2's checkout: SIGNOFF PASS
+     - 0.000 (func ss, a lockup latch)
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 
+     - signoff.rst

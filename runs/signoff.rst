@@ -339,3 +339,28 @@ minutes, part of it beside another run. Its last lines::
 
 The project's own clock tree script, which sign-off does not run, still fails core_clk at ss
 (signoff/pending, runs/clean.rst).
+
+``signoff-6`` and ``release-4`` on ``eco-12``
+---------------------------------------------
+
+Run ``clean-2`` (runs/clean.rst) built the layout of ``eco-10`` again from an empty build folder, byte
+for byte, as ``eco-12``. Its first sign-off run (``signoff-5``) failed the rebuilt check on the order
+of the ``FE_D`` pins' timing groups in the Liberty models, which flow/views_timing.tcl now sorts; the
+models were committed again in that order. Its ``make signoff`` at 7991857 then gave, in
+``signoff-6``::
+
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+with the rebuilt check and the record check (against ``signoff-4``'s figures) passing. Run
+``release-4`` was ``signoff run signoff/columbine_dcr.toml --release -j 12 --out
+build/signoff/release4`` in the same checkout, on ``eco-12``, and took 56 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 2033 s
+    PASS  rtl          6 of 6 items passed, 2235 s
+    PASS  drc          3 of 3 items passed, 3370 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+The project's clock tree script still fails core_clk at ss (3.712 ns and 0.624 ns), as on ``eco-10``.

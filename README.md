@@ -11,82 +11,90 @@ modes (func, shift).
 ![Routed layout of columbine_dcr](runs/route.png)
 
 The picture is the routed layout of run `eco-10`, the scripted ECO on the routed database of run
-`route-4`, both made by the clean-checkout `make signoff` of run `clean-1` (runs/clean.rst), with the
+`route-4`, both made by the clean-checkout `make signoff` of run `clean-1`, and made again byte for
+byte as `eco-12` by the clean-checkout `make signoff` of run `clean-2` (runs/clean.rst). It shows the
 seven SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4. Its
 placement, coloured by unit, is in runs/placement_units.png (runs/placement.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 (tag `v1.2`) hands off `eco-10`. It was built by one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout with an empty build folder (run `clean-1`, runs/clean.rst): synthesis of the
-current RTL, the flow to GDS (`route-4`), the scripted ECO (`eco-10`), the views, the complete sign-off
-run (`signoff-4`) and the project's scripts. The files that each stage read are unchanged at the
-release commit (runs/clean.rst).
-`signoff-4` ended in `SIGNOFF FAIL columbine_dcr (not signed off): 29 passed; failed: rebuilt; not
-applicable: frozen, levels, faults, record` only because views/ still held the Liberty files of `eco-9`; the views of `eco-10` were then committed
-(`make views-commit`). The release run, `signoff run signoff/columbine_dcr.toml --release -j 12`
-(run `release-3`, the committed configuration and views), ended in
-`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`, with the rebuilt
-check passing on the committed views, DRC 0 and LVS clean; its record item compared its figures with
-those that `signoff-4` wrote to runs/signoff.csv. The project's clock tree script, which sign-off does
-not run, still fails core_clk at ss, so the design is not signed off against every target of the
-specification.
+Release 1.3 (tag `v1.3`) hands off `eco-12`, the layout of release 1.2 (`eco-10`) rebuilt from a
+clean checkout. Run `clean-2` (runs/clean.rst) cloned v1.2 into an empty build folder and ran
+`make signoff`. Synthesis, the flow to GDS (`route-5`, 1 h 51 min) and the ECO (`eco-12`, 52 min)
+gave the same netlists and parasitics as `clean-1`, byte for byte. Its first sign-off run
+(`signoff-5`) failed only the rebuilt check: the Liberty models held the same timing groups as the
+committed ones, in another order, since `write_timing_model` orders them differently from one
+session to the next. flow/views_timing.tcl now sorts them, and the models were committed again in
+that order (7991857). `make signoff` was then run again in the same checkout at 7991857; the flow
+and ECO stages were up to date by their input digests, so it built the views again, ran the sign-off
+run (`signoff-6`) and the project's scripts:
 
-Closed since release 1.1: `make signoff` from a clean checkout, which needed two fixes on the way
-(antenna repair on the SRAM pin nets, and the fe_clk mux held at its port through the tree builder);
-core_clk at ss improved from 4.080 to 3.712 ns of insertion and from 1.049 to 0.624 ns of skew.
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
 
-Open: core_clk insertion (3.712 ns) and skew (0.624 ns) at ss, against the specification's 3.5 and
-0.6 ns, measured by the project's clock tree script, after three recorded attempts (signoff/pending,
-runs/clock_trunk.rst); at ff they pass. The plan's 0.06 ns at the SRAM address and mask pins is met
-by 38 of 90 pins at ss. Mutants 9, 93 and 97 still survive, each with its reason in runs/mutants.rst.
+The rebuilt check passed (the models of that session equal the committed ones byte for byte), and
+so did the record check against runs/signoff.csv. `make views` run after it gave the same LEF and
+Liberty files again, and the Liberty check passed at both corners. The release run,
+`signoff run signoff/columbine_dcr.toml --release -j 12` on `eco-12` (run `release-4`), ended in
+`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`.
 
-Release 1.1 (tag `v1.1`) had handed off `eco-9`, the ECO on `route-3`, whose release run passed; that
-layout came from the synthesis before the region matcher's change and was not rebuilt from a clean
-checkout. Release 1.0 (tag `v1.0`) had handed off `route-3` itself (SIGNOFF FAIL on rtl, slack,
-electrical and record).
+Every project script passed on `eco-12` but the clock tree script at ss: core_clk's insertion is
+3.712 ns and its skew 0.624 ns there, against the specification's 3.5 and 0.6 ns. That target stays
+open in signoff/pending after three recorded attempts (runs/clock_trunk.rst), so the design is not
+signed off against every target of the specification, and `make signoff` exits with status 2.
+
+Open: core_clk insertion and skew at ss, as above; at ff they pass. The plan's 0.06 ns at the SRAM
+address and mask pins is met by 38 of 90 pins at ss. Mutants 9, 93 and 97 still survive, each with
+its reason in runs/mutants.rst.
+
+Release 1.2 (tag `v1.2`) had handed off the same layout as `eco-10`, from `clean-1`, whose sign-off
+run failed the rebuilt check against the views of the layout before it; its release run passed with
+the views of `eco-10` committed. Release 1.1 (tag `v1.1`) had handed off `eco-9`, the ECO on
+`route-3`, from the synthesis before the region matcher's change. Release 1.0 (tag `v1.0`) had
+handed off `route-3` itself (SIGNOFF FAIL on rtl, slack, electrical and record).
 
 The hand-off views are built by `make views` from the final database and are committed under
-views/ (LEF, and Liberty at ss_100C_1v60 and ff_n40C_1v95), now from `eco-10`; `make liberty-check`
-compares the models with the block's own timing. doc/integration.rst gives the clock arrivals, port
-budgets, resets, scan chains, supplies and keep-out, and runs/lane_skew_ss.rpt and
-runs/lane_skew_ff.rpt the lane skew of `clean-1`.
+views/ (LEF, and Liberty at ss_100C_1v60 and ff_n40C_1v95, from `eco-10`, equal to those of
+`eco-12`); `make liberty-check` compares the models with the block's own timing.
+doc/integration.rst gives the clock arrivals, port budgets, resets, scan chains, supplies and
+keep-out, and runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt the lane skew of `clean-2`.
 
 ## Targets and results
 
-Figures are from the runs named; runs/runs.rst lists them. Timing that touches an SRAM rests on the
+Figures are from the runs named; runs/runs.rst lists them. `signoff-6` and the scripts of `clean-2`
+ran at commit 7991857, on the flow and ECO stages that `clean-2` built at 9061a96 from the same
+inputs; `eco-12` is the layout of `eco-10`, and `clean-1`'s figures are the same. Timing that touches an SRAM rests on the
 kit's typical-only SRAM views with a 10% derate, so those paths are estimates, as are power and IR
 drop, which count each SRAM at 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5%
 derate, read by the project's scripts with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-4 |
-| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-1, signoff-4 |
-| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-4 |
-| hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-4 |
-| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-4 |
-| hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-4 |
-| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-4 |
-| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-10 |
-| clock-pin slew | 150 ps at tt | 131.2 ps at registers; three SRAM clock pins 152 to 165 ps, which sign-off does not hold | signoff-4, eco-10 |
-| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-4 |
-| FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-1 |
-| spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-1 |
-| core_clk insertion, ss / ff | 3.5 ns | 3.712 (missed) / 1.570 ns | clean-1 |
-| core_clk skew, ss / ff | 0.6 ns | 0.624 (missed) / 0.349 ns | clean-1 |
-| fe_clk insertion, ss / ff | 3.0 ns | 2.570 / 0.999 ns | clean-1 |
-| axi_clk mean less core_clk mean, ss / ff | balanced | +0.012 / +0.028 ns | clean-1 |
-| static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-4 |
-| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-4 |
-| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-4 |
-| router violations, antennas | 0 | 0, 0 | eco-10, signoff-4 |
+| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-6 |
+| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-2, signoff-6 |
+| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-6 |
+| hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-6 |
+| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-6 |
+| hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-6 |
+| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-6 |
+| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-12 |
+| clock-pin slew | 150 ps at tt | 131.2 ps at registers; three SRAM clock pins 152 to 165 ps, which sign-off does not hold | signoff-6, eco-12 |
+| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-6 |
+| FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-2 |
+| spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-2 |
+| core_clk insertion, ss / ff | 3.5 ns | 3.712 (missed) / 1.570 ns | clean-2 |
+| core_clk skew, ss / ff | 0.6 ns | 0.624 (missed) / 0.349 ns | clean-2 |
+| fe_clk insertion, ss / ff | 3.0 ns | 2.570 / 0.999 ns | clean-2 |
+| axi_clk mean less core_clk mean, ss / ff | balanced | +0.012 / +0.028 ns | clean-2 |
+| static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-6 |
+| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-6 |
+| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-6 |
+| router violations, antennas | 0 | 0, 0 | eco-12, signoff-6 |
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
-| bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-4 |
-| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-4 |
-| mutants | 85% of 30 and 70% of 20 | 97% and 90% (29 of 30 and 18 of 20) | signoff-4 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-4 |
-| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 0.3 ps at most, 61 figures each | clean-1 |
+| bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-6 |
+| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-6 |
+| mutants | 85% of 30 and 70% of 20 | 97% and 90% (29 of 30 and 18 of 20) | signoff-6 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-6 |
+| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | clean-2 |
 
 A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time.
 
@@ -96,15 +104,15 @@ The RTL is frozen at commit 7645c4c, and coverage runs in CI. Two changes follow
 check's report as its reason: the tracking channels' digit ring became a packed array, and the
 region matcher's constant mask bit is no longer a register.
 
-`make signoff` was run from a clean checkout with an empty build folder as run `clean-1`
-(runs/clean.rst), at the scripts of the release commit. Its sign-off run failed only on the rebuilt
-check, against the views of the earlier layout, which were then replaced by its own; the project's
+`make signoff` was run from a clean checkout with an empty build folder twice, as runs `clean-1`
+and `clean-2` (runs/clean.rst), and the second rebuilt the first's layout byte for byte. The last
+`make signoff`, at 7991857 in `clean-2`'s checkout, gave SIGNOFF PASS (`signoff-6`). The project's
 scripts on its final database all pass but the clock tree script at ss: the scan shift simulation,
 the four-state reset check, the floorplan check (0 of 120 port registers beyond 50 um), the
-utilization script (45.97%), the lane skew script at ss and ff, the Liberty check (0.3 ps at most)
-and the clock tree script at ff. The flow takes about two and a half hours on this machine (4
-threads a stage, 12 for detailed routing), the ECO about 50 minutes and the sign-off run about an
-hour.
+utilization script (45.97%), the lane skew script at ss and ff, the Liberty check (0.4 ps at most at
+ss, 0.3 ps at ff) and the clock tree script at ff. In `clean-2` the flow took 1 h 51 min on this
+machine (4 threads a stage, 12 for global and detailed routing), the ECO 52 minutes and the sign-off
+run 57 minutes.
 
 The project's clock tree and lane skew scripts read the flow's own SPEF, whose via resistances are
 the platform's, about a tenth of the kit's for via3 and via4. The lane skew reports in runs/ read the
@@ -130,8 +138,8 @@ and the project's own scripts: the scan shift simulation (`make scan-sim`), the 
 check (`make xcheck`), the floorplan check, the lane skew and clock tree scripts at ss and ff on the
 final SPEF (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and the
 utilization script (`make utilization`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
-alone took about two and a half hours in `clean-1` (4 threads a stage, 12 for detailed routing), the
-ECO about 50 minutes, and the sign-off run about an hour. `ECO_VARIANT` names another variant for
+alone took 1 h 51 min in `clean-2` (4 threads a stage, 12 for global and detailed routing), the
+ECO 52 minutes, and the sign-off run 57 minutes. `ECO_VARIANT` names another variant for
 both the ECO and `make signoff`. `signoff run
 signoff/columbine_dcr.toml -D variant=base` signs off the flow's own routed database instead.
 `make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
