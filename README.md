@@ -32,8 +32,8 @@ run (`signoff-6`) and the project's scripts:
     SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
 
 The rebuilt check passed (the models of that session equal the committed ones byte for byte), and
-so did the record check against runs/signoff.csv. `make views` run after it gave the same LEF and
-Liberty files again, and the Liberty check passed at both corners. The release run,
+so did the record check against runs/signoff.csv. The Liberty check in that `make signoff` passed at
+both corners, and `make views` run after it gave the same LEF and Liberty files again. The release run,
 `signoff run signoff/columbine_dcr.toml --release -j 12` on `eco-12` (run `release-4`), ended in
 `SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`.
 
