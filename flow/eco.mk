@@ -6,10 +6,10 @@ ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/columbine_dcr/$(ECO_VARIANT)
 ECO_WORK = $(FLOW_WORK)/objects/sky130hd/columbine_dcr/$(ECO_VARIANT)/eco
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_THREADS ?= 4
-# The core_clk branch balance (flow/eco_skew.tcl) runs only when ECO_SKEW is 1. In its two runs on
-# route-3 (eco-6, eco-7) the detailed router stopped with 1,338 and 1,250 shorts and spacing errors
-# that no later iteration reduced; eco-5, without it, routed clean (runs/eco.rst).
-ECO_SKEW ?= 0
+# The core_clk rebalance (flow/eco_skew.tcl) runs first unless ECO_SKEW is 0, and its changes are
+# routed and extracted before the repairs. Its first form, on route-3, was routed only with the
+# repairs' changes, and left 1,338 and 1,250 shorts (eco-6, eco-7, runs/eco.rst).
+ECO_SKEW ?= 1
 ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/antenna_repair.tcl flow/legalize.tcl flow/plan.tcl \
   constraints/func.sdc constraints/shift.sdc
 # The flow's own result waits for the flow; a database named on the command line is taken as it is.
@@ -63,9 +63,15 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.digest
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(dir $(ECO_INPUT))scan_chains.tsv $(ECO_RESULTS)/
 	$(call eco_extract,$(ECO_INPUT),$(ECO_WORK)/input)
-	$(if $(filter 1,$(ECO_SKEW)),ECO_ODB=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc \
-	  ECO_OUTPUT=$(ECO_WORK)/skew.odb $(call eco_run,flow/eco_skew.tcl,6_0_eco_skew,$(ECO_THREADS)),ln -s $(abspath $(ECO_INPUT)) $(ECO_WORK)/skew.odb)
-	ECO_ODB=$(ECO_WORK)/skew.odb ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/func.odb \
+ifeq ($(ECO_SKEW),1)
+	ECO_ODB=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/skew.odb \
+	  $(call eco_run,flow/eco_skew.tcl,6_0_eco_skew,$(ECO_THREADS))
+	$(call eco_extract,$(ECO_WORK)/skew.odb,$(ECO_WORK)/skew)
+else
+	ln -s $(abspath $(ECO_INPUT)) $(ECO_WORK)/skew.odb
+	ln -s input $(ECO_WORK)/skew
+endif
+	ECO_ODB=$(ECO_WORK)/skew.odb ECO_SPEF_DIR=$(ECO_WORK)/skew ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/func.odb \
 	  $(call eco_run,flow/eco.tcl,6_0_eco_func,$(ECO_THREADS))
 	$(call eco_extract,$(ECO_WORK)/func.odb,$(ECO_WORK)/func)
 	ECO_ODB=$(ECO_WORK)/func.odb ECO_SPEF_DIR=$(ECO_WORK)/func ECO_SDC=constraints/shift.sdc ECO_OUTPUT=$(ECO_WORK)/shift.odb \

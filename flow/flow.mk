@@ -110,6 +110,9 @@ gds: $(FLOW_STAMPS)/gds.done
 # every result and the ECO on the routed database, then the hand-off views, which the rebuilt check
 # compares with the committed ones, the sign-off run over all checks, modes and corners, and the
 # project's own checks on the final layout
+# The clock and lane scripts read the hand-off parasitics of their corner, extracted with the kit's
+# via resistances as sign-off extracts, where the flow's own SPEF has the platform's via3 and via4
+# at about a tenth of them.
 SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
 # figures
@@ -124,9 +127,10 @@ signoff: $(FLOW_WORK)/stamps/$(ECO_VARIANT)/eco.done
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
-	  for corner in ss ff; do \
-	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner || status=1; \
-	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner || status=1; \
+	  for corner in ss:$(FLOW_VIEWS_PVT_slow) ff:$(FLOW_VIEWS_PVT_fast); do \
+	    spef=$(FLOW_VIEWS_DIR)/$(FLOW_VIEWS_TOP)_$${corner#*:}.spef; \
+	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_FINAL)/6_final.odb SPEF=$$spef CORNER=$${corner%:*} || status=1; \
+	    $(MAKE) --no-print-directory clock-tree ODB=$(FLOW_FINAL)/6_final.odb SPEF=$$spef CORNER=$${corner%:*} || status=1; \
 	  done; \
 	  $(MAKE) --no-print-directory liberty-check FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
 	  $(MAKE) --no-print-directory utilization || status=1; \
