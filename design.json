@@ -92,7 +92,8 @@
       "+test=axi",
       "+test=queue",
       "+test=workload",
-      "+test=link"
+      "+test=link",
+      "+test=select"
     ]
   },
   "spec": "doc/plan.rst",

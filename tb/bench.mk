@@ -1,6 +1,8 @@
 BENCH_BUILD := build/bench
 BENCH_TOP := columbine_dcr_tb
-BENCH_RUNS := acq fe trk dec reset axi queue workload link
+BENCH_RUNS := acq fe trk dec reset axi queue workload link select
+# runs kept out of CI and the sign-off list for their length
+BENCH_LONG_RUNS := bits
 BENCH_PERIOD_NS := 12.82
 
 # the RTL list is design.json's once it names files
@@ -17,7 +19,7 @@ PDK_ROOT ?= /opt/pdk
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
-.PHONY: bench bench-build bench-cases bench-cases-check
+.PHONY: bench bench-long bench-build bench-cases bench-cases-check
 
 bench-build: $(BENCH_BINARY)
 
@@ -33,6 +35,16 @@ bench: $(BENCH_BINARY)
 		$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 		echo "$$run: $(BENCH_BUILD)/$$run.log"; \
 		tail -n 8 $(BENCH_BUILD)/$$run.log; \
+	done
+
+# fails unless every run ends in BENCH PASS
+bench-long: $(BENCH_BINARY)
+	for run in $(BENCH_LONG_RUNS); do \
+		$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
+		echo "$$run: $(BENCH_BUILD)/$$run.log"; \
+		tail -n 8 $(BENCH_BUILD)/$$run.log; \
+		grep -q '^BENCH FAIL' $(BENCH_BUILD)/$$run.log && exit 1; \
+		grep -q '^BENCH PASS' $(BENCH_BUILD)/$$run.log || exit 1; \
 	done
 
 bench-cases:

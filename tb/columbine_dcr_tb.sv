@@ -694,10 +694,7 @@ module columbine_dcr_tb;
     reg_write(CONTROL, control | DEC_ENABLE | (p("dec_first_channel") << 4) | FE_ENABLE);
 
     // The selector takes channel 0 from its second dump, the first sum that it sees after reset, so
-    // no symbol can pair with it. FLIP_SYMBOLS is 1, and FLIPS counts the symbols. A dump still
-    // waiting for the selector when core logic enters reset must not pair with this one either, but
-    // no cycle is given for the selector's steps, so no run can place a core reset in the few cycles
-    // that such a dump waits.
+    // no symbol can pair with it. FLIP_SYMBOLS is 1, and FLIPS counts the symbols.
     u_fe.run_to(p("dec_switch"));
     reg_write(CONTROL, control | DEC_ENABLE | FE_ENABLE);
     u_fe.run_to(p("stop"));
@@ -739,8 +736,8 @@ module columbine_dcr_tb;
     window_compare("region table", 0, REGION_TABLE, 0, 256);
     reg_write(CONTROL, DEC_ENABLE | DEC_INJECT);
 
-    // DECODED_BITS is read up to a few thousand bits. Its bit 17 first rises after 131,072 bits, over
-    // four million core cycles even at one bit every 32 cycles. Only bounds are given for the
+    // DECODED_BITS is read up to a few thousand bits here. The bits run takes it past 2^17 in 23
+    // million core cycles and is kept out of CI. Only bounds are given for the
     // decoder's pace, so a decoder that takes the symbol after its first step a cycle early gives
     // the same results at the ports.
 
@@ -1773,6 +1770,113 @@ module columbine_dcr_tb;
     u_fe.stop();
   endtask
 
+  // 10. core resets swept across a channel dump that waits for the symbol selector
+
+  // Channels 0 and 1 run 1,024 samples an epoch from counts 2 and 4. The selector sees channel 0 only
+  // from its second dump, which must give no symbol, and then channel 1 from its second dump.
+  localparam int SELECT_FIRST_START = 2;
+  localparam int SELECT_SECOND_START = 4;
+  localparam logic [31:0] SELECT_CONTROL = DEC_ENABLE | 32'h300;
+
+  task automatic select_channel(input int channel, input bit fe_enable);
+    reg_write(CONTROL, SELECT_CONTROL | (channel << 4) | (fe_enable ? FE_ENABLE : 32'h0));
+  endtask
+
+  task automatic select_pair(input string name);
+    // the FIFO's write side leaves a core reset only on FE_CLK edges
+    select_channel(2, 1'b0);
+    u_fe.start();
+    u_fe.cycles(4);
+    u_fe.stop();
+
+    reg_write(COMMAND, 32'h30);
+    u_fe.align();
+    core_wait(64);
+    select_channel(2, 1'b1);
+    u_fe.run_to(16 * (SELECT_SECOND_START + 1024));
+    core_wait(64);
+    select_channel(0, 1'b1);
+    u_fe.run_to(16 * (SELECT_FIRST_START + 2048));
+    core_wait(600);
+    expect_reg({name, ": channel 0 CH_EPOCHS"}, ch_status(0, 0), 2);
+    expect_reg({name, ": FLIPS after the first sum that the selector takes"}, FLIPS, 0);
+    expect_reg({name, ": DECODED_BITS"}, DECODED_BITS, 0);
+
+    select_channel(1, 1'b1);
+    u_fe.run_to(16 * (SELECT_SECOND_START + 2048));
+  endtask
+
+  task automatic run_select();
+    int first_offset;
+    int offsets;
+    string name;
+
+    u_fe.load("tests/cases/fe_stream.hex", FE_STREAM_SAMPLES);
+    first_offset = 11;
+    offsets = 18;
+    watchdog_limit = 1.2e6 * (offsets + 2);
+    bring_up();
+
+    reg_write(DEC_CONFIG, 32'h0001_0030);
+    for (int c = 0; c < 2; c++) begin
+      reg_write(ch_config(c, 8), 32'hFFC0_0000);
+      reg_write(ch_config(c, 12), c == 0 ? SELECT_FIRST_START : SELECT_SECOND_START);
+    end
+
+    // No cycle is given for a dump or for the selector's steps, so the core reset moves one cycle a
+    // pair. Core logic enters reset from just before channel 1's second dump, about 20 core_clk cycles
+    // after the last FE_CLK edge of its epoch, to just after the selector has taken that dump.
+    name = "after the start";
+    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+      select_pair(name);
+      repeat (offset) @(posedge core_clk);
+      #(HOLD);
+      core_reset_pulse(0.0);
+      axi_wait(1);
+
+      name = $sformatf("core reset %0d cycles after the epoch", offset);
+      expect_reg({name, ": FLIPS"}, FLIPS, 0);
+      expect_reg({name, ": DECODED_BITS"}, DECODED_BITS, 0);
+      expect_reg({name, ": STATUS"}, STATUS, 0);
+      expect_reg({name, ": EVENTS"}, EVENTS, 0);
+      expect_reg({name, ": channel 0 CH_EPOCHS"}, ch_status(0, 0), 0);
+      expect_reg({name, ": channel 1 CH_EPOCHS"}, ch_status(1, 0), 0);
+    end
+    select_pair(name);
+
+    // with no reset, channel 1's second sum pairs with channel 0's
+    core_wait(600);
+    expect_reg("FLIPS, one symbol from channels 0 and 1", FLIPS, 1);
+  endtask
+
+  // 11. DECODED_BITS through 2^17, at the shortest traceback and with flipping off, so that every
+  // two symbols make a step and every step from the 35th puts out a bit
+  task automatic run_bits();
+    logic [31:0] data;
+    int unsigned bits;
+
+    watchdog_limit = 4.0e8;
+    bring_up();
+    u_fe.stop();
+
+    reg_write(DEC_CONFIG, 32'h0000_0023);
+    reg_write(CONTROL, DEC_ENABLE | DEC_INJECT);
+    reg_write(COMMAND, DEC_RESTART);
+
+    bits = 32'h1_FFFF;
+    for (int i = 0; i < 2 * (35 + bits); i++) reg_write(INJECT, 32'(i % 7));
+    wait_for("bits before 2^17", DECODED_BITS, 32'hFFFF_FFFF, bits, 20000, data);
+    check("DECODED_BITS before 2^17", bits, data);
+
+    for (int i = 0; i < 2 * 64; i++) reg_write(INJECT, 32'(i % 7));
+    bits += 64;
+    wait_for("bits past 2^17", DECODED_BITS, 32'hFFFF_FFFF, bits, 20000, data);
+    check("DECODED_BITS past 2^17", bits, data);
+    core_wait(1000);
+    expect_reg("DECODED_BITS once the decoder is idle", DECODED_BITS, bits);
+    expect_reg("FLIPS with flipping off", FLIPS, 0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
@@ -1785,6 +1889,8 @@ module columbine_dcr_tb;
       "queue":    run_queue();
       "workload": run_workload();
       "link":     run_link();
+      "select":   run_select();
+      "bits":     run_bits();
       default:    fail($sformatf("unknown +test=%s", test_name));
     endcase
     finish_run();
