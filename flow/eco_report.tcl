@@ -2,6 +2,23 @@ source flow/eco_load.tcl
 set_thread_count $::env(ECO_THREADS)
 eco::summary final
 
+# setup beside the lockup latches
+# A lockup latch borrows time, so its check reads 0.000 ns and hides the margin of the registers and
+# SRAMs, whose worst setup check is given here.
+foreach corner {slow typical fast} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -scenes $corner] {
+    if {[$path check_role] eq "setup" && ![$path is_latch_check]} {
+      set worst [format "%.3f (%s)" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no register setup check among the worst paths at $corner"
+  }
+  puts "eco: final $eco::mode $corner register setup $worst"
+}
+
 # register clock pins at the typical corner
 set worst 0.0
 set over 0

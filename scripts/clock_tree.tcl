@@ -151,6 +151,27 @@ if {[llength $failures] == 0} {
     [dict get $results(axi_clk) mean] [dict get $results(core_clk) mean] \
     [expr {[dict get $results(axi_clk) mean] - [dict get $results(core_clk) mean]}]]
 
+  # The limit holds the spread of late arrivals. STA's own skew between a launching and a capturing
+  # register (late launch, early capture, less the common path's pessimism) is wider, and is printed
+  # for information over the worst setup path to each core_clk endpoint.
+  set pair_skew ""
+  foreach path [find_timing_paths -path_delay max -from [get_clocks core_clk] -to [get_clocks core_clk] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$path check_role] ne "setup" || [$path is_gated_clock] || [$path is_latch_check]
+        || [string match *clkp* [[[[sta::sta_to_db_pin [$path pin]] getInst] getMaster] getName]]} {
+      continue
+    }
+    set skew [sta::time_sta_ui [$path clk_skew]]
+    if {$pair_skew eq "" || $skew > $pair_skew} {
+      set pair_skew $skew
+      set pair_end [get_full_name [$path pin]]
+    }
+  }
+  if {$pair_skew eq ""} {
+    error "clock tree: core_clk has no register-to-register setup path"
+  }
+  puts [format "clock tree: core_clk register-pair skew as STA times it %.3f ns, at %s, for information" $pair_skew $pair_end]
+
   if {[dict get $results(core_clk) max] > $core_insertion_limit} {
     lappend failures [format "core_clk insertion %.3f ns, more than %.1f ns" [dict get $results(core_clk) max] $core_insertion_limit]
   }
