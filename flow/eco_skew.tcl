@@ -109,6 +109,8 @@ proc spread {times tag} {
   set last [tcl::mathfunc::max {*}$lasts]
   puts [format "eco: core_clk %s, %d branches, sinks %.3f to %.3f ns at ss, %.3f ns apart, mean %.3f, axi_clk mean %.3f" \
     $tag [dict size $times] $first $last [expr {$last - $first}] [mean_clock_arrival core_clk slow] [mean_clock_arrival axi_clk slow]]
+  set latest [lsort -real -decreasing -index 1 [lmap {branch pair} $times {list [$branch getName] [lindex $pair 1]}]]
+  puts "eco:   latest branches [join [lmap entry [lrange $latest 0 4] {format {%s %.3f} {*}$entry}] {, }]"
   return $last
 }
 
@@ -141,46 +143,135 @@ foreach inst [$block getInsts] {
 puts "eco: $removed tree-stage balance buffers taken out"
 spread [branch_times] "without them"
 
-# long branch wires
-# A branch wire that reaches its tap or gate with a slew over 0.4 ns at ss gets a clkbuf_16 midway.
-# The slow edge cost more in the cell that received it than the repeater costs.
-set repeated 0
-foreach inst [$block getInsts] {
-  if {![regexp {^core_clk_branch_\d+_\d+$} [$inst getName]]} {
-    continue
+# leaf trees
+# Below a tap of 243 registers or a tracking channel's gate of 354, the tree builder made three levels,
+# which took 1.2 to 1.6 ns at ss, against 0.7 to 0.9 ns for the two levels below the smaller taps.
+# Such a tree, if it holds no SRAM clock pin, is built again as two levels: clusters of at most 48
+# sinks, cut at the median on the longer side, each on a clkbuf_16 at its centre.
+proc tree_below {root_net} {
+  set buffers {}
+  set nets [list $root_net]
+  set sinks {}
+  set depth 0
+  set level [list $root_net]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          set output [[$inst findITerm X] getNet]
+          lappend nets $output
+          lappend next $output
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr depth
+    }
+    set level $next
   }
-  set loads [loads_of [[$inst findITerm X] getNet]]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set load [lindex $loads 0]
-  set edge [eco::slew [get_pins [eco::pin_name $load]] slow]
-  if {$edge <= 0.4} {
-    continue
-  }
-  lassign [eco::centre $inst] x1 y1
-  lassign [eco::centre $load] x2 y2
-  insert_ahead sky130_fd_sc_hd__clkbuf_16 [list $load] [$inst getName]_repeater [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-  puts [format "eco: [$inst getName] reaches [eco::pin_name $load] with %.3f ns at ss, repeater midway" $edge]
-  incr repeated
+  return [list $depth $buffers $nets $sinks]
 }
-puts "eco: $repeated branch wires repeated"
-set target [spread [branch_times] "with repeaters"]
+
+proc halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc clusters {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  return [concat {*}[lmap half [halves $points] {clusters $half $size}]]
+}
+
+# The tree below a net goes, antenna diodes included, and its sinks hang on clkbuf_16 leaves at the
+# centres of their clusters, each driven from that net.
+proc rebuild {root_net name} {
+  lassign [tree_below $root_net] depth buffers nets sinks
+  foreach net [lrange $nets 1 end] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  set points [lmap iterm $sinks {list {*}[eco::centre $iterm] $iterm}]
+  set index 0
+  set parts [clusters $points 48]
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / [llength $part]}]
+    set leaf [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_leaf_$index]
+    set size [$leaf getMaster]
+    $leaf setLocation [expr {$x - [$size getWidth] / 2}] [expr {$y - [$size getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $::block ${name}_leaf_${index}_clk]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach point $part {
+      set sink [lindex $point 2]
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $leaf_net
+    }
+    incr index
+  }
+  puts [format "eco: %s, %d sinks on %d levels, now on %d clkbuf_16 in place of %d buffers" $name \
+    [llength $sinks] $depth [llength $parts] [llength $buffers]]
+}
+
+set rebuilt 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^core_clk_tap_\d+_\d+$} [$inst getName]]} {
+    set root_net [[$inst findITerm X] getNet]
+  } elseif {[string match *clkp* $cell]} {
+    set root_net [[$inst findITerm GCLK] getNet]
+  } else {
+    continue
+  }
+  lassign [tree_below $root_net] depth buffers nets sinks
+  set macros [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {$depth < 3 || [llength $sinks] > 400 || [llength $macros]} {
+    continue
+  }
+  rebuild $root_net [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  incr rebuilt
+}
+puts "eco: $rebuilt leaf trees built again"
+set target [spread [branch_times] "with two-level leaves"]
 
 # branch balance
 # Each branch whose earliest sink lies more than the budget before the latest gets clkbuf_8 stages
-# ahead of its root buffer, where the mux's edge is sharp and a stage takes about 0.2 ns at ss, as
+# ahead of its root buffer, where the mux's edge is sharp and a stage takes 0.14 to 0.2 ns at ss, as
 # long as its own latest sink stays within half a stage of the target. The target is held from the
 # first round, and each round times the stages that the one before added.
-set budget 0.40
+set budget 0.30
 set step 0.20
 set added 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set count 0
   dict for {branch pair} [branch_times] {
     lassign $pair first last
     set wanted [expr {int(ceil(($target - $budget - $first) / $step))}]
-    set room [expr {int(floor(($target - $last) / $step + 0.5))}]
+    set room [expr {int(floor(($target - $last) / $step))}]
     set stages [expr {min($wanted, $room)}]
     if {$stages <= 0} {
       continue
@@ -201,10 +292,26 @@ for {set round 0} {$round < 4} {incr round} {
 puts [format "eco: core_clk branches balanced to %.3f ns with a %.2f ns budget, %d clkbuf_8 added" $target $budget $added]
 spread [branch_times] "balanced"
 
-# axi_clk balance
-# axi_clk is timed with core_clk both ways, and its mean stays within 0.1 ns of core_clk's, so
-# its root gets clkbuf_8 stages while it is more than half a stage early.
+# axi_clk tree
+# axi_clk is timed with core_clk both ways, and its mean stays within 0.1 ns of core_clk's. Below
+# its root buffers the tree builder made four levels for 592 registers, so the tree is built again
+# as two, then its root gets clkbuf_8 stages while its mean is more than half a stage early.
 set axi_mux [[lindex [loads_of [[$block findBTerm axi_clk] getNet]] 0] getInst]
+set net [[$axi_mux findITerm X] getNet]
+while 1 {
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} {
+    error "eco: axi_clk root net [$net getName] has [llength $loads] loads"
+  }
+  set next [[[lindex $loads 0] getInst] findITerm X]
+  if {$next eq "NULL" || [llength [loads_of [$next getNet]]] != 1} {
+    break
+  }
+  set net [$next getNet]
+}
+rebuild $net axi_clk_tree
+spread [branch_times] "with axi_clk's tree built again"
+
 lassign [eco::centre $axi_mux] x y
 set inserted 0
 while {$inserted < 8 && [mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow] > 0.5 * $step} {
