@@ -6,8 +6,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/columbine_dcr/$(ECO_VARIANT)
 ECO_WORK = $(FLOW_WORK)/objects/sky130hd/columbine_dcr/$(ECO_VARIANT)/eco
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_THREADS ?= 4
-# The core_clk rebalance (flow/eco_skew.tcl) runs first unless ECO_SKEW is 0, and its changes are
-# routed and extracted before the repairs. Its first form, on route-3, was routed only with the
+# The core_clk rebalance (flow/eco_skew.tcl, then flow/eco_balance.tcl) runs first unless ECO_SKEW
+# is 0, and each of its sessions is routed and extracted before the next. Its first form, on route-3, was routed only with the
 # repairs' changes, and left 1,338 and 1,250 shorts (eco-6, eco-7, runs/eco.rst).
 ECO_SKEW ?= 1
 ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/antenna_repair.tcl flow/legalize.tcl flow/plan.tcl \
@@ -67,11 +67,14 @@ ifeq ($(ECO_SKEW),1)
 	ECO_ODB=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_WORK)/input ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/skew.odb \
 	  $(call eco_run,flow/eco_skew.tcl,6_0_eco_skew,$(ECO_THREADS))
 	$(call eco_extract,$(ECO_WORK)/skew.odb,$(ECO_WORK)/skew)
+	ECO_ODB=$(ECO_WORK)/skew.odb ECO_SPEF_DIR=$(ECO_WORK)/skew ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/balance.odb \
+	  $(call eco_run,flow/eco_balance.tcl,6_0_eco_balance,$(ECO_THREADS))
+	$(call eco_extract,$(ECO_WORK)/balance.odb,$(ECO_WORK)/balance)
 else
-	ln -s $(abspath $(ECO_INPUT)) $(ECO_WORK)/skew.odb
-	ln -s input $(ECO_WORK)/skew
+	ln -s $(abspath $(ECO_INPUT)) $(ECO_WORK)/balance.odb
+	ln -s input $(ECO_WORK)/balance
 endif
-	ECO_ODB=$(ECO_WORK)/skew.odb ECO_SPEF_DIR=$(ECO_WORK)/skew ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/func.odb \
+	ECO_ODB=$(ECO_WORK)/balance.odb ECO_SPEF_DIR=$(ECO_WORK)/balance ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO_WORK)/func.odb \
 	  $(call eco_run,flow/eco.tcl,6_0_eco_func,$(ECO_THREADS))
 	$(call eco_extract,$(ECO_WORK)/func.odb,$(ECO_WORK)/func)
 	ECO_ODB=$(ECO_WORK)/func.odb ECO_SPEF_DIR=$(ECO_WORK)/func ECO_SDC=constraints/shift.sdc ECO_OUTPUT=$(ECO_WORK)/shift.odb \
