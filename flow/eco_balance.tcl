@@ -6,6 +6,31 @@ set before [eco::snapshot]
 
 set target [spread [branch_times] "without the tree-stage balance"]
 
+# sram clock pins
+# An SRAM whose clock pin is over 95% of sign-off's 150 ps at tt gets a clkbuf_8 beside the pin, so
+# that the balance below counts that stage. In eco-11, added after the balance, such buffers made
+# core_clk's insertion 12 ps later.
+set split 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk0]
+  if {[$pin getNet] eq "NULL"} {
+    continue
+  }
+  set pin_slew [eco::slew [get_pins [eco::pin_name $pin]] typical]
+  if {$pin_slew <= 0.95 * 0.150} {
+    continue
+  }
+  lassign [eco::beside_pin $pin] x y
+  insert_ahead sky130_fd_sc_hd__clkbuf_8 [list $pin] [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock \
+    [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "eco: %s clock pin %.1f ps at tt, a clkbuf_8 beside it" [$inst getName] [expr {$pin_slew * 1000}]]
+  incr split
+}
+puts "eco: $split SRAM clock pins on their own buffer"
+
 # branch balance
 # Each branch whose earliest sink lies more than the budget before the latest gets clkbuf_8 stages
 # ahead of its root buffer, where the mux's edge is sharp and a stage takes about 0.2 ns at ss, as
