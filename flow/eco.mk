@@ -6,10 +6,12 @@ ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/columbine_dcr/$(ECO_VARIANT)
 ECO_WORK = $(FLOW_WORK)/objects/sky130hd/columbine_dcr/$(ECO_VARIANT)/eco
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_THREADS ?= 4
-# The core_clk rebalance (flow/eco_skew.tcl, then flow/eco_balance.tcl) runs first unless ECO_SKEW
-# is 0, and each of its sessions is routed and extracted before the next. Its first form, on route-3, was routed only with the
-# repairs' changes, and left 1,338 and 1,250 shorts (eco-6, eco-7, runs/eco.rst).
-ECO_SKEW ?= 1
+# The core_clk rework (flow/eco_skew.tcl, then flow/eco_balance.tcl) runs first when ECO_SKEW is 1,
+# each of its sessions routed and extracted before the next. On route-4 it took core_clk from 3.987
+# to 3.855 ns of insertion and from 0.802 to 0.782 ns of skew at ss once balanced, still over the
+# specification's 3.5 and 0.6 ns, with axi_clk's mean 0.131 ns early (eco-17, runs/clock_trunk.rst),
+# so the hand-off layout is built without it.
+ECO_SKEW ?= 0
 ECO_INPUTS = $(FLOW_CONFIG) flow/eco.mk flow/eco.tcl $(sort $(wildcard flow/eco_*.tcl)) flow/antenna_repair.tcl flow/legalize.tcl flow/plan.tcl \
   constraints/func.sdc constraints/shift.sdc
 # The flow's own result waits for the flow; a database named on the command line is taken as it is.
