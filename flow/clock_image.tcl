@@ -5,8 +5,8 @@ set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
 # core_clk distribution
-# From the clock mux down to the taps and gates: quarter feeds, branch wires and balance stages
-# (red), taps (yellow), clock gates (green) and the first net below each tap and gate (blue).
+# From the clock mux down to the taps and gates: quarter feeds, branch wires and balance stages, with
+# the taps and gates marked and the first net below each.
 set mux ""
 foreach inst [$block getInsts] {
   if {[string match u_core_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
@@ -56,6 +56,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Labels" visible true
 foreach net $trunk_nets {
   gui::focus_net $net
   gui::highlight_net [$net getName] 0

@@ -214,6 +214,18 @@ ci-flow-fails: $(FLOW_STAMPS)/gpl.done
 
 FORCE:
 
+# core_clk distribution over the final layout
+FLOW_CLOCK_ODB ?= $(FLOW_FINAL)/6_final.odb
+FLOW_CLOCK_IMAGE ?= $(FLOW_WORK)/images/$(ECO_VARIANT)_core_clk.png
+FLOW_CLOCK_TITLE ?= columbine_dcr, core_clk distribution of $(ECO_VARIANT)
+.PHONY: flow-images-clock
+flow-images-clock:
+	@mkdir -p $(dir $(FLOW_CLOCK_IMAGE)) $(FLOW_LOGS)
+	FLOW_ODB=$(FLOW_CLOCK_ODB) FLOW_IMAGE=$(FLOW_CLOCK_IMAGE) FLOW_IMAGE_TITLE="$(FLOW_CLOCK_TITLE)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads 2 -exit flow/clock_image.tcl > $(FLOW_LOGS)/images_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/images_clock.log; exit 1; }
+	@grep '^clock image:' $(FLOW_LOGS)/images_clock.log
+
 # placement coloured by unit, with its legend
 FLOW_UNITS_ODB ?= $(FLOW_RESULTS)/3_place.odb
 FLOW_UNITS_IMAGE ?= $(FLOW_WORK)/images/$(FLOW_VARIANT)_units.png

@@ -248,3 +248,147 @@ axi_clk's mean is now 0.047 ns after core_clk's at ss and 0.048 ns at ff, agains
 in ``cts-4`` once routed. The branch balance's delay buffers are now made at the top of the
 hierarchy with flat names, since insert_buffer put them in the gate's module and the module path
 then stood twice in the SPEF's net names (STA-1650 on 8 nets in route-2).
+
+Fourth attempt: rework on the routed wires
+------------------------------------------
+
+Sign-off extracts with the kit's via resistances, and the flow's SPEF has the platform's via3 and
+via4 at about a tenth of them. ``make signoff`` now runs the clock and lane scripts on the hand-off
+SPEF of each corner. On that extraction ``eco-12`` reads:
+
+::
+
+    clock tree: ss, SPEF build/views/columbine_dcr_ss_100C_1v60.spef
+    core_clk      3.987     3.185     3.462     0.802  u_trk3/code_word[17]$_DFFE_PN0P_/CLK, u_frame_sync/report_bits[167]$_DFFE_PP_/CLK
+    clock tree: ff, SPEF build/views/columbine_dcr_ff_n40C_1v95.spef
+    core_clk      1.452     1.184     1.279     0.267  u_trk3/code_word[17]$_DFFE_PN0P_/CLK, u_corr_bank/group[2].lane[2].u_correlator/low_q[3]$_DFF_P_/CLK
+
+against the 3.712 and 0.624 ns that the flow's SPEF gave at ss. This is the baseline of the attempt.
+
+Stage costs
+~~~~~~~~~~~
+
+The stages below are read from the extracted wires of ``eco-12`` at ss with the 5% derate, each with
+its own load and input slew. The latest register hangs on tap 3_3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load
+     - Delay (ns)
+   * - port and port buffer clkbuf_8
+     - 
+     - 0.041 + 0.211
+   * - clock mux mux2_8
+     - 12 loads, 0.109 pF
+     - 0.493
+   * - quarter feed core_clk_trunk_3
+     - 6 loads, 0.060 pF
+     - 0.406
+   * - branch core_clk_branch_3_3
+     - 2.2 mm of wire, 0.406 pF
+     - 0.366
+   * - tree-stage balance buffer at the tap
+     - input slew from that wire
+     - 1.259
+   * - tap core_clk_tap_3_3
+     - 
+     - 0.225
+   * - two levels of the tap's tree
+     - 0.287 and 0.052 pF
+     - 0.523 + 0.458
+   * - total
+     - 
+     - 3.987
+
+A tracking channel's gate shows the other late path: mux 0.493, branch 0.658 into 2 mm of wire
+(0.344 pF), clock gate 0.612 with a 0.531 ns input slew, then three levels of the gate's tree, 0.500,
+0.681 and 0.449 ns, to 3.650 ns. The front-end pocket's latest core_clk register
+(``u_fe_decimator/sample_count[10]``) is at 3.365 ns behind tap 0_0.
+
+The balance buffers had been placed at the far ends of the branch wires on placement estimates,
+where their input slew is slowest. Taking them out with the port buffer leaves each branch at its
+natural arrival, which these stages put at 3.44 ns for the tracking gates (3.650 less the port
+buffer) and at 3.51 ns for tap 3_2, the latest branch that carries no balance buffer. That is over
+the 3.2 ns that a tree stage needs for routing to land within 3.5 ns, so no variant below was a
+candidate for release. Each was built on ``route-4``'s routed database as an ECO
+(``make eco ECO_VARIANT=...``), to measure where the time goes on routed wires, and each figure is
+the clock script on the variant's own extraction with the kit's vias.
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on the routed database
+     - core_clk at ss
+     - Cause of the miss
+   * - ``eco-12``
+     - none (release 1.3)
+     - 3.987 ns, skew 0.802 ns
+     - far-end balance buffer on tap 3_3's 2.2 mm branch
+   * - ``eco-13``
+     - port and balance buffers out, a clkbuf_16 midway on each branch whose far end saw over
+       0.4 ns, balance at the branch roots
+     - 4.582 ns, skew 1.260 ns
+     - the antenna diodes stayed on the first half of each repeated branch, so its wire still ran
+       to the far end and back (2.2 mm for 1.1 mm); the repeater then took 0.80 ns
+   * - ``eco-15``
+     - as ``eco-13`` without repeaters; trees of three levels below a tap or tracking gate, and
+       axi_clk's of four, built again as two
+     - 5.476 ns, skew 2.566 ns; axi_clk mean 1.228 ns after core_clk's
+     - a gate driving eight leaf buffers saw 0.486 pF and took 2.181 ns, axi_clk's root 0.778 pF;
+       the session's estimate had timed the new nets without wires
+   * - ``eco-17``, first session
+     - port and balance buffers out, tap 3_2's branch moved from its quarter feed onto the mux,
+       routed and extracted
+     - 3.677 ns, skew 1.263 ns
+     - tap 3_1 took 1.306 ns behind a branch wire routed on 1.4 mm of met2 (slew 1.3 ns)
+   * - ``eco-17``, second session
+     - balance at the branch roots on those wires (101 clkbuf_8), a clkbuf_8 at two SRAM clock
+       pins, routed and extracted
+     - 3.855 ns, skew 0.782 ns; axi_clk mean 0.131 ns before core_clk's
+     - the natural 3.677 ns, and taps whose own sinks spread over 0.47 ns, which a root stage
+       cannot close
+   * - ``eco-18``
+     - as ``eco-17``'s first session, with the distribution nets routed again on met3 and met4 only
+     - 3.673 ns, skew 1.259 ns
+     - the same wires came back, met2 included: the layer range did not reach them, and why was
+       not found
+
+The latest natural path of ``eco-17``, with no balance stage left::
+
+     13    0.118    0.331    0.517    0.559 ^ u_core_clk_mux/u_mux/X (sky130_fd_sc_hd__mux2_8)
+      5    0.053    0.112    0.408    0.967 ^ core_clk_trunk_3/X (sky130_fd_sc_hd__clkbuf_16)
+     23    0.388    0.403    0.366    1.333 ^ core_clk_branch_3_1/X (sky130_fd_sc_hd__clkbuf_16)
+      1    0.013    0.087    1.306    2.639 ^ core_clk_tap_3_1/X (sky130_fd_sc_hd__clkbuf_16)
+      2    0.040    0.094    0.270    2.909 ^ clkbuf_0_core_clk_tap_3_1_clk/X (sky130_fd_sc_hd__clkbuf_16)
+     12    0.151    0.248    0.402    3.311 ^ clkbuf_1_0__f_core_clk_tap_3_1_clk/X (sky130_fd_sc_hd__clkbuf_16)
+     15    0.051    0.109    0.363    3.674 ^ clkbuf_leaf_18_core_clk_tap_3_1_clk/X (sky130_fd_sc_hd__clkbuf_16)
+
+Cause
+~~~~~
+
+The clock mux stands beside the core_clk pin on the south edge, between two SRAMs, and every branch
+leaves it through the channel between them, about 65 um wide and 600 um long. The branch wires run 1.1 to 2.8 mm to taps in the
+middle of the die, and the router lays 1.0 to 1.4 mm of several of them on met2, at 0.9 ohm/um
+against 0.16 ohm/um on met3 and met4, so they reach their taps with slews of 1.3 ns at ss and each
+tap takes 1.3 ns. The balance buffers of the tree stage had hidden part of this. With them gone the
+latest branch arrives at 3.68 ns, before any balance, and the root stages that balance the others
+can only add to it. Taps that hold SRAM clock pins spread over 0.47 to 0.49 ns among their own
+sinks, so balancing at the roots leaves the skew near 0.8 ns as well.
+
+What the next attempt needs, from these figures: the distribution on met4 and met5 under a
+non-default rule of double width, held to those layers through detailed routing (a layer range
+set in the ECO did not reach the wires in ``eco-18``), or a trunk that leaves
+the south edge once and splits in the middle of the die, and the SRAM clock pins on leaves of their
+own. Each is a new clock tree and layout at the tree stage. The rework's scripts stay in the ECO
+behind ``ECO_SKEW=1`` (flow/eco_skew.tcl and flow/eco_balance.tcl); release 1.3's layout is built
+without them.
+
+runs/core_clk_tree.png shows the core_clk distribution of ``eco-12`` over the placement
+(flow/clock_image.tcl): the mux at the south edge, the branch wires through the channel between the
+southern SRAMs, and the taps and gates they feed.
