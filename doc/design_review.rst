@@ -183,3 +183,63 @@ Second review
      - Core logic enters reset four ``core_clk`` cycles after the reset request, which the bus side
        reads directly to take its ready outputs low.
      - bench ``test=reset`` (no transfer accepted once core logic is in reset)
+
+Third review: core_clk tree rework
+----------------------------------
+
+The plan's rework of the core_clk tree after release 1.3 was reviewed before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A rule of thumb for a clkbuf_16 stage fails at its own loads: at 0.25 pF and a 0.35 ns input
+       slew a stage takes about 0.6 ns at ss, so a path budgeted at 3.2 ns recounts to over 4 ns.
+     - high
+     - Each stage is costed from the ss Liberty with its own load and input slew, and a path
+       estimate to the latest sinks, the front-end pocket's among them, must show 3.2 ns before a
+       structure is built.
+     - the stage costs of ``eco-12`` in runs/clock_trunk.rst (fourth attempt), which put the latest
+       branch at 3.44 to 3.51 ns once the port and balance buffers go, so no variant was a release
+       candidate; the variants ``eco-13`` to ``eco-18`` measured on their own extraction
+   * - T2
+     - The margins left less than the derate and the routing growth: 3.51 ns of stages reads
+       3.69 ns derated, and 0.16 to 0.27 ns of growth on the long branches takes it to 3.5 to
+       3.6 ns.
+     - high
+     - Every budget is stated as the clock script reads it (derated, kit via resistances), the tree
+       stage is held to 3.2 ns and 0.35 ns of skew, and ``make signoff`` runs the clock and lane
+       scripts on the hand-off SPEF of each corner.
+     - the clock script on the hand-off SPEF of ``eco-12`` (3.987 / 0.802 ns at ss, 1.452 /
+       0.267 ns at ff) and on each variant's extraction; ``make signoff`` in run ``clean-3``
+   * - T3
+     - Late arrivals at both ends read 1.05 times the nominal spread, while STA's skew between a
+       launching and a capturing register (late launch, early capture beyond the common point) is
+       wider.
+     - medium
+     - The limit is the spread of derated late arrivals over every core_clk register and SRAM clock
+       pin, the window that the neighbouring blocks balance against. The clock script also prints
+       STA's worst register-pair skew for information; timing in every mode includes it.
+     - the clock script's two figures (``eco-12`` at ss: 0.802 ns spread, 1.319 ns register pair)
+   * - T4
+     - Clock gates cloned per placed cluster cannot be named by the RTL, so the netlist holds more
+       gate latches than the RTL and equivalence fails.
+     - medium
+     - Only one gate per correlator, placed in the RTL, is allowed.
+     - not built: the fourth attempt kept the RTL's gates, since its latest paths ran through taps
+       and tracking gates rather than the correlator gates; the rtl and equiv checks of the sign-off
+       runs cover the unchanged netlist
+   * - T5
+     - A clock-only routing ECO that delays early branches by up to 0.25 ns at ss takes about
+       0.1 ns of hold at ff from every path into them, which a scan hop at +0.02 ns cannot absorb.
+     - medium
+     - The branch balance runs in the ECO ahead of hold repair in both modes, and its clock nets and
+       the data nets that repair changes are routed and extracted before the next session.
+     - ``eco-17`` (flow/eco_skew.tcl and flow/eco_balance.tcl ahead of the func and shift sessions),
+       whose hold figures are in runs/clock_trunk.rst

@@ -43,8 +43,26 @@ open in signoff/pending after three recorded attempts (runs/clock_trunk.rst), so
 signed off against every target of the specification, and `make signoff` exits with status 2.
 
 Open: core_clk insertion and skew at ss, as above; at ff they pass. The plan's 0.06 ns at the SRAM
-address and mask pins is met by 38 of 90 pins at ss. Mutants 9, 93 and 97 still survive, each with
-its reason in runs/mutants.rst.
+address and mask pins is met by 38 of 90 pins at ss. Mutant 9 still survives, with its reason in
+runs/mutants.rst.
+
+## core_clk rework after release 1.3
+
+The clock tree and lane skew scripts now read the hand-off SPEF of each corner, extracted with the
+kit's via resistances as sign-off extracts, where they read the flow's SPEF before. On that
+extraction `eco-12` gives core_clk an insertion of 3.987 ns and a skew of 0.802 ns at ss (1.452 and
+0.267 ns at ff), so release 1.3 misses the specification's 3.5 and 0.6 ns by more than the 3.712
+and 0.624 ns that the flow's SPEF gave. signoff/pending now gives these figures.
+
+A fourth attempt reworked the tree on the routed database as an ECO (runs/clock_trunk.rst): the
+clock port buffers and the balance buffers that the tree stage had put at the far ends of the
+branch wires were taken out, a late tap's branch moved onto the clock mux, and the branches were
+balanced at their roots on extracted wires, ahead of hold repair in both modes. Its best balanced
+figure was 3.855 ns and 0.782 ns at ss (`eco-17`), and before any balance its latest branch already
+reached 3.677 ns. The branch wires leave the mux at the south edge through a 65 um channel between
+two SRAMs and run 1.1 to 2.8 mm, partly on met2, so taps see 1.3 ns slews. Closing the target needs
+a new clock distribution and layout. The rework stays in the ECO behind `ECO_SKEW=1`; release 1.3
+stays the hand-off, and `make signoff` builds its layout.
 
 Release 1.2 (tag `v1.2`) had handed off the same layout as `eco-10`, from `clean-1`, whose sign-off
 run failed the rebuilt check against the views of the layout before it; its release run passed with
@@ -65,15 +83,15 @@ ran at commit 7991857, on the flow and ECO stages that `clean-2` built at 9061a9
 inputs; `eco-12` is the layout of `eco-10`, and `clean-1`'s figures are the same. Timing that touches an SRAM rests on the
 kit's typical-only SRAM views with a 10% derate, so those paths are estimates, as are power and IR
 drop, which count each SRAM at 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5%
-derate, read by the project's scripts with the flow's extracted parasitics.
+derate, read by the project's scripts on the hand-off SPEF of each corner (kit via resistances).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-6 |
 | starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-2, signoff-6 |
-| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-6 |
+| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers and SRAMs +0.162 / +1.345 / +1.731 ns | signoff-6; registers from eco-12's ECO report |
 | hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-6 |
-| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns | signoff-6 |
+| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers +6.325 / +7.943 / +8.551 ns | signoff-6; registers from eco-12's ECO report |
 | hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-6 |
 | slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-6 |
 | SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-12 |
@@ -81,10 +99,10 @@ derate, read by the project's scripts with the flow's extracted parasitics.
 | port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-6 |
 | FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-2 |
 | spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-2 |
-| core_clk insertion, ss / ff | 3.5 ns | 3.712 (missed) / 1.570 ns | clean-2 |
-| core_clk skew, ss / ff | 0.6 ns | 0.624 (missed) / 0.349 ns | clean-2 |
-| fe_clk insertion, ss / ff | 3.0 ns | 2.570 / 0.999 ns | clean-2 |
-| axi_clk mean less core_clk mean, ss / ff | balanced | +0.012 / +0.028 ns | clean-2 |
+| core_clk insertion, ss / ff | 3.5 ns | 3.987 (missed) / 1.452 ns | eco-12 |
+| core_clk skew, ss / ff | 0.6 ns | 0.802 (missed) / 0.267 ns; STA's worst register pair 1.319 ns at ss, for information | eco-12 |
+| fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-12 |
+| axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.002 / -0.004 ns | eco-12 |
 | static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-6 |
 | DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-6 |
 | LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-6 |
@@ -92,11 +110,13 @@ derate, read by the project's scripts with the flow's extracted parasitics.
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
 | bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-6 |
 | final netlist against the RTL | proved or matched | 6 of 6 items | signoff-6 |
-| mutants | 85% of 30 and 70% of 20 | 97% and 90% (29 of 30 and 18 of 20) | signoff-6 |
+| mutants | 85% of 30 and 70% of 20 | 97% and 95% (29 of 30 and 19 of 20) | the bench's own sign-off run after `test=select` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-6 |
 | Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | clean-2 |
 
-A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time.
+A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time. The register
+figures beside them are the worst setup checks on registers and SRAMs, from the ECO's final report
+on its own extraction of `eco-12` (flow/eco_report.tcl).
 
 ## Status
 
@@ -114,15 +134,17 @@ ss, 0.3 ps at ff) and the clock tree script at ff. In `clean-2` the flow took 1 
 machine (4 threads a stage, 12 for global and detailed routing), the ECO 52 minutes and the sign-off
 run 57 minutes.
 
-The project's clock tree and lane skew scripts read the flow's own SPEF, whose via resistances are
-the platform's, about a tenth of the kit's for via3 and via4. The lane skew reports in runs/ read the
-hand-off SPEF, extracted with the kit's via resistances, instead.
+The project's clock tree and lane skew scripts read the hand-off SPEF of each corner in
+`make signoff`, extracted with the kit's via resistances as sign-off extracts. The flow's own SPEF
+has the platform's via3 and via4, about a tenth of the kit's, and read core_clk 0.275 ns earlier at
+ss on the same layout.
 
 ## Using it
 
 The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts at
 `$FLOW_HOME`, the sky130A kit at `$PDK_ROOT`, Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and
-Python 3 with NumPy.
+Python 3 with NumPy. CI installs make, Tcl, Python 3 and NumPy from Debian (`apt-get`) and runs the
+model on that Python; the EDA tools come with the machine.
 
 The test command is `make test`, which runs `signoff run signoff/columbine_dcr.toml --only
 lock,design,bench,mutants,coverage`. CI (.ci/run) also runs the model's self-checks (`make model-test`), the
@@ -136,17 +158,20 @@ database (`make eco`, flow/eco.mk; `ECO_INPUT` names another routed database), b
 run's rebuilt check compares with views/, and runs the whole sign-off (`-j 12`) on the ECO's variant
 and the project's own scripts: the scan shift simulation (`make scan-sim`), the four-state reset
 check (`make xcheck`), the floorplan check, the lane skew and clock tree scripts at ss and ff on the
-final SPEF (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and the
-utilization script (`make utilization`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
+hand-off SPEF of each corner (`make lane-skew`, `make clock-tree`), the Liberty check
+(`make liberty-check`) and the utilization script (`make utilization`). `ECO_SKEW=1` adds the core_clk
+rework of the fourth attempt to the ECO (runs/clock_trunk.rst). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
 alone took 1 h 51 min in `clean-2` (4 threads a stage, 12 for global and detailed routing), the
 ECO 52 minutes, and the sign-off run 57 minutes. `ECO_VARIANT` names another variant for
 both the ECO and `make signoff`. `signoff run
 signoff/columbine_dcr.toml -D variant=base` signs off the flow's own routed database instead.
-`make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
+`make bench-long` runs the bench's long runs, which stay out of CI and the sign-off list for their
+length: `test=bits` decodes past 131,072 bits (about 4 minutes). `make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
 without supply pins, SPEF at both corners, standalone SDC for each mode and corner) from the final
 database, or from another with `FLOW_VIEWS_ODB` and `FLOW_VIEWS_GDS`, and `make views-commit` copies
-the LEF and Liberty files to views/. `make flow-images-final` draws the routed layout and
-`make flow-images-units` the placement by unit.
+the LEF and Liberty files to views/. `make flow-images-final` draws the routed layout,
+`make flow-images-units` the placement by unit and `make flow-images-clock` the core_clk
+distribution (runs/core_clk_tree.png).
 
 | Folder | Contents |
 |---|---|
