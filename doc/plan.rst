@@ -528,8 +528,13 @@ Clock trees and scan
 --------------------
 
 ``core_clk`` is rooted in the south channel nearest the middle and reaches every register and SRAM
-clock pin within 3.5 ns, with at most 0.6 ns of skew. ``axi_clk`` is balanced to the mean insertion
-of ``core_clk``. The ``fe_clk`` tree serves only the front-end pocket, within 3.0 ns. The six capture
+clock pin within 3.5 ns, with at most 0.6 ns of skew. ``axi_clk``'s mean insertion is within 0.1 ns
+of ``core_clk``'s. Insertion is each sink's late clock arrival at ss with the 5% derate, on
+parasitics extracted with the kit's via resistances, and skew is the spread of those arrivals over
+every ``core_clk`` register and SRAM clock pin, the window that the neighbouring blocks balance
+against. STA's skew between a launching and a capturing register, with the early arrival at the
+capture beyond their common point, is wider; timing in every mode includes it, and it is reported
+for information only. The ``fe_clk`` tree serves only the front-end pocket, within 3.0 ns. The six capture
 flops are clocked from one buffer right after the clock mux, outside tree balancing, and each
 ``FE_D`` lane has a matched delay, so that data minus clock arrival at each capture flop is within
 1.0 ns at both corners and the lanes are within 0.3 ns of each other. The correlator bank has one clock

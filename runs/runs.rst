@@ -314,3 +314,57 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - signoff.rst
+   * - eco-13
+     - ECO on route-4: clock port and tree-stage balance buffers out, branch repeaters, root balance; first session only, core_clk 4.582 / 1.260 ns at ss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - eco-14
+     - eco-13 with two-level leaf trees, stopped: its script changed while it ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - eco-15
+     - eco-14 again, with axi_clk's tree built as two levels; first session only, core_clk 5.476 / 2.566 ns at ss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - eco-16
+     - eco-17 before its late-tap rule was fixed, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - eco-17
+     - ECO on route-4 with ECO_SKEW=1: port and balance buffers out, tap 3_2 on the mux, root balance on extracted wires, then the repairs; core_clk 3.855 / 0.782 ns at ss once balanced
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
+   * - eco-18
+     - eco-17's first session with the distribution nets routed again on met3 and met4; core_clk 3.673 / 1.259 ns at ss, the same wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_trunk.rst
