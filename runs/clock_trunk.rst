@@ -359,6 +359,25 @@ Trials
      - the same wires came back, met2 included: the layer range did not reach them, and why was
        not found
 
+``eco-17`` went on through the repairs, which found the hold misses that the balance had made and
+mended them on the balance session's extracted wires (the ECO's own timing, worst hold at ff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before repair
+     - After repair
+   * - func
+     - -0.099 ns (u_frame_sync/report_bits[198], scan input)
+     - +0.006 ns, 2 delay cells beyond repair
+   * - shift
+     - -0.015 ns
+     - +0.053 ns
+
+Its last routing session was stopped, since the clock had already missed, so ``eco-17`` has no final
+database and no sign-off run.
+
 The latest natural path of ``eco-17``, with no balance stage left::
 
      13    0.118    0.331    0.517    0.559 ^ u_core_clk_mux/u_mux/X (sky130_fd_sc_hd__mux2_8)

@@ -351,7 +351,7 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - clock_trunk.rst
    * - eco-17
-     - ECO on route-4 with ECO_SKEW=1: port and balance buffers out, tap 3_2 on the mux, root balance on extracted wires, then the repairs; core_clk 3.855 / 0.782 ns at ss once balanced
+     - ECO on route-4 with ECO_SKEW=1: port and balance buffers out, tap 3_2 on the mux, root balance on extracted wires, then the repairs, stopped in its last routing session; core_clk 3.855 / 0.782 ns at ss once balanced, hold at ff +0.006 (func) and +0.053 ns (shift) after repair
      - 
      - 
      - 
