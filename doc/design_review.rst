@@ -241,5 +241,7 @@ The plan's rework of the core_clk tree after release 1.3 was reviewed before any
      - medium
      - The branch balance runs in the ECO ahead of hold repair in both modes, and its clock nets and
        the data nets that repair changes are routed and extracted before the next session.
-     - ``eco-17`` (flow/eco_skew.tcl and flow/eco_balance.tcl ahead of the func and shift sessions),
-       whose hold figures are in runs/clock_trunk.rst
+     - the func and shift sessions of ``eco-17`` (flow/eco_skew.tcl and flow/eco_balance.tcl ahead
+       of them): hold at ff went from -0.099 to +0.006 ns in func and from -0.015 to +0.053 ns in
+       shift, on the ECO's own timing; no sign-off run covers it, since ``eco-17`` was stopped before
+       its final route
