@@ -37,8 +37,9 @@ both corners, and `make views` run after it gave the same LEF and Liberty files 
 `signoff run signoff/columbine_dcr.toml --release -j 12` on `eco-12` (run `release-4`), ended in
 `SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`.
 
-Every project script passed on `eco-12` but the clock tree script at ss: core_clk's insertion is
-3.712 ns and its skew 0.624 ns there, against the specification's 3.5 and 0.6 ns. That target stays
+Every project script passed on `eco-12` but the clock tree script at ss, which then read the flow's
+SPEF: core_clk's insertion was 3.712 ns and its skew 0.624 ns there, against the specification's 3.5
+and 0.6 ns (3.987 and 0.802 ns on the hand-off SPEF, below). That target stays
 open in signoff/pending after three recorded attempts (runs/clock_trunk.rst), so the design is not
 signed off against every target of the specification, and `make signoff` exits with status 2.
 
