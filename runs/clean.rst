@@ -276,3 +276,66 @@ checkout at 7991857, on ``eco-12``, ran beside ``signoff-6`` and took 56 minutes
     PASS  drc          3 of 3 items passed, 3370 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+The third clean-checkout make signoff (clean-3)
+===============================================
+
+Run ``clean-3`` is ``make signoff``, with no flags, on a fresh clone with an empty build folder, on
+this machine, while the fourth core_clk attempt (runs/clock_trunk.rst) ran beside it. It was started
+at commit 627e3dc. Once its flow had written the GDS, the run was stopped at the start of the ECO
+and started again at 532377f in the same checkout, since the ECO's makefile had changed: the core_clk
+rework was made optional (``ECO_SKEW``, off), after it had missed on ``route-4``. The flow's stages
+were up to date by their input digests, so the second ``make signoff`` ran the ECO, the views, the
+sign-off run (``signoff-7``) and the project's scripts. The clock and lane scripts now read the
+hand-off SPEF of each corner.
+
+Flow and ECO (route-6, eco-19)
+------------------------------
+
+The flow took 2 h 37 min to GDS, against ``clean-2``'s 1 h 51 min, because the ECO trials of the
+fourth attempt shared the machine. Its final database (``6_final.odb``) and netlist equal
+``route-4``'s byte for byte. The ECO (``eco-19``) took 1 h 13 min, for the same reason, and its final
+netlist and SPEF (but for the date line) equal ``eco-12``'s. The ECO's report now also gives the worst
+setup check on registers and SRAMs beside the lockup latches' 0.000 ns::
+
+    eco: final func slow register setup 0.162 (u_power/square[14]$_DFF_P_/SCD)
+    eco: final func typical register setup 1.345 (u_power/square[14]$_DFF_P_/SCD)
+    eco: final func fast register setup 1.731 (u_power/square[14]$_DFF_P_/SCD)
+    eco: final shift slow register setup 6.325 (u_fe_capture/fall_q[0]$_DFF_NN0_/D)
+    eco: final shift typical register setup 7.943 (u_fe_capture/fall_q[0]$_DFF_NN0_/D)
+    eco: final shift fast register setup 8.551 (u_fe_capture/fall_q[0]$_DFF_NN0_/D)
+
+Sign-off and scripts (signoff-7)
+--------------------------------
+
+::
+
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1160 s
+    PASS  drc          3 of 3 items passed, 3591 s
+    PASS  lvs          11 of 11 items passed, 2186 s
+
+The views built in this run equal the committed ones, and the record check found every figure at its
+recorded value. The mutants check, now with the bench's ``test=select``, caught 29 of 30 and 19 of 20
+(survivors 9 and 97, runs/mutants.rst), and gatesim passed 20 of 20 items. The scripts, with the
+clock and lane scripts on the hand-off SPEF:
+
+::
+
+    SCAN PASS
+    XCHECK PASS
+    check: 0 failed
+    lane skew: PASS, every lane within +-1.0 ns and within 0.3 ns of the others          (ss and ff)
+    core_clk      3.987     3.185     3.462     0.802  u_trk3/code_word[17]$_DFFE_PN0P_/CLK, ...   (ss)
+    clock tree: FAIL core_clk insertion 3.987 ns, more than 3.5 ns
+    clock tree: FAIL core_clk skew 0.802 ns, more than 0.6 ns
+    core_clk      1.452     1.184     1.279     0.267  u_trk3/code_word[17]$_DFFE_PN0P_/CLK, ...   (ff)
+    clock tree: PASS, core_clk within 3.5 ns with 0.6 ns of skew, fe_clk within 3.0 ns
+    liberty check: PASS, 61 figures within 5 ps, the largest difference 0.4 ps                  (ss)
+    liberty check: PASS, 61 figures within 5 ps, the largest difference 0.3 ps                  (ff)
+    utilization: PASS 45.97% is within 1.0 points of 46.0%
+
+``make signoff`` exited with status 2, for the clock tree at ss alone, which stays in signoff/pending
+(runs/clock_trunk.rst). No release run was made: release 1.3 (``release-4`` on ``eco-12``) stays the
+hand-off, and ``eco-19`` is the same layout.

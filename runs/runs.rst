@@ -368,3 +368,30 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_trunk.rst
+   * - route-6
+     - the flow of clean-3 through GDS, from an empty build folder at 627e3dc; the same final database and netlist as route-4
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router's count)
+     - 55,501 synthesized
+     - clean.rst
+   * - eco-19
+     - scripted ECO on route-6 (clean-3) at 532377f, without the core_clk rework; the same netlist and SPEF as eco-12
+     - 0.000 (func ss, a lockup latch); registers +0.162
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 0 (router's count)
+     - 
+     - clean.rst
+   * - signoff-7
+     - the complete sign-off run of clean-3's make signoff at 532377f on eco-19: SIGNOFF PASS; clock tree script at ss 3.987 / 0.802 ns on the hand-off SPEF
+     - 0.000 (func ss, a lockup latch); registers +0.162 (ECO report)
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 63,109 cells, 46.9%
+     - clean.rst

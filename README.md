@@ -12,7 +12,8 @@ modes (func, shift).
 
 The picture is the routed layout of run `eco-10`, the scripted ECO on the routed database of run
 `route-4`, both made by the clean-checkout `make signoff` of run `clean-1`, and made again byte for
-byte as `eco-12` by the clean-checkout `make signoff` of run `clean-2` (runs/clean.rst). It shows the
+byte as `eco-12` and `eco-19` by the clean-checkout `make signoff` of runs `clean-2` and `clean-3`
+(runs/clean.rst). It shows the
 seven SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4. Its
 placement, coloured by unit, is in runs/placement_units.png (runs/placement.rst).
 
@@ -79,45 +80,46 @@ keep-out, and runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt the lane skew of `
 
 ## Targets and results
 
-Figures are from the runs named; runs/runs.rst lists them. `signoff-6` and the scripts of `clean-2`
-ran at commit 7991857, on the flow and ECO stages that `clean-2` built at 9061a96 from the same
-inputs; `eco-12` is the layout of `eco-10`, and `clean-1`'s figures are the same. Timing that touches an SRAM rests on the
+Figures are from the runs named; runs/runs.rst lists them. `clean-3` built the flow from an empty
+build folder at 627e3dc and, after a stop at the start of its ECO, the ECO (`eco-19`), the views, the
+sign-off run `signoff-7` and the scripts at 532377f. `eco-19` is the layout of `eco-12` and `eco-10`,
+byte for byte, and `signoff-6` and `clean-2` gave the same figures. Timing that touches an SRAM rests on the
 kit's typical-only SRAM views with a 10% derate, so those paths are estimates, as are power and IR
 drop, which count each SRAM at 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5%
 derate, read by the project's scripts on the hand-off SPEF of each corner (kit via resistances).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-6 |
-| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-2, signoff-6 |
-| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers and SRAMs +0.162 / +1.345 / +1.731 ns | signoff-6; registers from eco-12's ECO report |
-| hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-6 |
-| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers +6.325 / +7.943 / +8.551 ns | signoff-6; registers from eco-12's ECO report |
-| hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-6 |
-| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-6 |
-| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-12 |
-| clock-pin slew | 150 ps at tt | 131.2 ps at registers; three SRAM clock pins 152 to 165 ps, which sign-off does not hold | signoff-6, eco-12 |
-| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-6 |
-| FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-2 |
-| spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-2 |
-| core_clk insertion, ss / ff | 3.5 ns | 3.987 (missed) / 1.452 ns | eco-12 |
-| core_clk skew, ss / ff | 0.6 ns | 0.802 (missed) / 0.267 ns; STA's worst register pair 1.319 ns at ss, for information | eco-12 |
-| fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-12 |
-| axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.002 / -0.004 ns | eco-12 |
-| static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-6 |
-| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-6 |
-| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-6 |
-| router violations, antennas | 0 | 0, 0 | eco-12, signoff-6 |
+| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,109 (55,494 synthesized) | signoff-7 |
+| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECO, on the 2977 x 1932 um die | clean-3, signoff-7 |
+| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers and SRAMs +0.162 / +1.345 / +1.731 ns | signoff-7; registers from eco-19's ECO report |
+| hold, func, ss / tt / ff | 0 | +0.409 / +0.114 / +0.077 ns | signoff-7 |
+| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers +6.325 / +7.943 / +8.551 ns | signoff-7; registers from eco-19's ECO report |
+| hold, shift, ss / tt / ff | 0 | +0.272 / +0.114 / +0.059 ns | signoff-7 |
+| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-7 |
+| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0673 ns; 52 of 90 pins over (missed) | eco-19 |
+| clock-pin slew | 150 ps at tt | 131.2 ps at registers; three SRAM clock pins 152 to 165 ps, which sign-off does not hold | signoff-7, eco-19 |
+| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.264 / 0.171 ns | signoff-7 |
+| FE lane skew, ss / ff | within 1.0 ns | -0.287 to +0.443 / -0.069 to +0.107 ns | clean-3 |
+| spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-3 |
+| core_clk insertion, ss / ff | 3.5 ns | 3.987 (missed) / 1.452 ns | clean-3 |
+| core_clk skew, ss / ff | 0.6 ns | 0.802 (missed) / 0.267 ns; STA's worst register pair 1.319 / 0.700 ns, for information | clean-3 |
+| fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | clean-3 |
+| axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.002 / -0.004 ns | clean-3 |
+| static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-7 |
+| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-7 |
+| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-7 |
+| router violations, antennas | 0 | 0, 0 | eco-19, signoff-7 |
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
-| bench on the RTL and on both netlists | every run passes | 15 of 15 items; gatesim 18 of 18 | signoff-6 |
-| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-6 |
-| mutants | 85% of 30 and 70% of 20 | 97% and 95% (29 of 30 and 19 of 20) | the bench's own sign-off run after `test=select` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-6 |
-| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | clean-2 |
+| bench on the RTL and on both netlists | every run passes | 16 of 16 items; gatesim 20 of 20 | signoff-7 |
+| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-7 |
+| mutants | 85% of 30 and 70% of 20 | 97% and 95% (29 of 30 and 19 of 20) | signoff-7 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-7 |
+| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | clean-3 |
 
 A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time. The register
 figures beside them are the worst setup checks on registers and SRAMs, from the ECO's final report
-on its own extraction of `eco-12` (flow/eco_report.tcl).
+on its own extraction of `eco-19` (flow/eco_report.tcl).
 
 ## Status
 
@@ -125,15 +127,19 @@ The RTL is frozen at commit 7645c4c, and coverage runs in CI. Two changes follow
 check's report as its reason: the tracking channels' digit ring became a packed array, and the
 region matcher's constant mask bit is no longer a register.
 
-`make signoff` was run from a clean checkout with an empty build folder twice, as runs `clean-1`
-and `clean-2` (runs/clean.rst), and the second rebuilt the first's layout byte for byte. The last
-`make signoff`, at 7991857 in `clean-2`'s checkout, gave SIGNOFF PASS (`signoff-6`). The project's
-scripts on its final database all pass but the clock tree script at ss: the scan shift simulation,
-the four-state reset check, the floorplan check (0 of 120 port registers beyond 50 um), the
-utilization script (45.97%), the lane skew script at ss and ff, the Liberty check (0.4 ps at most at
-ss, 0.3 ps at ff) and the clock tree script at ff. In `clean-2` the flow took 1 h 51 min on this
-machine (4 threads a stage, 12 for global and detailed routing), the ECO 52 minutes and the sign-off
-run 57 minutes.
+`make signoff` was run from a clean checkout with an empty build folder three times, as runs
+`clean-1`, `clean-2` and `clean-3` (runs/clean.rst), and each rebuilt the same layout byte for byte.
+`clean-3` was stopped once at the start of its ECO, when the ECO's makefile changed, and started
+again at 532377f in the same checkout, where the flow's stages were up to date by their input
+digests. Its sign-off run gave SIGNOFF PASS (`signoff-7`, 31 passed; rebuilt and lock among them).
+The project's scripts on its final database all pass but the clock tree script at ss, now on the
+hand-off SPEF (3.987 / 0.802 ns): the scan shift simulation, the four-state reset check, the
+floorplan check (0 of 120 port registers beyond 50 um), the utilization script (45.97%), the lane
+skew script at ss and ff, the Liberty check (0.4 ps at most at ss, 0.3 ps at ff) and the clock tree
+script at ff, so `make signoff` exits with status 2. In `clean-2`, alone on this machine, the flow
+took 1 h 51 min (4 threads a stage, 12 for global and detailed routing), the ECO 52 minutes and the
+sign-off run 57 minutes; `clean-3` shared the machine with the fourth attempt's trials and took
+2 h 37 min, 1 h 13 min and about an hour.
 
 The project's clock tree and lane skew scripts read the hand-off SPEF of each corner in
 `make signoff`, extracted with the kit's via resistances as sign-off extracts. The flow's own SPEF
