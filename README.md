@@ -4,107 +4,27 @@ Columbine-DCR is the QZSS L1S disaster-report wake decoder of a handheld GNSS re
 3-bit zero-IF I/Q samples from the RF front end, acquires a satellite from a 2 ms snapshot with a bank
 of 64 code-phase correlators, tracks up to four satellites, decodes the K=7 rate 1/2 convolutional
 code, frames the 250-bit L1S messages with CRC-24Q, queues DC Reports (types 43 and 44) and raises
-`wake_irq` when a report names a subscribed region. It is one flat block, `columbine_dcr`, in
-sky130hd at 78 MHz, with seven SRAM macros, four clocks (core_clk, axi_clk, fe_clk, scan_clk) and two
-modes (func, shift).
+`wake_irq` when a report names a subscribed region. The host reaches its registers through an
+AXI4-Lite slave.
 
-![Routed layout of columbine_dcr](runs/route.png)
+The block is one flat design, `columbine_dcr`, in sky130hd at 78 MHz. It contains seven SRAM macros
+and has four clocks (core_clk, axi_clk, fe_clk, scan_clk) and two modes (func, shift).
 
-The picture is the routed layout of run `eco-10`, the scripted ECO on the routed database of run
-`route-4`, both made by the clean-checkout `make signoff` of run `clean-1`, and made again byte for
-byte as `eco-12` and `eco-19` by the clean-checkout `make signoff` of runs `clean-2` and `clean-3`
-(runs/clean.rst). It shows the
-seven SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4. Its
-placement, coloured by unit, is in runs/placement_units.png (runs/placement.rst).
+<img src="runs/route.png" width="560" alt="Routed layout of columbine_dcr">
 
-## Release 1.3
-
-Release 1.3 (tag `v1.3`) hands off `eco-12`, the layout of release 1.2 (`eco-10`) rebuilt from a
-clean checkout. Run `clean-2` (runs/clean.rst) cloned v1.2 into an empty build folder and ran
-`make signoff`. Synthesis, the flow to GDS (`route-5`, 1 h 51 min) and the ECO (`eco-12`, 52 min)
-gave the same netlists and parasitics as `clean-1`, byte for byte. Its first sign-off run
-(`signoff-5`) failed only the rebuilt check: the Liberty models held the same timing groups as the
-committed ones, in another order, since `write_timing_model` orders them differently from one
-session to the next. flow/views_timing.tcl now sorts them, and the models were committed again in
-that order (7991857). `make signoff` was then run again in the same checkout at 7991857; the flow
-and ECO stages were up to date by their input digests, so it built the views again, ran the sign-off
-run (`signoff-6`) and the project's scripts:
-
-    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
-
-The rebuilt check passed (the models of that session equal the committed ones byte for byte), and
-so did the record check against runs/signoff.csv. The Liberty check in that `make signoff` passed at
-both corners, and `make views` run after it gave the same LEF and Liberty files again. The release run,
-`signoff run signoff/columbine_dcr.toml --release -j 12` on `eco-12` (run `release-4`), ended in
-`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`.
-
-Every project script passed on `eco-12` but the clock tree script at ss, which then read the flow's
-SPEF: core_clk's insertion was 3.712 ns and its skew 0.624 ns there, against the specification's 3.5
-and 0.6 ns (3.987 and 0.802 ns on the hand-off SPEF, below). That target stays
-open in signoff/pending after three recorded attempts (runs/clock_trunk.rst), so the design is not
-signed off against every target of the specification, and `make signoff` exits with status 2.
-
-Open: core_clk insertion and skew at ss, as above; at ff they pass. The plan's 0.06 ns at the SRAM
-address and mask pins is met by 38 of 90 pins at ss. Mutant 9 still survives, with its reason in
-runs/mutants.rst.
-
-## core_clk rework after release 1.3
-
-The clock tree and lane skew scripts now read the hand-off SPEF of each corner, extracted with the
-kit's via resistances as sign-off extracts, where they read the flow's SPEF before. On that
-extraction `eco-12` gives core_clk an insertion of 3.987 ns and a skew of 0.802 ns at ss (1.452 and
-0.267 ns at ff), so release 1.3 misses the specification's 3.5 and 0.6 ns by more than the 3.712
-and 0.624 ns that the flow's SPEF gave. signoff/pending now gives these figures.
-
-A fourth attempt reworked the tree on the routed database as an ECO (runs/clock_trunk.rst): the
-clock port buffers and the balance buffers that the tree stage had put at the far ends of the
-branch wires were taken out, a late tap's branch moved onto the clock mux, and the branches were
-balanced at their roots on extracted wires, ahead of hold repair in both modes. Its best balanced
-figure was 3.855 ns and 0.782 ns at ss (`eco-17`), and before any balance its latest branch already
-reached 3.677 ns. The branch wires leave the mux at the south edge through a 65 um channel between
-two SRAMs and run 1.1 to 2.8 mm, partly on met2, so taps see 1.3 ns slews. Closing the target needs
-a new clock distribution and layout. The rework stays in the ECO behind `ECO_SKEW=1`; release 1.3
-stays the hand-off, and `make signoff` builds its layout.
-
-A fifth attempt rebuilt the distribution at the tree stage from one trunk: the mux at the pin drives
-one met4 wire up the channel to a root at its north mouth, and from there one unrepeated branch for
-each group of registers, each clock gate and each SRAM's group, with two levels below each
-(`CLOCK_TREE=one_trunk`, flow/clock_one_trunk.tcl, runs/clock_trunk.rst). A stage-cost estimate from
-the ss Liberty (scripts/clock_estimate.tcl) found no structure of that plan within the 3.1 ns that
-the tree stage must reach to leave room for routing. Its latest paths came to 3.8 to 4.4 ns, since
-the port buffer, the mux and the root take 1.44 ns before any branch, and at ss a repeater costs more
-than the wire it shortens. The best tree-stage trial (`t5e`, global routing timed with the kit's cut
-resistances) read 3.936 ns and 0.593 ns, against 3.802 ns and 0.518 ns for release 1.3's own tree at
-the same stage, so nothing was routed. The same work found why release 1.3's branches ran on met2:
-the global router lowers a clock net's layers where met3 and met4 have no free track, and 35 branch
-wires filled the channel's met4. With one trunk only one distribution wire crosses the channel, but
-the router then lowered 19 of `t5e`'s 117 distribution nets in the logic band north of the root, so
-the layer rule is not met there either. The lighter structures named as levers (no root, an
-express wire to the east end, one gate per correlator) were estimated afterwards at 4.2 to 4.7 ns
-(flow/estimate/levers/), and six clkbuf_16 stages with no wire beyond the trunk at 2.50 ns, which
-leaves 0.6 ns for the wire that spreads the clock over the core. Release 1.3 stays the hand-off.
-
-Release 1.2 (tag `v1.2`) had handed off the same layout as `eco-10`, from `clean-1`, whose sign-off
-run failed the rebuilt check against the views of the layout before it; its release run passed with
-the views of `eco-10` committed. Release 1.1 (tag `v1.1`) had handed off `eco-9`, the ECO on
-`route-3`, from the synthesis before the region matcher's change. Release 1.0 (tag `v1.0`) had
-handed off `route-3` itself (SIGNOFF FAIL on rtl, slack, electrical and record).
-
-The hand-off views are built by `make views` from the final database and are committed under
-views/ (LEF, and Liberty at ss_100C_1v60 and ff_n40C_1v95, from `eco-10`, equal to those of
-`eco-12`); `make liberty-check` compares the models with the block's own timing.
-doc/integration.rst gives the clock arrivals, port budgets, resets, scan chains, supplies and
-keep-out, and runs/lane_skew_ss.rpt and runs/lane_skew_ff.rpt the lane skew of `clean-2`.
+The picture is the routed layout of run `eco-10`, made by the clean-checkout `make signoff` of run
+`clean-1`. Release 1.3 hands off the same layout, rebuilt byte for byte as `eco-12`. It shows the seven
+SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4.
 
 ## Targets and results
 
-Figures are from the runs named; runs/runs.rst lists them. `clean-3` built the flow from an empty
-build folder at 627e3dc and, after a stop at the start of its ECO, the ECO (`eco-19`), the views, the
-sign-off run `signoff-7` and the scripts at 532377f. `eco-19` is the layout of `eco-12` and `eco-10`,
-byte for byte, and `signoff-6` and `clean-2` gave the same figures. Timing that touches an SRAM rests on the
-kit's typical-only SRAM views with a 10% derate, so those paths are estimates, as are power and IR
-drop, which count each SRAM at 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5%
-derate, read by the project's scripts on the hand-off SPEF of each corner (kit via resistances).
+Each figure names the run that made it, and the [runs table](runs/runs.rst) lists the runs. Most
+figures come from run `clean-3`, a `make signoff` from an empty build folder whose flow ran at 627e3dc
+and whose ECO (`eco-19`), views, sign-off run (`signoff-7`) and scripts ran at 532377f. `eco-19` is the
+layout of `eco-12` byte for byte. Timing that touches an SRAM rests on the kit's typical-only SRAM
+views with a 10% derate, so those paths are estimates, as are power and IR drop, which count each SRAM
+at 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5% derate, read by the project's
+scripts on the hand-off SPEF of each corner (kit via resistances).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,7 +42,7 @@ derate, read by the project's scripts on the hand-off SPEF of each corner (kit v
 | spread between lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns | clean-3 |
 | core_clk insertion, ss / ff | 3.5 ns | 3.987 (missed) / 1.452 ns | clean-3 |
 | core_clk skew, ss / ff | 0.6 ns | 0.802 (missed) / 0.267 ns; STA's worst register pair 1.319 / 0.700 ns, for information | clean-3 |
-| core_clk distribution on met3 and met4 | no wire on met1 or met2 beyond 15 um a pin (the plan's) | 8 of 94 nets over, up to 1,001 um (missed) | eco-12 (scripts/clock_layers.tcl) |
+| core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 8 of 94 nets over, up to 1,001 um (missed) | eco-12, and eco-20 in clean-4 |
 | fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | clean-3 |
 | axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.002 / -0.004 ns | clean-3 |
 | static IR drop | 3% | 0.081% (1.453 mV), fed over every met5 pin shape, at 119.4 mW | signoff-7 |
@@ -136,99 +56,106 @@ derate, read by the project's scripts on the hand-off SPEF of each corner (kit v
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-7 |
 | Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | clean-3 |
 
-A setup figure of 0.000 ns is a lockup latch's D pin, where the latch borrows time. The register
-figures beside them are the worst setup checks on registers and SRAMs, from the ECO's final report
-on its own extraction of `eco-19` (flow/eco_report.tcl).
+A setup figure of 0.000 ns is at the D pin of a lockup latch, where the latch borrows time. The
+register figures beside it are the worst setup checks on registers and SRAMs, taken from the ECO's
+final report on its extraction of `eco-19`.
 
 ## Status
 
-The RTL is frozen at commit 7645c4c, and coverage runs in CI. Two changes followed, each with the rtl
-check's report as its reason: the tracking channels' digit ring became a packed array, and the
-region matcher's constant mask bit is no longer a register.
+Release 1.3 is the hand-off. Its layout is `eco-12`, the scripted ECO on the routed database of run
+`route-5`, both built by the clean-checkout run `clean-2`. The release run `release-4`, made at commit
+7991857 and recorded in a20495a, ended in
+`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`. `git tag` lists no
+tags in this repository, and the release is identified by that commit. The figures above were measured
+on the same layout, rebuilt byte for byte by `clean-3`. A later rebuild from an empty build folder,
+`clean-4` at caa9e37 on a new machine, also gave SIGNOFF PASS (`signoff-8`, 30 passed, rebuilt among
+them, lock not applicable without a lock folder beside the clone), and its scripts gave the same
+results. The RTL is frozen at 7645c4c, and each of the two changes since then had the rtl check's
+report as its reason.
 
-`make signoff` was run from a clean checkout with an empty build folder three times, as runs
-`clean-1`, `clean-2` and `clean-3` (runs/clean.rst), and each rebuilt the same layout byte for byte.
-`clean-3` was stopped once at the start of its ECO, when the ECO's makefile changed, and started
-again at 532377f in the same checkout, where the flow's stages were up to date by their input
-digests. Its sign-off run gave SIGNOFF PASS (`signoff-7`, 31 passed; rebuilt and lock among them).
-The project's scripts on its final database all pass but the clock tree script at ss, now on the
-hand-off SPEF (3.987 / 0.802 ns): the scan shift simulation, the four-state reset check, the
-floorplan check (0 of 120 port registers beyond 50 um), the utilization script (45.97%), the lane
-skew script at ss and ff, the Liberty check (0.4 ps at most at ss, 0.3 ps at ff) and the clock tree
-script at ff, so `make signoff` exits with status 2. In `clean-2`, alone on this machine, the flow
-took 1 h 51 min (4 threads a stage, 12 for global and detailed routing), the ECO 52 minutes and the
-sign-off run 57 minutes; `clean-3` shared the machine with the fourth attempt's trials and took
-2 h 37 min, 1 h 13 min and about an hour.
+The machine's `signoff` command is the project's sign-off. It passes on release 1.3 in both modes at
+ss, tt and ff, together with DRC, LVS, equivalence, gate-level simulation, coverage and the mutant
+bars. The targets that the command does not measure are checked by the project's scripts, and a miss
+among them stands in signoff/pending under a key without a colon, which the command leaves to the
+project. signoff/pending holds one such row, `clock_tree_core_clk`. No row starts with `tool:`, which
+would mark a fault of the command and name the check of the project that stands in for it.
+The scan shift simulation, the four-state reset check, the floorplan check (0 of 120 port registers
+beyond 50 um), the utilization script, the lane skew script at ss and ff, the Liberty check and the
+clock tree script at ff all pass.
 
-Since `clean-3` the tree stage's scripts (flow/cts_prepare.tcl, flow/cts.tcl, flow/clock_trunk.tcl)
-select the core_clk distribution by `CLOCK_TREE`, whose default builds release 1.3's trunk. The tree
-stage built from them on release 1.3's placement (run `t13`) equals `route-4`'s tree database byte for
-byte. The routing layers moved into flow/routing_layers.tcl, which global routing, detailed routing
-and the clock script share, and the cut resistances into flow/cut_resistance.tcl, which the views'
-extraction reads; both run the same commands as before. A fourth `make signoff` from a clean
-checkout with an empty build folder (`clean-4`, at caa9e37, on a new machine) rebuilt the flow
-(`route-7`), the ECO (`eco-20`, the same summary figures as `eco-12`) and the views, and its sign-off
-run gave SIGNOFF PASS (`signoff-8`, 30 passed, rebuilt among them; lock was not applicable there, as
-the clone had no lock beside it). The project's scripts gave the same results as in `clean-3`, and
-the distribution layer check (`make clock-layers`), which `make signoff` now runs, failed on 8 of 94
-nets as recorded above, so `make signoff` exited with status 2 (runs/clean.rst).
+The design is not signed off against every target of the specification while core_clk at ss is open.
+Five attempts at the core_clk tree are recorded in the [core_clk trunk](runs/clock_trunk.rst) record.
+The cause given with the pending row is that at ss each clkbuf_16 stage costs 0.4 to 0.7 ns with this
+tree's loads, and the latest registers sit seven or eight stages from the port. The structures with
+fewer or lighter stages were estimated at 4.2 to 4.7 ns, and no structure estimated with its wire comes
+within 1 ns of the tree stage's target in the present floorplan. The target therefore stays listed with
+its best figure and cause, and the hand-off goes on from release 1.3's routed database. At ff the
+target is met. `make signoff` exits with status 2 because the clock tree script at ss and the distribution
+layer check both fail. The layer check's miss has no row in signoff/pending.
 
-The project's clock tree and lane skew scripts read the hand-off SPEF of each corner in
-`make signoff`, extracted with the kit's via resistances as sign-off extracts. The flow's own SPEF
-has the platform's via3 and via4, about a tenth of the kit's, and read core_clk 0.275 ns earlier at
-ss on the same layout.
+| Open item | Figure | Limit | Run | ECO release 1.4 |
+|---|---|---|---|---|
+| core_clk insertion and skew at ss | 3.987 / 0.802 ns (pending row) | 3.5 / 0.6 ns | clean-3, clean-4 | stays pending |
+| core_clk distribution layers (`make clock-layers`) | 8 of 94 nets on li1 to met2, up to 1,001 um | 15 um a pin | eco-12, eco-20 | to be addressed |
+| SRAM address and mask transition at ss | 52 of 90 pins over, up to 0.0673 ns | 0.06 ns | eco-19, eco-20 | to be addressed |
+| SRAM clock-pin slew at tt | three pins at 152 to 165 ps | 150 ps | eco-19, eco-20 | to be addressed |
+| mutants that survive the sign-off mutants check | 9 and 97 | 85% of 30 and 70% of 20 (met) | signoff-7 | to be addressed |
+| bench runs together | 56.5 s of processor time | 40 s (the sign-off command's note) | mutants record | to be addressed |
 
-## Using it
+Release 1.4 is to be a scripted ECO on release 1.3's routed database, with any RTL or test change as
+a patch. The two SRAM pin items are repairs on extracted wires of the kind that the ECO already makes.
+Run `eco-11` showed the trade-off for the clock pins, since a clkbuf_8 beside each of the three pins
+brought them under 150 ps but made core_clk at ss later. The layer rule concerns eight routed
+distribution nets, which an ECO can route again. The reroute of `eco-18` brought back the same wires,
+because the router lowers a clock net's layers where met3 and met4 have no free track in the channel,
+as the fifth attempt found. The mutants and the bench's time call for test changes. Mutant 97 is
+killed at present only by the long `bits` run, and mutant 9 survives with the reason given in the
+[surviving mutants](runs/mutants.rst) record. core_clk's insertion and skew at ss are not expected to
+close in an ECO. The fourth attempt was itself an ECO on the routed wires and missed, and the clock
+record concludes that closing the target needs a new clock distribution and layout. Nothing of
+release 1.4 has been run, and no result is claimed for it.
+
+The history of each release and the narrative of the clock attempts are in
+[Releases](runs/releases.rst).
+
+## Building and signing off
 
 The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts at
 `$FLOW_HOME`, the sky130A kit at `$PDK_ROOT`, Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and
 Python 3 with NumPy. CI installs make, Tcl, Python 3 and NumPy from Debian (`apt-get`) and runs the
-model on that Python; the EDA tools come with the machine.
+model on that Python. The EDA tools come with the machine image, and CI stops if one is missing.
 
-The test command is `make test`, which runs `signoff run signoff/columbine_dcr.toml --only
-lock,design,bench,mutants,coverage`. CI (.ci/run) also runs the model's self-checks (`make model-test`), the
-symbol-edge unit test (`make unit-symbols`), the four-state reset check (`make xcheck`), the flow
-through global placement with its checks (`make ci-flow`, `make ci-flow-fails`), `signoff run
---early` on the placed database, and the floorplan check (`make check-floorplan`,
-`make check-floorplan-fails`). The bench, model, unit and four-state runs go beside the flow, and the
-early run beside the flow's checks, each with its own log; CI took 749 s on this machine with other
-runs beside it, against 1,307 s in the old order.
-
-`make signoff` rebuilds every stage from a clean checkout, runs the scripted ECO on the routed
-database (`make eco`, flow/eco.mk; `ECO_INPUT` names another routed database), builds the hand-off views (`make views`), which the sign-off
-run's rebuilt check compares with views/, and runs the whole sign-off (`-j 12`) on the ECO's variant
-and the project's own scripts: the scan shift simulation (`make scan-sim`), the four-state reset
-check (`make xcheck`), the floorplan check, the lane skew and clock tree scripts at ss and ff on the
-hand-off SPEF of each corner (`make lane-skew`, `make clock-tree`), the Liberty check
-(`make liberty-check`), the utilization script (`make utilization`) and the core_clk distribution's
-layers on the final database (`make clock-layers`). `ECO_SKEW=1` adds the core_clk
-rework of the fourth attempt to the ECO (runs/clock_trunk.rst). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The flow
-alone took 1 h 51 min in `clean-2` (4 threads a stage, 12 for global and detailed routing), the
-ECO 52 minutes, and the sign-off run 57 minutes. `ECO_VARIANT` names another variant for
-both the ECO and `make signoff`. `signoff run
-signoff/columbine_dcr.toml -D variant=base` signs off the flow's own routed database instead.
-`make cts-trial FLOW_VARIANT=NAME CLOCK_TREE=one_trunk` builds the fifth attempt's tree on the base
-placement in a variant of its own, `make clock-tree-stage ODB=...` times a tree's database after global
-routing against the tree stage's 3.1 ns and 0.25 ns (`CLOCK_RULES=1` puts the distribution under
-double spacing first), and `make clock-estimate CLOCK_PATH=flow/estimate/east.tcl` costs a planned
-clock path stage by stage at ss. `make bench-long` runs the bench's long runs, which stay out of CI and the sign-off list for their
-length: `test=bits` decodes past 131,072 bits (about 4 minutes). `make views` writes the hand-off views (GDS, LEF, Liberty at both corners, netlists with and
-without supply pins, SPEF at both corners, standalone SDC for each mode and corner) from the final
-database, or from another with `FLOW_VIEWS_ODB` and `FLOW_VIEWS_GDS`, and `make views-commit` copies
-the LEF and Liberty files to views/. `make flow-images-final` draws the routed layout,
-`make flow-images-units` the placement by unit and `make flow-images-clock` the core_clk
-distribution (runs/core_clk_tree.png).
-
-| Folder | Contents |
+| Command | What it does |
 |---|---|
-| rtl/ | the RTL, one module per file |
-| tb/ | the top-level testbench and its SRAM models |
-| model/ | the Python reference model and the case generators |
-| tests/ | cases, the unit test, the four-state check and the scan shift simulation |
-| constraints/ | one SDC per mode, and the flow's |
-| flow/ | the ORFS configuration and the hook scripts |
-| scripts/ | the floorplan check and the measurement scripts |
-| signoff/ | the sign-off configuration and its locked limits |
-| doc/ | the plan, the interface, the integration notes and the design review |
-| views/ | the committed LEF and Liberty views of the release |
-| runs/ | the table of runs and their records |
+| `make test` | the test command, `signoff run signoff/columbine_dcr.toml --only lock,design,bench,mutants,coverage` |
+| `make signoff` | rebuilds every stage from a clean checkout, runs the scripted ECO on the routed database (`make eco`), builds the hand-off views, runs the whole sign-off (`-j 12`) on the ECO's variant and then the project's scripts |
+| `make views` | writes the hand-off views from the final database: GDS, LEF, Liberty at both corners, netlists with and without supply pins, SPEF at both corners and a standalone SDC for each mode and corner |
+| `make views-commit` | copies the LEF and Liberty files to views/ |
+| `make bench-long` | the bench's long run `test=bits`, which decodes past 131,072 bits in about 4 minutes and stays out of CI and sign-off |
+| `make flow-images-final`, `make flow-images-units`, `make flow-images-clock` | the routed layout, the placement by unit and the core_clk distribution |
+
+The project's scripts in `make signoff` are the scan shift simulation (`make scan-sim`), the
+four-state reset check (`make xcheck`), the floorplan check (`make check-floorplan`), the distribution
+layer check (`make clock-layers`), the lane skew and clock tree scripts at ss and ff on the hand-off
+SPEF of each corner (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and
+the utilization script (`make utilization`). The sign-off run's rebuilt check compares the views with
+those committed under views/. In `clean-2`, alone on its machine, the flow took 1 h 51 min (4 threads a
+stage, 12 for global and detailed routing), the ECO 52 minutes and the sign-off run 57 minutes.
+
+Some variables change what `make signoff` builds. `ECO_VARIANT` names another variant for the ECO and
+for sign-off, and `ECO_INPUT` names another routed database for the ECO. `ECO_SKEW=1` adds the core_clk
+rework of the fourth attempt to the ECO, and release 1.3 is built without it.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `signoff run signoff/columbine_dcr.toml -D
+variant=base` signs off the flow's routed database without the ECO.
+
+CI (.ci/run) runs on every landing. It starts `make test`, the model's self-checks
+(`make model-test`), the symbol-edge unit test (`make unit-symbols`) and the four-state reset check
+(`make xcheck`) beside the flow through global placement. Then `signoff run --early` on the placed
+database runs beside the flow checks (`make ci-flow`, `make ci-flow-fails`) and the floorplan check
+(`make check-floorplan`, `make check-floorplan-fails`). Each step keeps a log of its own. CI took 749 s on
+this machine with other runs beside it.
+
+The committed views are the LEF and the Liberty models at ss_100C_1v60 and ff_n40C_1v95 of `eco-10`,
+which equal those of `eco-12`. The [integration notes](doc/integration.rst) give the clock arrivals,
+port budgets, resets, scan chains, supplies and keep-out, and runs/lane_skew_ss.rpt and
+runs/lane_skew_ff.rpt give the lane skew of `clean-2`.
