@@ -1,6 +1,8 @@
 # columbine_dcr: RTL, bench, flow and sign-off
 
 SIGNOFF_CONFIG := signoff/columbine_dcr.toml
+# release 1.4, the ECO on release 1.3's final database
+SIGNOFF_ECO_CONFIG := signoff/columbine_dcr_eco.toml
 
 .PHONY: all test
 
@@ -10,6 +12,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/views.mk
 include tests/unit/unit.mk
 include tests/sim.mk

@@ -119,7 +119,8 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.digest
 
 gds: $(FLOW_STAMPS)/gds.done
 
-# every result and the ECO on the routed database, then the hand-off views, which the rebuilt check
+# every result, the closure ECO on the routed database and release 1.4's ECO on the closure ECO's
+# result, then the hand-off views, which the rebuilt check
 # compares with the committed ones, the sign-off run over all checks, modes and corners, and the
 # project's own checks on the final layout, the core_clk distribution's layers among them
 # The clock and lane scripts read the hand-off parasitics of their corner, extracted with the kit's
@@ -129,13 +130,16 @@ SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
 # figures
 SIGNOFF_FLAGS ?=
-# ECO_VARIANT (flow/eco.mk) names the ECO's variant, which sign-off reads with -D variant
+# ECO_VARIANT (flow/eco.mk) names the closure ECO's variant and ECO2_VARIANT (flow/eco2.mk) release
+# 1.4's, which sign-off reads with -D variant
 ECO_VARIANT ?= eco
-FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO_VARIANT)
-signoff: $(FLOW_WORK)/stamps/$(ECO_VARIANT)/eco.done
+ECO2_VARIANT ?= eco2
+FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO2_VARIANT)
+signoff: $(FLOW_WORK)/stamps/$(ECO2_VARIANT)/eco2.done
 	@status=0; \
 	  $(MAKE) --no-print-directory views FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb FLOW_VIEWS_GDS=$(FLOW_FINAL)/6_final.gds || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full -D variant=$(ECO2_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory frozen-fails || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \

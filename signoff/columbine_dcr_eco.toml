@@ -1,0 +1,20 @@
+include = ["signoff/columbine_dcr.limits.toml", "signoff/columbine_dcr.common.toml"]
+name = "columbine_dcr"
+
+# release 1.4: the ECO of flow/eco2.mk on release 1.3's final database
+[vars]
+variant = "eco2"
+
+[files]
+synth = "build/flow/results/sky130hd/columbine_dcr/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.gds"
+
+# Cells that the ECO adds carry the names it gives them: balance stages (*_layer_*), SRAM clock
+# leaves (*_clock_leaf), inverter pairs at the SRAM address and mask pins (*_pair_a, *_pair_b), delay
+# cells of hold repair and antenna diodes.
+[frozen]
+start = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+except = []
+reason = "the ECO adds balance stages at the roots of rerouted core_clk branches, a leaf buffer at each SRAM clock pin over its slew, an inverter pair at each SRAM address and mask pin over 0.054 ns at ss, hold delay cells in both modes and antenna diodes, and moves no start cell"
