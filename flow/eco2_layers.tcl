@@ -29,25 +29,6 @@ proc layer_row {net} {
   }]
 }
 
-# guide length on met1 and met2 beyond one gcell a box, in microns
-proc low_guides {net} {
-  set length 0
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    if {$layer ni $::low_layers} {
-      continue
-    }
-    set box [$guide getBox]
-    set extent [expr {max([$box dx], [$box dy]) - $::gcell}]
-    if {$extent > 0} {
-      incr length $extent
-      lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [list [expr {double($length) / $::dbu}] $boxes]
-}
-
 # lowered distribution nets
 set mux [distribution::mux $block core_clk]
 if {$mux eq "NULL"} {
@@ -70,103 +51,52 @@ if {![llength $lowered]} {
   error "eco: no distribution net to move"
 }
 
-# gcell pitch
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
+set grid_x [[$block getGCellGrid] getGridX]
 set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-puts [format "eco: gcell %.2f um" [expr {double($gcell) / $dbu}]]
 
-# Lanes along each low run: a vertical run needs met4 and a horizontal one met3, one gcell either side.
-proc lanes_of {runs} {
-  set lanes {}
-  foreach run $runs {
-    lassign $run layer xa ya xb yb
-    set x1 [expr {min($xa, $xb)}]
-    set x2 [expr {max($xa, $xb)}]
-    set y1 [expr {min($ya, $yb)}]
-    set y2 [expr {max($ya, $yb)}]
-    if {$x2 - $x1 < $::gcell && $y2 - $y1 < $::gcell} {
+# guides two layers up
+# The global router gives these nets met3 as their lowest layer, and lowers a run to met1 or met2 where
+# its model of met3 or met4 is full. In the channel between u_pmap1 and u_msgq that model counts 7 of
+# a gcell's met4 tracks after the flow's 15% adjustment, and the core_clk branches fill them. The
+# channel holds no signal net on met4 to release, while about 27 of its 65 met4 tracks carry wire,
+# so each run of more than a gcell on met1 or met2 moves to met3 or met4 over the same gcells, with a
+# via stack at both ends down to the layer that it left. The detailed router routes the net again on
+# these guides.
+proc lift {net} {
+  set tech [ord::get_db_tech]
+  set moved 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    if {[$layer getName] ni {met1 met2} || [$guide getViaLayer] ne $layer || max([$box dx], [$box dy]) <= $::gcell} {
       continue
     }
-    if {$x2 - $x1 < $y2 - $y1} {
-      lappend lanes [list met4 [expr {$x1 - $::gcell}] $y1 [expr {$x2 + $::gcell}] $y2]
+    set level [$layer getRoutingLevel]
+    set upper [$tech findRoutingLayer [expr {$level + 2}]]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $upper $upper [odb::Rect x $x1 $y1 $x2 $y2] 0
+    if {$x2 - $x1 > $y2 - $y1} {
+      set ends [list [list $x1 $y1 [expr {$x1 + $::gcell}] $y2] [list [expr {$x2 - $::gcell}] $y1 $x2 $y2]]
     } else {
-      lappend lanes [list met3 $x1 [expr {$y1 - $::gcell}] $x2 [expr {$y2 + $::gcell}]]
+      set ends [list [list $x1 $y1 $x2 [expr {$y1 + $::gcell}]] [list $x1 [expr {$y2 - $::gcell}] $x2 $y2]]
     }
-  }
-  return $lanes
-}
-
-# signal nets with a run along a lane on the lane's layer
-proc holders {lanes} {
-  set found {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getBTermCount] > 0} {
-      continue
-    }
-    set along 0
-    foreach segment [distribution::segments $net] {
-      lassign $segment layer x1 y1 x2 y2
-      foreach lane $lanes {
-        lassign $lane lane_layer lx1 ly1 lx2 ly2
-        if {$layer eq $lane_layer && min($x1, $x2) <= $lx2 && max($x1, $x2) >= $lx1
-            && min($y1, $y2) <= $ly2 && max($y1, $y2) >= $ly1} {
-          set along 1
-          break
-        }
-      }
-      if {$along} {
-        break
+    foreach end $ends {
+      for {set step $level} {$step < $level + 2} {incr step} {
+        odb::dbGuide_create $net [$tech findRoutingLayer $step] [$tech findRoutingLayer [expr {$step + 1}]] \
+          [odb::Rect x {*}$end] 0
       }
     }
-    if {$along} {
-      lappend found $net
-    }
+    incr moved [expr {max($x2 - $x1, $y2 - $y1)}]
   }
-  return $found
+  return [expr {double($moved) / $::dbu}]
 }
 
-# A net whose pins are all disconnected leaves the global router's grid, and its tracks with it.
-proc release {nets} {
-  foreach net $nets {
-    set pins [lmap iterm [$net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
-    dict set ::released [$net getName] $pins
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-  }
-}
-
-proc reconnect {} {
-  dict for {name pins} $::released {
-    set net [$::block findNet $name]
-    foreach pin $pins {
-      lassign $pin inst mterm
-      [$inst findITerm $mterm] connect $net
-    }
-  }
-}
-
-# A pin taken off and put back marks the net for the incremental router.
-proc reroute_marked {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [distribution::loads $net] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# distribution first
-# The signal nets that run on met3 or met4 along each lowered net's low wire leave the grid, and the
-# distribution nets are routed again on met3 and met4 with those tracks free. Where a route still
-# takes met1 or met2 guides, the holders along those guides leave too, up to three rounds. Cells and
-# nets marked dont_touch cannot lose or gain a pin, so the marks are lifted until the end.
+# Cells and nets marked dont_touch cannot have their wires taken, so the marks are lifted until the
+# end.
 set held {}
 foreach object [concat [$block getInsts] [$block getNets]] {
   if {[$object isDoNotTouch]} {
@@ -174,46 +104,23 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     lappend held $object
   }
 }
-set released [dict create]
-eco::start
-set lanes [lanes_of [concat {*}[lmap net $lowered {
-  lmap segment [distribution::segments $net] {
-    expr {[lindex $segment 0] in $low_layers ? $segment : [continue]}
-  }
-}]]]
-for {set round 1} {$round <= 3} {incr round} {
-  if {$round > 1} {
-    global_route -start_incremental
-  }
-  set taken [holders $lanes]
-  release $taken
-  puts "eco: round $round, [llength $lanes] lanes, [llength $taken] signal nets off the grid"
-  reroute_marked $lowered
-  global_route -end_incremental -allow_congestion
-  set lanes {}
-  set still 0
-  foreach net $lowered {
-    lassign [low_guides $net] length boxes
-    puts [format "eco: round %d, %s %.0f um of met1 and met2 guides" $round [$net getName] $length]
-    if {$length > [allowance $net]} {
-      incr still
-      lappend lanes {*}[lanes_of $boxes]
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set lengths [$net getName] [[$net getWire] getLength]
     }
   }
-  if {$still == 0} {
-    break
-  }
-}
-if {$still} {
-  puts "eco: $still distribution nets keep met1 or met2 guides after three rounds"
+  return $lengths
 }
 
-# signal nets again
-# The released nets come back on met1 to met4 around the distribution, which holds its tracks.
-global_route -start_incremental
-reconnect
-puts "eco: [dict size $released] signal nets routed again"
-global_route -end_incremental -allow_congestion
+remove_fillers
+check_placement
+set lengths_before [wire_lengths]
+foreach net $lowered {
+  puts [format "eco: %s, %.0f um of guides moved to met3 and met4" [$net getName] [lift $net]]
+  odb::dbWire_destroy [$net getWire]
+}
 eco::route
 
 # antennas
@@ -223,10 +130,26 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco2_antennas.log
 
-set still 0
 foreach net $lowered {
   puts [format "eco: after %s li1 to met5 %s um" [$net getName] [join [layer_row $net] /]]
 }
+# nets that the router moved besides the lowered ones
+set moved_nets {}
+set longer 0
+dict for {name length} [wire_lengths] {
+  if {![dict exists $lengths_before $name] || [dict get $lengths_before $name] != $length} {
+    set net [$block findNet $name]
+    if {$net ni $lowered} {
+      lappend moved_nets $name
+      if {[dict exists $lengths_before $name]} {
+        incr longer [expr {$length - [dict get $lengths_before $name]}]
+      }
+    }
+  }
+}
+puts [format "eco: the router moved %d other nets, %+.0f um of wire in all" [llength $moved_nets] [expr {double($longer) / $dbu}]]
+
+set still 0
 foreach net $distribution {
   if {[$net getWire] eq "NULL" || [low_length $net] > [allowance $net]} {
     incr still
@@ -239,7 +162,7 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 set file [open $::env(ECO_OUTPUT).nets w]
-puts $file [join [dict keys $released] \n]
+puts $file [join $moved_nets \n]
 close $file
 set file [open $::env(ECO_OUTPUT).moved w]
 puts $file [join [lmap net $lowered {$net getName}] \n]
