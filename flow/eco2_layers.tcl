@@ -54,6 +54,16 @@ if {![llength $lowered]} {
 set grid_x [[$block getGCellGrid] getGridX]
 set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
+# A lifted run may take its tracks two gcells either side of its own, since the global router put
+# several lowered runs in one gcell column of the channel, whose met4 tracks there are taken
+# (core_clk_branch_0_0_clk, 0_3 and 0_12 stayed on met2 in run eco-22).
+set spread [expr {2 * $gcell}]
+set core [$block getCoreArea]
+set core_x1 [$core xMin]
+set core_y1 [$core yMin]
+set core_x2 [$core xMax]
+set core_y2 [$core yMax]
+
 # guides two layers up
 # The global router gives these nets met3 as their lowest layer, and lowers a run to met1 or met2 where
 # its model of met3 or met4 is full. In the channel between u_pmap1 and u_msgq that model counts 7 of
@@ -78,7 +88,12 @@ proc lift {net} {
     set x2 [$box xMax]
     set y2 [$box yMax]
     odb::dbGuide_destroy $guide
-    odb::dbGuide_create $net $upper $upper [odb::Rect x $x1 $y1 $x2 $y2] 0
+    if {$x2 - $x1 > $y2 - $y1} {
+      set wide [list $x1 [expr {max($y1 - $::spread, $::core_y1)}] $x2 [expr {min($y2 + $::spread, $::core_y2)}]]
+    } else {
+      set wide [list [expr {max($x1 - $::spread, $::core_x1)}] $y1 [expr {min($x2 + $::spread, $::core_x2)}] $y2]
+    }
+    odb::dbGuide_create $net $upper $upper [odb::Rect x {*}$wide] 0
     if {$x2 - $x1 > $y2 - $y1} {
       set ends [list [list $x1 $y1 [expr {$x1 + $::gcell}] $y2] [list [expr {$x2 - $::gcell}] $y1 $x2 $y2]]
     } else {
@@ -104,19 +119,20 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     lappend held $object
   }
 }
-proc wire_lengths {} {
-  set lengths [dict create]
+# a signature of each net's wire: its number of entries and of shapes
+proc wire_signatures {} {
+  set signatures [dict create]
   foreach net [$::block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set lengths [$net getName] [[$net getWire] getLength]
+      dict set signatures [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
     }
   }
-  return $lengths
+  return $signatures
 }
 
 remove_fillers
 check_placement
-set lengths_before [wire_lengths]
+set signatures_before [wire_signatures]
 foreach net $lowered {
   puts [format "eco: %s, %.0f um of guides moved to met3 and met4" [$net getName] [lift $net]]
   odb::dbWire_destroy [$net getWire]
@@ -135,19 +151,14 @@ foreach net $lowered {
 }
 # nets that the router moved besides the lowered ones
 set moved_nets {}
-set longer 0
-dict for {name length} [wire_lengths] {
-  if {![dict exists $lengths_before $name] || [dict get $lengths_before $name] != $length} {
-    set net [$block findNet $name]
-    if {$net ni $lowered} {
+dict for {name signature} [wire_signatures] {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $signature} {
+    if {[$block findNet $name] ni $lowered} {
       lappend moved_nets $name
-      if {[dict exists $lengths_before $name]} {
-        incr longer [expr {$length - [dict get $lengths_before $name]}]
-      }
     }
   }
 }
-puts [format "eco: the router moved %d other nets, %+.0f um of wire in all" [llength $moved_nets] [expr {double($longer) / $dbu}]]
+puts "eco: the router rerouted [llength $moved_nets] other nets"
 
 set still 0
 foreach net $distribution {
