@@ -58,10 +58,10 @@ if {$latest > $target + 0.001} {
 proc sink_arrival {name} {
   dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
     if {[get_full_name $pin] eq $name} {
-      return [sta::time_sta_ui [dict get $corners slow]]
+      return [format %.3f [sta::time_sta_ui [dict get $corners slow]]]
     }
   }
-  error "eco: $name is no core_clk sink"
+  return nan
 }
 
 # sram clock pins
@@ -69,12 +69,9 @@ proc sink_arrival {name} {
 # buffer of the leaf driver's size beside the pin, fed from the leaf driver's input, so that the
 # pin gains a sharp edge without a stage.
 set split 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm clk0]
-  if {[$pin getNet] eq "NULL"} {
+foreach pin [$block getITerms] {
+  set inst [$pin getInst]
+  if {![[$inst getMaster] isBlock] || [[$pin getMTerm] getName] ni {clk0 clk1} || [$pin getNet] eq "NULL"} {
     continue
   }
   set name [get_full_name [get_pins [eco::pin_name $pin]]]
@@ -84,22 +81,22 @@ foreach inst [$block getInsts] {
   }
   set leaf [[[$pin getNet] getFirstOutput] getInst]
   if {![regexp {__clkbuf_} [[$leaf getMaster] getName]]} {
-    puts "eco: [$inst getName] clock pin [format %.1f [expr {$pin_slew * 1000}]] ps at tt stays, its leaf [$leaf getName] is no clock buffer"
+    puts "eco: $name [format %.1f [expr {$pin_slew * 1000}]] ps at tt stays, its leaf [$leaf getName] is no clock buffer"
     continue
   }
   set arrival [sink_arrival $name]
   lassign [eco::beside_pin $pin] x y
   set sram_held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  insert_ahead [[$leaf getMaster] getName] [list $pin] [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_leaf \
-    [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  set buffer [$block findInst [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_leaf]
+  set buffer_name [regsub -all {[^A-Za-z0-9]+} [$inst getName]_[[$pin getMTerm] getName] _]_leaf
+  insert_ahead [[$leaf getMaster] getName] [list $pin] $buffer_name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set buffer [$block findInst $buffer_name]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   $inst setDoNotTouch $sram_held
-  puts [format "eco: %s clock pin %.1f ps at tt on %s, on a %s of its own" [$inst getName] [expr {$pin_slew * 1000}] \
+  puts [format "eco: %s %.1f ps at tt on %s, on a %s of its own" $name [expr {$pin_slew * 1000}] \
     [$leaf getName] [[$leaf getMaster] getName]]
-  puts [format "eco:   its arrival at ss %.3f ns before, %.3f ns on pin loads" $arrival [sink_arrival $name]]
+  puts "eco:   its core_clk arrival at ss $arrival ns before, [sink_arrival $name] ns on pin loads"
   incr split
 }
 puts "eco: $split SRAM clock pins on a leaf of their own"

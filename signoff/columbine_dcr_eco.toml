@@ -11,7 +11,7 @@ odb = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.odb"
 gds = "build/flow/results/sky130hd/columbine_dcr/$variant/6_final.gds"
 
 # Cells that the ECO adds carry the names it gives them: balance stages (*_layer_*), SRAM clock
-# leaves (*_clock_leaf), inverter pairs at the SRAM address and mask pins (*_pair_a, *_pair_b), delay
+# leaves (*_leaf), inverter pairs at the SRAM address and mask pins (*_pair_a, *_pair_b), delay
 # cells of hold repair and antenna diodes.
 [frozen]
 start = "build/flow/results/sky130hd/columbine_dcr/eco/6_final.odb"
