@@ -54,10 +54,11 @@ if {![llength $lowered]} {
 set grid_x [[$block getGCellGrid] getGridX]
 set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
-# A lifted run may take its tracks two gcells either side of its own, since the global router put
-# several lowered runs in one gcell column of the channel, whose met4 tracks there are taken
-# (core_clk_branch_0_0_clk, 0_3 and 0_12 stayed on met2 in run eco-22).
-set spread [expr {2 * $gcell}]
+# A lifted run may take its tracks four gcells either side of its own, which spans the channel, since
+# the global router put several lowered runs in one gcell column there, whose met4 tracks are taken
+# (core_clk_branch_0_0_clk, 0_3 and 0_12 stayed on met2 in run eco-22 with none either side, and
+# 0_0 in eco-23 with two).
+set spread [expr {4 * $gcell}]
 set core [$block getCoreArea]
 set core_x1 [$core xMin]
 set core_y1 [$core yMin]
