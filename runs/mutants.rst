@@ -120,3 +120,167 @@ gatesim, which runs every run on two netlists. CI was not run with the new run i
 takes the whole machine. From the last CI run's figures (bench 40 s, coverage 46 s, mutants 261 s),
 the run is expected to add about two minutes, which leaves CI under 20 minutes with little margin.
 
+
+Mutants 9 and 97, and the bench time
+------------------------------------
+
+Mutant 9 inverts bit 0 of ``guard_count`` in the traceback's comparison with 3. A guard that starts
+with the count at 0 then ends after three cycles, and one that starts at 3 ends after four. Only the
+first guard after a core reset or ``DEC_RESTART`` starts at 0, and it follows a step that puts out no
+bit, so the decoder takes every later symbol one ``core_clk`` cycle early and decodes the same bits.
+The difference is one of timing at the bus, so the mutant is not equivalent and needed a test of the
+decoder's pace.
+
+The plan describes every step short of the traceback depth as the same work: two symbols taken, a turn
+of the metric ring for the butterflies, a turn for the best state and two survivor writes, with no
+traceback. Such steps must therefore take the same time wherever they fall after ``DEC_RESTART``. The
+``dec`` run now measures this before its first report. With ``DEC_ENABLE`` at 0 it writes eight
+symbols into the injection FIFO, then sets ``DEC_ENABLE`` and writes six more. An ``INJECT`` write to
+a full FIFO is answered when the decoder takes a symbol, so the answers, counted in ``axi_clk``
+cycles from the ``CONTROL`` write, show the pace. This is done for the first seven steps after
+``DEC_RESTART`` and again for the next seven, and the two sets of answers must be equal. The step
+between the third and fifth answers must also take at least two turns and less than the plan's 400
+cycles for a branch. On the design both sets are 5, 10, 71, 76, 140 and 145 cycles, a step of 69
+``axi_clk`` cycles, and the check adds 2,928 core cycles to the run.
+
+The mutation was applied by hand to a copy of the RTL, with the comparison made against 2. The run
+failed from the third answer on, and the first failing line was::
+
+   BENCH FAIL dec: first step after DEC_RESTART: INJECT write 2 answered, in axi_clk cycles after DEC_ENABLE expected 0x00000047, actual 0x00000046, at 110387.6 ns
+
+The sign-off mutants check then caught mutant 9 in the same run with the same line.
+
+Mutant 97 holds bit 17 of the ``DECODED_BITS`` counter at 0. The counter starts from 0 at every reset
+and ``DEC_RESTART`` and counts one for each decoded bit, so the bit first rises at the 131,072nd bit.
+At the smallest depth of 35 the decoder puts out a bit every 176 ``core_clk`` cycles, which is 88
+``axi_clk`` cycles between answers when symbols are injected without a break. Any test of the bit
+therefore needs at least 23.1 million core cycles. The bench simulates an idle design at 4 to 6 us
+of processor time a core cycle (300,000 cycles took 1.2 to 1.7 s), so such a run takes at least 90 s,
+over twice the 40 s allowed for all runs together. No short test reaches the bit, and since the
+mutant is not equivalent no proof was sought. It stays a survivor within the control bar, and the
+``bits`` run of ``make bench-long`` still kills it.
+
+Bench time
+~~~~~~~~~~
+
+The ``select`` run took 1.5 million of the bench's 3.76 million core cycles, since each of its 19
+pairs needs two epochs of live samples. Its core reset moved one cycle a pair from 11 to 28 cycles
+after channel 1's epoch, and mutant 93 failed at 12 to 27. In those cycles the dump only waits for
+the selector's next bit-serial pass, so most of the pairs repeated one state. The sweep now takes 11,
+12, 13, 20, 27 and 28, which puts the reset before the dump, on it, once while it waits, at the take
+and after it. Every check of a pair is kept. On a copy of the RTL with the flag taken out of the reset
+branch the run failed at 12, 13, 20 and 27 and passed at 11 and 28, as the full sweep did, and the
+first failing line was::
+
+   BENCH FAIL select: core reset 12 cycles after the epoch: FLIPS after the first sum that the selector takes expected 0x00000000, actual 0x00000001, at 3041424.2 ns
+
+The other runs were read and left as they are. Their cycles are the work that they check: a 4,092
+sample capture and whole searches in ``link`` and ``workload``, 64 reports to fill the queue, and the
+2,000-symbol flip interval in ``dec``. Polling costs about a quarter more a cycle than a plain wait,
+and the long waits of ``link`` already sit out the least time the specification allows before they
+poll. The sign-off check builds the bench with its own options, so no build option of the bench
+makefile changes its figure, and none was changed.
+
+Each run was timed on the old and the new bench in turn, built with the sign-off check's options, on
+one machine at a load of about 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles before
+     - Core cycles after
+     - Processor time before
+     - Processor time after
+   * - ``acq``
+     - 153,033
+     - 153,033
+     - 0.98 s
+     - 0.98 s
+   * - ``fe``
+     - 182,005
+     - 182,005
+     - 1.10 s
+     - 1.16 s
+   * - ``trk``
+     - 95,861
+     - 95,861
+     - 0.60 s
+     - 0.61 s
+   * - ``dec``
+     - 493,787
+     - 496,715
+     - 2.36 s
+     - 2.27 s
+   * - ``reset``
+     - 114,451
+     - 114,451
+     - 0.53 s
+     - 0.57 s
+   * - ``axi``
+     - 5,001
+     - 5,001
+     - 0.04 s
+     - 0.04 s
+   * - ``queue``
+     - 561,595
+     - 561,595
+     - 2.64 s
+     - 2.58 s
+   * - ``workload``
+     - 284,667
+     - 284,667
+     - 2.24 s
+     - 2.29 s
+   * - ``link``
+     - 369,431
+     - 369,431
+     - 2.42 s
+     - 2.57 s
+   * - ``select``
+     - 1,503,989
+     - 554,459
+     - 9.43 s
+     - 3.57 s
+   * - all runs
+     - 3,763,820
+     - 2,817,218
+     - 22.3 s
+     - 16.6 s
+
+A second pass at the same load gave 24.6 s and 17.9 s in all.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Both sign-off runs used ``-j 2``. Another job shared the machine, and its load rose from about 1 to
+14 during the final run, so the times of the two runs are not a clean comparison. The final run, with
+lock, design, bench, mutants and coverage, gave SIGNOFF PARTIAL with all five checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 29 of 30, 3 proved equivalent
+     - 30 of 30, 3 proved equivalent
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - survivors
+     - 9, 97
+     - 97
+   * - coverage, lines and branches
+     - 99.38%, 99.02%
+     - 99.38%, 99.02%
+   * - bench runs, processor time in the bench check
+     - 29.7 s
+     - 18.0 s
+   * - mutants check
+     - 767 s
+     - 807 s
+
+Mutant 97 survives, as above. The ``bits`` run was not run again, since neither the decoder nor that
+run changed. Gate-level simulation, which repeats every run on two netlists, was not run.

@@ -715,6 +715,27 @@ module columbine_dcr_tb;
     expect_reg("channel 3 CH_PROMPT_I after it stopped", ch_status(3, 12), p("ch3_prompt_i"));
   endtask
 
+  // An INJECT write to a full FIFO is answered as the decoder takes a symbol, so the answers show
+  // its pace. Eight symbols wait while DEC_ENABLE is 0, and the decoder is then enabled.
+  task automatic paced_steps(output longint unsigned answered [6]);
+    longint unsigned enabled;
+
+    reg_write(CONTROL, DEC_INJECT);
+    for (int i = 0; i < 8; i++) reg_write(INJECT, 32'(i));
+
+    // one turn for the clear after DEC_RESTART
+    core_wait(64);
+    reg_write(CONTROL, DEC_ENABLE | DEC_INJECT);
+    enabled = u_axi.write_response_cycle;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(INJECT, 32'(i));
+      answered[i] = u_axi.write_response_cycle - enabled;
+    end
+
+    // seven steps in all, after which the FIFO is empty
+    core_wait(1000);
+  endtask
+
   // 4. injected symbols through the decoder, framer, matcher and queue
   task automatic run_dec();
     logic [31:0] data;
@@ -734,12 +755,28 @@ module columbine_dcr_tb;
 
     window_load(0, REGION_TABLE, 0, 256);
     window_compare("region table", 0, REGION_TABLE, 0, 256);
+
+    // Every step short of the traceback depth makes two turns and two survivor writes and puts out
+    // no bit, so the first step after DEC_RESTART must keep the pace of a later one.
+    begin
+      longint unsigned first [6];
+      longint unsigned later [6];
+
+      reg_write(DEC_CONFIG, 32'h0000_0023);
+      reg_write(COMMAND, DEC_RESTART);
+      paced_steps(first);
+      paced_steps(later);
+      for (int i = 0; i < 6; i++)
+        check($sformatf("first step after DEC_RESTART: INJECT write %0d answered, in axi_clk cycles after DEC_ENABLE", i),
+              32'(later[i]), 32'(first[i]));
+      check_true($sformatf("a step of %0d axi_clk cycles takes two turns and under 400 core_clk cycles",
+                           later[4] - later[2]), later[4] - later[2] >= 64 && later[4] - later[2] < 200);
+      expect_reg("DECODED_BITS after 14 steps", DECODED_BITS, 0);
+    end
     reg_write(CONTROL, DEC_ENABLE | DEC_INJECT);
 
     // DECODED_BITS is read up to a few thousand bits here. The bits run takes it past 2^17 in 23
-    // million core cycles and is kept out of CI. Only bounds are given for the
-    // decoder's pace, so a decoder that takes the symbol after its first step a cycle early gives
-    // the same results at the ports.
+    // million core cycles and is kept out of CI.
 
     // A: a full-scale report that matches entry 5; wake_irq only once the queue shows it
     reg_write(DEC_CONFIG, p("a_config"));
@@ -1807,14 +1844,12 @@ module columbine_dcr_tb;
   endtask
 
   task automatic run_select();
-    int first_offset;
-    int offsets;
+    int offsets [];
     string name;
 
     u_fe.load("tests/cases/fe_stream.hex", FE_STREAM_SAMPLES);
-    first_offset = 11;
-    offsets = 18;
-    watchdog_limit = 1.2e6 * (offsets + 2);
+    offsets = '{11, 12, 13, 20, 27, 28};
+    watchdog_limit = 1.2e6 * (offsets.size() + 2);
     bring_up();
 
     reg_write(DEC_CONFIG, 32'h0001_0030);
@@ -1823,11 +1858,15 @@ module columbine_dcr_tb;
       reg_write(ch_config(c, 12), c == 0 ? SELECT_FIRST_START : SELECT_SECOND_START);
     end
 
-    // No cycle is given for a dump or for the selector's steps, so the core reset moves one cycle a
-    // pair. Core logic enters reset from just before channel 1's second dump, about 20 core_clk cycles
-    // after the last FE_CLK edge of its epoch, to just after the selector has taken that dump.
+    // Core logic enters reset in the cycles around channel 1's second dump, about 20 core_clk cycles
+    // after the last FE_CLK edge of its epoch, in those around the selector's take of that dump, and
+    // once between the two. In between the dump only waits for the selector, and each pair costs two
+    // epochs, so not every cycle there is tried.
     name = "after the start";
-    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+    foreach (offsets[k]) begin
+      int offset;
+
+      offset = offsets[k];
       select_pair(name);
       repeat (offset) @(posedge core_clk);
       #(HOLD);
