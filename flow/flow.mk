@@ -144,6 +144,7 @@ signoff: $(FLOW_WORK)/stamps/$(ECO2_VARIANT)/eco2.done
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
 	  $(MAKE) --no-print-directory clock-layers ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory sram-pins ODB=$(FLOW_FINAL)/6_final.odb || status=1; \
 	  for corner in ss:$(FLOW_VIEWS_PVT_slow) ff:$(FLOW_VIEWS_PVT_fast); do \
 	    spef=$(FLOW_VIEWS_DIR)/$(FLOW_VIEWS_TOP)_$${corner#*:}.spef; \
 	    $(MAKE) --no-print-directory lane-skew ODB=$(FLOW_FINAL)/6_final.odb SPEF=$$spef CORNER=$${corner%:*} || status=1; \

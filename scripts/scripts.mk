@@ -7,7 +7,7 @@ CORNER ?= ss
 SPEF ?=
 TOLERANCE ?= 1
 
-.PHONY: lane-skew clock-tree clock-tree-stage clock-layers clock-estimate clock-estimate-fails utilization lane-skew-fails clock-tree-fails clock-tree-annotation-fails utilization-fails
+.PHONY: lane-skew clock-tree clock-tree-stage clock-layers sram-pins clock-estimate clock-estimate-fails utilization lane-skew-fails clock-tree-fails clock-tree-annotation-fails utilization-fails
 
 # Each check prints its table from its first line of output, and passes only on its own PASS line.
 # $(1) check, $(2) environment, $(3) log
@@ -109,3 +109,9 @@ utilization:
 utilization-fails: ODB ?= $(SCRIPTS_RESULTS)/2_floorplan.odb
 utilization-fails:
 	$(call scripts_fails,utilization,tests/cases/utilization_bad/extra_macro.tcl,$(ODB),TOLERANCE=$(TOLERANCE))
+
+# SRAM address and mask transitions at ss and clock pin transitions at tt, on extracted wires
+SRAM_PINS_SPEF ?= build/flow/objects/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),eco2)/eco/final
+sram-pins: ODB ?= build/flow/results/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),eco2)/6_final.odb
+sram-pins:
+	$(call scripts_run,sram-pins,ODB=$(ODB) SPEF_SS=$(SRAM_PINS_SPEF)/slow.spef SPEF_TT=$(SRAM_PINS_SPEF)/typical.spef,$(SCRIPTS_WORK)/sram_pins.log)
