@@ -120,9 +120,10 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.digest
 gds: $(FLOW_STAMPS)/gds.done
 
 # every result, the closure ECO on the routed database and release 1.4's ECO on the closure ECO's
-# result, then the hand-off views, which the rebuilt check
-# compares with the committed ones, the sign-off run over all checks, modes and corners, and the
-# project's own checks on the final layout, the core_clk distribution's layers among them
+# result, then the hand-off views, which the rebuilt check compares with the committed ones, the
+# sign-off run over all checks, modes and corners, the frozen comparison shown to fail on a moved
+# cell, and the project's own checks on the final layout, among them the core_clk distribution's
+# layers and the SRAM pins' transitions
 # The clock and lane scripts read the hand-off parasitics of their corner, extracted with the kit's
 # via resistances as sign-off extracts, where the flow's own SPEF has the platform's via3 and via4
 # at about a tenth of them.
