@@ -56,8 +56,7 @@ set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
 # A lifted run may take its tracks four gcells either side of its own, which spans the channel, since
 # the global router put several lowered runs in one gcell column there, whose met4 tracks are taken
-# (core_clk_branch_0_0_clk, 0_3 and 0_12 stayed on met2 in run eco-22 with none either side, and
-# 0_0 in eco-23 with two).
+# (core_clk_branch_0_0_clk, 0_3 and 0_12 stayed on met2 in run eco-22 with none either side).
 set spread [expr {4 * $gcell}]
 set core [$block getCoreArea]
 set core_x1 [$core xMin]
@@ -75,31 +74,29 @@ set core_y2 [$core yMax]
 # these guides.
 proc lift {net} {
   set tech [ord::get_db_tech]
-  set moved 0
+  set runs {}
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     set box [$guide getBox]
-    if {[$layer getName] ni {met1 met2} || [$guide getViaLayer] ne $layer || max([$box dx], [$box dy]) <= $::gcell} {
-      continue
+    if {[$layer getName] in {met1 met2} && [$guide getViaLayer] eq $layer && max([$box dx], [$box dy]) > $::gcell} {
+      lappend runs [list $guide [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set level [$layer getRoutingLevel]
+  }
+  foreach run $runs {
+    odb::dbGuide_destroy [lindex $run 0]
+  }
+  set moved 0
+  foreach run $runs {
+    lassign $run guide level x1 y1 x2 y2
     set upper [$tech findRoutingLayer [expr {$level + 2}]]
-    set x1 [$box xMin]
-    set y1 [$box yMin]
-    set x2 [$box xMax]
-    set y2 [$box yMax]
-    odb::dbGuide_destroy $guide
     if {$x2 - $x1 > $y2 - $y1} {
       set wide [list $x1 [expr {max($y1 - $::spread, $::core_y1)}] $x2 [expr {min($y2 + $::spread, $::core_y2)}]]
-    } else {
-      set wide [list [expr {max($x1 - $::spread, $::core_x1)}] $y1 [expr {min($x2 + $::spread, $::core_x2)}] $y2]
-    }
-    odb::dbGuide_create $net $upper $upper [odb::Rect x {*}$wide] 0
-    if {$x2 - $x1 > $y2 - $y1} {
       set ends [list [list $x1 $y1 [expr {$x1 + $::gcell}] $y2] [list [expr {$x2 - $::gcell}] $y1 $x2 $y2]]
     } else {
+      set wide [list [expr {max($x1 - $::spread, $::core_x1)}] $y1 [expr {min($x2 + $::spread, $::core_x2)}] $y2]
       set ends [list [list $x1 $y1 $x2 [expr {$y1 + $::gcell}]] [list $x1 [expr {$y2 - $::gcell}] $x2 $y2]]
     }
+    odb::dbGuide_create $net $upper $upper [odb::Rect x {*}$wide] 0
     foreach end $ends {
       for {set step $level} {$step < $level + 2} {incr step} {
         odb::dbGuide_create $net [$tech findRoutingLayer $step] [$tech findRoutingLayer [expr {$step + 1}]] \
@@ -141,8 +138,17 @@ foreach net $lowered {
 eco::route
 
 # antennas
+# Antenna repair routes each net that gains a diode again in the global router, which lowers a lifted
+# run once more (core_clk_branch_0_0_clk in eco-24), so such runs are lifted again and routed.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas_held -ratio_margin 30
+  foreach net $lowered {
+    set length [lift $net]
+    if {$length > 0} {
+      puts [format "eco: antenna round %d, %s, %.0f um of guides moved to met3 and met4 again" $round [$net getName] $length]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   eco::route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco2_antennas.log
