@@ -55,6 +55,22 @@ if {$latest > $target + 0.001} {
   error "eco: the balance moved the latest core_clk arrival from $target to $latest ns"
 }
 
+# axi_clk balance
+# axi_clk is timed with core_clk both ways, and its mean stays within 0.1 ns of core_clk's, so its
+# root gets clkbuf_8 stages while it is more than half a stage early.
+set axi_mux [[lindex [loads_of [[$block findBTerm axi_clk] getNet]] 0] getInst]
+if {![regexp {__mux2} [[$axi_mux getMaster] getName]]} {
+  set axi_mux [[lindex [loads_of [[$axi_mux findITerm X] getNet]] 0] getInst]
+}
+lassign [eco::centre $axi_mux] x y
+set inserted 0
+while {$inserted < 8 && [mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow] > 0.5 * $step} {
+  insert_ahead sky130_fd_sc_hd__clkbuf_8 [loads_of [[$axi_mux findITerm X] getNet]] axi_clk_layer_$inserted $x $y
+  incr inserted
+}
+puts [format "eco: axi_clk root, %d clkbuf_8, its mean %+.3f ns from core_clk's at ss" $inserted \
+  [expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival core_clk slow]}]]
+
 proc sink_arrival {name} {
   dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
     if {[get_full_name $pin] eq $name} {
