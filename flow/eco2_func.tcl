@@ -28,16 +28,18 @@ dict for {branch pair} [branch_times] {
 puts "eco: [dict size $roots] branch buffers drive the [llength $moved] rerouted distribution nets"
 
 # balance at the roots
-# A branch moved off met2 arrives earlier. Its branch buffer gets clkbuf_8 stages ahead of it, about
-# 0.2 ns each at ss, while its earliest sink lies more than the budget before the latest and its own
-# latest sink stays within the latest.
+# A branch moved off met2 arrives earlier. Its branch buffer gets clkbuf_8 stages ahead of it while
+# its earliest sink lies more than the budget before the latest and its own latest sink stays 0.05 ns
+# within the latest. A stage is costed here at 0.25 ns, since the 0.2 ns that it takes on pin loads
+# alone moved the latest core_clk sink from 3.721 to 3.798 ns once routed (eco-24, clock tree script
+# at ss).
 set budget 0.30
-set step 0.20
+set step 0.25
 set added 0
 dict for {root pair} $roots {
   lassign $pair first last
   set wanted [expr {int(ceil(($target - $budget - $first) / $step))}]
-  set room [expr {int(floor(($target - $last) / $step))}]
+  set room [expr {int(floor(($target - 0.05 - $last) / $step))}]
   set stages [expr {min($wanted, $room)}]
   puts [format "eco: %s sinks %.3f to %.3f ns at ss, %d clkbuf_8" [$root getName] $first $last [expr {max($stages, 0)}]]
   if {$stages <= 0} {
