@@ -59,14 +59,14 @@ if {$latest > $target + 0.001} {
 
 # axi_clk balance
 # axi_clk is timed with core_clk both ways, and its mean stays within 0.1 ns of core_clk's, so its
-# root gets clkbuf_8 stages while it is more than half a stage early.
+# root gets clkbuf_8 stages while it is more than 0.1 ns early.
 set axi_mux [[lindex [loads_of [[$block findBTerm axi_clk] getNet]] 0] getInst]
 if {![regexp {__mux2} [[$axi_mux getMaster] getName]]} {
   set axi_mux [[lindex [loads_of [[$axi_mux findITerm X] getNet]] 0] getInst]
 }
 lassign [eco::centre $axi_mux] x y
 set inserted 0
-while {$inserted < 8 && [mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow] > 0.5 * $step} {
+while {$inserted < 8 && [mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow] > 0.1} {
   insert_ahead sky130_fd_sc_hd__clkbuf_8 [loads_of [[$axi_mux findITerm X] getNet]] axi_clk_layer_$inserted $x $y
   incr inserted
 }
