@@ -256,3 +256,14 @@ flow-images-units:
 	  openroad -no_splash -gui -threads 2 -exit flow/unit_image.tcl > $(FLOW_LOGS)/images_units.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/images_units.log; exit 1; }
 	@grep '^units:' $(FLOW_LOGS)/images_units.log
+
+# the core_clk distribution in the channel between u_pmap1 and u_msgq, before and after release 1.4's
+# ECO, for the ECO's record
+flow-images-channel:
+	@mkdir -p $(FLOW_WORK)/images
+	for variant in $(ECO_VARIANT) $(ECO2_VARIANT); do \
+	  FLOW_ODB=$(FLOW_WORK)/results/sky130hd/columbine_dcr/$$variant/6_final.odb FLOW_IMAGE=$(FLOW_WORK)/images/channel_$$variant.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads 2 -exit flow/channel_image.tcl > $(FLOW_WORK)/images/channel_$$variant.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/images/channel_$$variant.log; exit 1; }; \
+	done
+	@ls $(FLOW_WORK)/images/channel_*.png
