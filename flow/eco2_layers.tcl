@@ -146,7 +146,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     set length [lift $net]
     if {$length > 0} {
       puts [format "eco: antenna round %d, %s, %.0f um of guides moved to met3 and met4 again" $round [$net getName] $length]
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   eco::route
