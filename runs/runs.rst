@@ -529,3 +529,84 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_trunk.rst
+   * - route-8
+     - the flow to GDS from an empty build folder in this session (48 min); the same tree-stage lines as route-7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - eco-21
+     - the closure ECO on route-8 (26 min); the same summary lines as eco-20, release 1.3's layout
+     - 0.000 (func ss, a lockup latch); registers +0.162
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - eco-22
+     - release 1.4 ECO on eco-21, guides of the 8 lowered distribution nets lifted in place; 3 stayed on met2; stopped on a script error
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - eco-23
+     - eco-22 with guides widened two gcells; 1 of 94 on met2; stopped after its first session for the SRAM read-port clock pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - eco-24
+     - four gcells; complete; 1 of 94 on met2 (antenna repair lowered it again); core_clk 3.798 / 0.627 ns at ss after a balance costed at 0.2 ns a stage
+     - 0.000; registers +0.175
+     - 0
+     - +0.052 (ECO's own timing)
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
+   * - eco-25, eco-26
+     - eco-24 with runs lifted again after antenna repair; stopped in dbWire::destroy on a net without a wire
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - eco-27
+     - release 1.4: layers, balance at 0.25 ns a stage, SRAM clock leaves, 90 inverter pairs; 1 of 97 distribution nets on met2; core_clk 3.711 / 0.528 ns at ss
+     - 0.000; registers +0.214
+     - 0
+     - +0.069 (ECO's own timing)
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
+   * - eco-28
+     - eco-27 with the fourth attempt's rework (ECO2_SKEW=1); core_clk 3.576 / 0.549 ns at ss, setup -0.467 ns at ss, axi_clk mean 0.111 ns early; not kept
+     - -0.467 (func ss)
+     - 
+     - +0.060 (ECO's own timing)
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst
+   * - signoff-9
+     - the sign-off run of make signoff on eco-27 with the ECO's configuration
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_release_1_4.rst

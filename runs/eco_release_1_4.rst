@@ -1,0 +1,289 @@
+Release 1.4 ECO
+===============
+
+Release 1.4 is a scripted ECO on release 1.3's final database. The flow, the tree stage and the
+closure ECO are unchanged, so make rebuilds that database first: here the flow (``route-8``, 48 min to
+GDS) and the closure ECO (``eco-21``, 26 min) ran from an empty build folder and printed the same tree
+stage and summary lines as ``route-7`` and ``eco-20``. The ECO is ``make eco2`` (flow/eco2.mk) in a
+variant of its own, and its sign-off configuration, signoff/columbine_dcr_eco.toml, adds a frozen
+comparison against release 1.3's database to the same limits, modes and exceptions. It addresses
+three rules of the plan that fail on release 1.3: the core_clk distribution's layers, the SRAM
+address and mask transitions at ss and the SRAM clock pins at tt. The released layout is ``eco-27``.
+
+Sessions
+--------
+
+Each session reads the wires of the one before as extracted with the kit's via resistances.
+
+#. ``eco2_layers``: the lowered distribution runs go back to met3 and met4 (below).
+#. ``eco2_func``: branch balance at the roots of the rerouted branches, axi_clk's root against
+   core_clk's mean, SRAM clock leaves, inverter pairs at the SRAM address and mask pins, hold repair
+   in func mode, then legalization with every start cell locked and a route of the changed nets.
+#. ``eco_shift`` and ``eco_route``, the closure ECO's own scripts: hold in shift mode, setup and hold
+   in func mode, the route, antenna repair and fill.
+#. The flow's final report and GDS, extraction, and the closure ECO's report in both modes.
+
+Distribution layers
+-------------------
+
+The congestion map of the global router was read in the channel between u_pmap1 and u_msgq, where
+seven of the eight lowered branches run north. With the flow's 15% adjustment it counts 7 met4
+tracks a gcell column there, all taken, and 2 of 10 met3 tracks. Every met4 run that crosses the
+channel at y = 250 um belongs to a core_clk branch (25 nets), so no signal net holds met4 there and
+none could be released. The detailed wires tell a different story: at y = 300 um about 27 of the
+channel's roughly 65 met4 tracks carry wire, beside four power straps. A full global route of
+``route-8``'s global-route database with the met3 and met4 adjustments at 0 left 2 distribution nets
+with met1 or met2 guides, against 9 with the flow's settings, so the lowering comes from the router's
+capacity model and not from a lack of tracks.
+
+The ECO therefore keeps the global router out of it. Each run of more than a gcell on met1 or met2 in
+a lowered net's guides moves two layers up over the same gcells, widened by four gcells either side
+so that it spans the channel, with a via stack at both ends down to the layer that it left. The
+net's wire goes, and the detailed router routes it again on those guides. A global route in an ECO
+session does not help: without a full route first, ``global_route -end_incremental`` has no state and
+changes nothing, and the router's own model is what lowers the net.
+
+.. list-table:: Lowered nets, wire by layer in um (li1 / met1 / met2 / met3 / met4)
+   :header-rows: 1
+
+   * - Net
+     - Release 1.3
+     - ``eco-27``
+   * - core_clk_branch_0_12_clk
+     - 0 / 2 / 578 / 380 / 233
+     - 0 / 0 / 10 / 435 / 802
+   * - core_clk_branch_3_5_clk
+     - 0 / 750 / 90 / 466 / 1464
+     - 0 / 1 / 13 / 1221 / 1545
+   * - core_clk_branch_3_3_clk
+     - 0 / 1 / 1000 / 883 / 426
+     - 0 / 9 / 64 / 892 / 1308
+   * - core_clk_branch_3_2_clk
+     - 0 / 1 / 494 / 1053 / 645
+     - 0 / 0 / 7 / 1070 / 1138
+   * - core_clk_branch_2_4_clk
+     - 0 / 0 / 428 / 712 / 528
+     - 0 / 6 / 79 / 720 / 888
+   * - core_clk_branch_0_9_clk
+     - 0 / 0 / 545 / 315 / 546
+     - 0 / 0 / 29 / 316 / 1062
+   * - core_clk_branch_0_3_clk
+     - 0 / 0 / 546 / 800 / 699
+     - 0 / 6 / 415 / 816 / 847
+   * - core_clk_branch_0_0_clk
+     - 0 / 0 / 579 / 1258 / 228
+     - 0 / 0 / 12 / 1258 / 796
+
+The detailed router routed 9 other nets again, and no signal net was released, so no signal path
+lost slack to the reroute. The layer check on ``eco-27`` reads::
+
+    clock layers: FAIL 1 of 97 distribution nets over their pin access on li1/met1/met2: core_clk_branch_0_3_clk 421 um
+
+The 97 nets include the three balance stages, which the check follows as distribution. Seven of
+the eight branches now keep to met3 and met4. core_clk_branch_0_3_clk still runs 415 um up the
+channel on met2 from its branch buffer at the channel's south end, where the branch buffers stand
+together. Its guides are on met4 there, and the detailed router leaves them for met2 where their
+met4 tracks are taken. The same happened to core_clk_branch_0_0_clk and core_clk_branch_0_12_clk
+before the guides were widened, and the wider guides and antenna repair moved it between the two
+(below). The rule stays open in signoff/pending.
+
+runs/channel_release_1_3.png and runs/channel_release_1_4.png show the clock nets in the channel and
+north of it on met2 (green) and met4 (red), from ``eco-21`` and ``eco-27`` (make
+flow-images-channel). The long met2 runs up the channel are gone in release 1.4.
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Nets over (of 94)
+   * - ``eco-22``
+     - guides lifted in place, on the gcells that the router chose
+     - 3 (0_0, 0_3 and 0_12, 431 to 465 um, in one full gcell column); stopped on a script error after the count
+   * - ``eco-23``
+     - guides widened two gcells either side
+     - 1 (core_clk_branch_0_0_clk, 426 um)
+   * - ``eco-24``
+     - four gcells either side
+     - 1 (the same figures as ``eco-23``)
+   * - ``eco-27``
+     - lowered runs lifted again after each antenna repair
+     - 1 (core_clk_branch_0_3_clk, 421 um)
+
+In ``eco-24`` the one net left was the one that antenna repair had given a diode: the repair routes
+such a net again in the global router, which lowered its run once more, and the detailed router
+followed. Lifting again after each repair moved core_clk_branch_0_0_clk to met4 in ``eco-27``, and
+core_clk_branch_0_3_clk took its place on met2. ``eco-25`` and ``eco-26`` stopped in the first antenna
+round on a net that repair had left without a wire, and the script now skips such a net.
+
+Branch balance
+--------------
+
+A branch moved off met2 arrives earlier, and the branch buffer at its root gets clkbuf_8 stages
+while its earliest sink lies more than 0.3 ns before the latest and its own latest sink stays 0.05 ns
+inside it. In ``eco-24`` a stage was costed at 0.2 ns, its delay on pin loads alone. Once routed the
+stages moved the latest core_clk sink from 3.721 to 3.798 ns and the skew from 0.541 to 0.627 ns at
+ss (clock tree script on the ECO's extraction), so a stage is now costed at 0.25 ns. In ``eco-27``
+three stages went in (core_clk_branch_0_12, 0_0 and 3_5), and the ECO's own measure read::
+
+    eco: core_clk after the distribution reroute, 36 branches, sinks 3.022 to 3.648 ns at ss, 0.625 ns apart, mean 3.286, axi_clk mean 3.293
+    eco: core_clk balanced, 36 branches, sinks 3.016 to 3.623 ns at ss, 0.607 ns apart, mean 3.286, axi_clk mean 3.293
+
+The check that the latest arrival does not move runs on pin loads for the new nets, ahead of routing,
+so it is a weaker check than one on extracted wires. The clock tree script on the final database
+is the judge, and it reads 3.711 ns, below release 1.3's 3.987 ns.
+
+SRAM pins
+---------
+
+At the pin's 6.9 fF and ss no buffer meets 0.06 ns by the macro's 10-90% measure once a few fF of wire
+are added. In OpenSTA with the ss Liberty and the run-time SRAM view, a buf_12 gives 0.056 ns with no
+wire and 0.065 ns with 4 fF, a buf_16 and a clkbuf_16 are slower still (0.061 and 0.068 ns with no
+wire), while an inv_16 driven by an inv_8 gives 0.045 to 0.056 ns with up to 6 fF of wire and an input
+slew up to 0.4 ns. Each address and mask pin over 0.054 ns (all 90) gets that pair beside the pin,
+behind the buf_12 that drives it now, and the pairs are kept from repair as the flow keeps the
+buffers at these pins.
+
+Each SRAM clock pin over 95% of 150 ps at tt leaves its leaf net for a leaf of its own: a buffer of
+the leaf driver's size (clkbuf_16) beside the pin, fed from the leaf driver's input. u_msgq and u_snap0
+got one. u_pmap1's clock pin, on the same leaf net as u_msgq's, fell to 140.1 ps once u_msgq's pin
+left that net.
+
+.. list-table:: SRAM address and mask transition at ss, the ten worst (ns, make sram-pins)
+   :header-rows: 1
+
+   * - Release 1.3 (``eco-21``)
+     - Release 1.4 (``eco-27``)
+   * - u_msgq addr0[7] 0.0673
+     - u_region wmask0[1] 0.0440
+   * - u_msgq addr0[6] 0.0665
+     - u_pmap1 addr0[1] 0.0433
+   * - u_msgq addr0[5] 0.0658
+     - u_pmap0 wmask0[1] 0.0433
+   * - u_pmap0 wmask0[1] 0.0653
+     - u_snap0 wmask0[0] 0.0433
+   * - u_region addr0[0] 0.0651
+     - u_surv addr0[2] 0.0431
+   * - u_pmap0 addr0[0] 0.0650
+     - u_pmap0 wmask0[3] 0.0431
+   * - u_snap0 wmask0[0] 0.0650
+     - u_pmap0 addr0[1] 0.0430
+   * - u_pmap0 addr0[1] 0.0649
+     - u_pmap1 wmask0[3] 0.0430
+   * - u_pmap0 wmask0[0] 0.0644
+     - u_msgq wmask0[0] 0.0428
+   * - u_snap0 addr0[0] 0.0642
+     - u_snap0 wmask0[2] 0.0428
+   * - 52 of 90 over 0.06 ns
+     - 0 of 90 over
+
+.. list-table:: SRAM clock pins at tt over 130 ps (ns)
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.3
+     - Release 1.4
+   * - u_snap0/u_sram/clk0
+     - 0.1643
+     - 0.0469
+   * - u_msgq/u_sram/clk0
+     - 0.1517
+     - 0.0449
+   * - u_pmap1/u_sram/clk0
+     - 0.1517
+     - 0.1401
+   * - u_pmap0/u_sram/clk0
+     - 0.1327
+     - 0.1321
+
+The other ten SRAM clock pins read 0.107 ns or less in both releases.
+
+core_clk, the sixth attempt
+---------------------------
+
+The fourth attempt's rework (flow/eco_skew.tcl: the clock port buffers out, a late tap onto the clock
+mux, the tree-stage balance buffers out) was run on top of the reroute as ``eco-28``
+(``make eco2 ECO2_SKEW=1``), with every branch balanced at its root in the same way. The figures are
+the clock tree script's on each run's final extraction, which gives the same figures as the hand-off
+SPEF for ``eco-27``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ``eco-27`` (released)
+     - ``eco-28`` (rework)
+   * - core_clk insertion / skew, ss (ns)
+     - 3.987 / 0.802
+     - 3.711 / 0.528
+     - 3.576 / 0.549
+   * - core_clk insertion / skew, ff (ns)
+     - 1.452 / 0.267
+     - 1.376 / 0.191
+     - 1.276 / 0.168
+   * - axi_clk mean less core_clk mean, ss / ff (ns)
+     - -0.002 / -0.004
+     - -0.010 / -0.006
+     - -0.111 / -0.035
+   * - func register setup at ss (ECO report, ns)
+     - +0.162
+     - +0.214
+     - -0.467 at u_frame_sync/report_bits[167]
+
+The rework takes another 0.135 ns off the insertion, but it breaks setup at ss by 0.467 ns at
+u_frame_sync/report_bits[167], the earliest sink of the tree, and leaves axi_clk's mean 0.111 ns
+early, over the 0.1 ns allowed. Release 1.4 therefore keeps the tree without the rework. Neither
+reaches 3.5 ns. Skew at ss is within 0.6 ns in both, for the first time on this layout, because the
+branches that set the latest arrival in release 1.3 (tap 3_3 at 3.796 ns by the ECO's measure) were
+among the eight on met2. The insertion stays over for the cause given with the pending row: seven or
+eight clkbuf_16 stages at 0.4 to 0.7 ns each at ss.
+
+Frozen comparison and timing
+----------------------------
+
+The frozen check of the sign-off run passes 7 of 7 items. The one start cell that moves is a tie
+cell, u_region_match._2724__152, one site west in legalization, where tie cells stay free because
+of their padding rule; it is excepted with that reason. The check was shown to fail on a copy of
+``eco-24``'s database with u_trk0/addend_digit[0] moved 10 um (the steps of make frozen-fails, which
+``make signoff`` runs)::
+
+    FAIL  frozen       5 of 6 items passed, 112 s
+            fail placement: 2 changes: u_region_match._2724__152 (was 2715.38 924.8 MX, is 2714.92 924.8 MX), u_trk0.addend_digit[0]$_DFF_P_ (was 2190.52 1071.68 MX, is 2200.52 1071.68 MX)
+
+.. list-table:: ECO's own timing on its final extraction (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``eco-21``)
+     - Release 1.4 (``eco-27``)
+   * - func register setup ss / tt / ff
+     - +0.162 / +1.345 / +1.731
+     - +0.214 / +1.357 / +1.744
+   * - func hold ss / tt / ff
+     - +0.409 / +0.114 / +0.076
+     - +0.408 / +0.163 / +0.069
+   * - shift register setup ss / tt / ff
+     - +6.325 / +7.943 / +8.551
+     - +6.319 / +7.942 / +8.546
+   * - shift hold ss / tt / ff
+     - +0.272 / +0.114 / +0.058
+     - +0.316 / +0.128 / +0.066
+   * - pins over their slew limit, ss
+     - 55
+     - 2 (u_pmap0's tied addr1 pins, listed in the configuration)
+
+Hold at ff in func mode is 7 ps lower than release 1.3's and stays positive. Shift setup at ss is
+6 ps lower, with over 6 ns to spare. Hold repair added no cell in either mode.
+
+What was not done
+-----------------
+
+The layer rule is met on seven of the eight branches, not all. The ECO's balance check before
+routing reads pin loads. ``make signoff`` was run in this checkout, whose build folder was empty at
+the start of ``route-8``, but the ECO's scripts changed between ``eco-22`` and ``eco-27``, so the
+final ``make signoff`` reused ``eco-27`` as built from the committed scripts rather than one run from
+a clean checkout.
