@@ -19,6 +19,57 @@ figures below still come from the earlier layouts ``route-3`` and ``eco-9`` (sig
 Figures that have not been measured again come from the previous routed database, ``route-2``, or
 from ``signoff-1``, the complete sign-off on ``route-2``.
 
+Release 1.4
+-----------
+
+Release 1.4 (``eco-27``, runs/eco_release_1_4.rst) is an ECO on release 1.3's layout that keeps its
+ports, pins, pin order, outline, logic and placement, which the sign-off run ``signoff-9`` compared
+with release 1.3's database. The pin-side figures below therefore hold for release 1.4, and the
+committed LEF is unchanged. Its clock arrivals differ, and the chip should balance its registers to
+these. They are read by the clock tree script on the hand-off SPEF of ``eco-27`` at each corner, as
+the table of release 1.3 below was read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least
+     - Greatest
+     - Mean
+   * - ``core_clk``
+     - ss_100C_1v60
+     - 3.183 ns
+     - 3.711 ns
+     - 3.470 ns
+   * - ``core_clk``
+     - ff_n40C_1v95
+     - 1.185 ns
+     - 1.376 ns
+     - 1.282 ns
+   * - ``axi_clk``
+     - ss_100C_1v60
+     - 3.263 ns
+     - 3.599 ns
+     - 3.460 ns
+   * - ``axi_clk``
+     - ff_n40C_1v95
+     - 1.204 ns
+     - 1.327 ns
+     - 1.276 ns
+   * - ``fe_clk``
+     - ss_100C_1v60
+     - 0.907 ns
+     - 2.654 ns
+     - 2.041 ns
+   * - ``fe_clk``
+     - ff_n40C_1v95
+     - 0.316 ns
+     - 0.975 ns
+     - 0.754 ns
+
+The rest of this note gives release 1.3's figures, named with their runs.
+
 Outline and pins
 ----------------
 
