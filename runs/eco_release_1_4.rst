@@ -279,11 +279,37 @@ of their padding rule; it is excepted with that reason. The check was shown to f
 Hold at ff in func mode is 7 ps lower than release 1.3's and stays positive. Shift setup at ss is
 6 ps lower, with over 6 ns to spare. Hold repair added no cell in either mode.
 
+Sign-off
+--------
+
+``make signoff ECO2_VARIANT=eco2b`` built the views from ``eco-27``, which were then committed (make
+views-commit) ahead of the sign-off run, ran the sign-off on the ECO's configuration (``signoff-9``)
+and then the project's scripts::
+
+    SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults
+    PASS  frozen       7 of 7 items passed, 273 s
+            note: placement: frozen.except allows 1 changes
+    frozen failed on a moved cell as it must
+    clock layers: FAIL 1 of 97 distribution nets over their pin access on li1/met1/met2: core_clk_branch_0_3_clk 421 um
+    sram pins: PASS
+    clock tree: FAIL core_clk insertion 3.711 ns, more than 3.5 ns
+
+The sign-off figures: 185 cells added, none removed or resized, 1 moved, 307 nets rerouted, hold
++0.069 ns (func) and +0.068 ns (shift) at ff, port registers within 0.276 ns of their clock's mean,
+IR drop 0.081% and 0 DRC violations. The scan shift simulation, the four-state check, the floorplan
+check, the lane skew script at ss and ff, the clock tree script at ff, the Liberty check at both
+corners and the utilization script passed. ``make signoff`` exited with an error for the two failing
+scripts, which stand in signoff/pending.
+
 What was not done
 -----------------
 
-The layer rule is met on seven of the eight branches, not all. The ECO's balance check before
-routing reads pin loads. ``make signoff`` was run in this checkout, whose build folder was empty at
-the start of ``route-8``, but the ECO's scripts changed between ``eco-22`` and ``eco-27``, so the
-final ``make signoff`` reused ``eco-27`` as built from the committed scripts rather than one run from
-a clean checkout.
+- The layer rule is met on seven of the eight lowered branches, not all.
+- The ECO's check that the branch balance does not move the latest arrival times the new nets on
+  their pin loads, ahead of routing. The clock tree script on the final database is the judge.
+- The worst hold endpoint at ff in func mode moved from u_frame_sync/report_bits[198] (+0.076 ns) to
+  u_corr_bank/group[2].lane[15] (+0.069 ns). Its cause was not traced.
+- ``make signoff`` was run in this session's build folder, which was empty when ``route-8`` started,
+  but the ECO's scripts changed between ``eco-22`` and ``eco-27``, and the sign-off used the variant
+  ``eco2b`` in which ``eco-27`` was built. A ``make signoff`` from a clean checkout, which builds the
+  default variant, was not run.

@@ -602,11 +602,11 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - eco_release_1_4.rst
    * - signoff-9
-     - the sign-off run of make signoff on eco-27 with the ECO's configuration
+     - the sign-off run of make signoff on eco-27 with the ECO's configuration: SIGNOFF PASS, 32 passed, frozen among them; clock tree script at ss 3.711 / 0.528 ns, layer check 1 of 97 nets
+     - 0.000 (a lockup latch)
+     - 0
+     - +0.068 (shift ff)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 63,322 cells, 46.9%
      - eco_release_1_4.rst
