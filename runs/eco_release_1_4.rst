@@ -299,7 +299,9 @@ The sign-off figures: 185 cells added, none removed or resized, 1 moved, 307 net
 IR drop 0.081% and 0 DRC violations. The scan shift simulation, the four-state check, the floorplan
 check, the lane skew script at ss and ff, the clock tree script at ff, the Liberty check at both
 corners and the utilization script passed. ``make signoff`` exited with an error for the two failing
-scripts, which stand in signoff/pending.
+scripts, which stand in signoff/pending. The release run ``release-5`` (``signoff run
+signoff/columbine_dcr_eco.toml --release -D variant=eco2b``) at 817a0dd also ended in SIGNOFF PASS with
+32 passed.
 
 What was not done
 -----------------

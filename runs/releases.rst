@@ -33,8 +33,14 @@ that records it, because ``git tag`` lists no tags in this repository.
      - ``eco-12``, the ECO on ``route-5`` (``clean-2``), equal to ``eco-10``
      - ``release-4``
      - SIGNOFF PASS, 31 passed
+   * - 1.4
+     - 817a0dd, tagged v1.4 where it is recorded
+     - ``eco-27``, release 1.4's ECO on ``eco-21`` (release 1.3 rebuilt)
+     - ``release-5``, on signoff/columbine_dcr_eco.toml
+     - SIGNOFF PASS, 32 passed
 
-Release 1.3 is the hand-off. The core_clk insertion and skew at ss stay open in every release, and
+Release 1.4 is the hand-off. Its ECO and figures are in the `release 1.4 record
+<eco_release_1_4.rst>`_. The core_clk insertion and skew at ss stay open in every release, and
 the attempts to close them are described after the releases.
 
 Releases 1.0 to 1.2

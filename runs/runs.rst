@@ -610,3 +610,12 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,322 cells, 46.9%
      - eco_release_1_4.rst
+   * - release-5
+     - signoff run --release on eco-27 at 817a0dd with the ECO's configuration and the committed views: SIGNOFF PASS, 32 passed
+     - 0.000 (a lockup latch)
+     - 0
+     - +0.068 (shift ff)
+     - 
+     - 0
+     - 63,322 cells, 46.9%
+     - eco_release_1_4.rst

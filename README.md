@@ -62,17 +62,18 @@ final report on its extraction of `eco-27`.
 
 ## Status
 
-Release 1.4 is the hand-off candidate. Its layout is `eco-27`, a scripted ECO (`make eco2`) on release
+Release 1.4 is the hand-off. Its layout is `eco-27`, a scripted ECO (`make eco2`) on release
 1.3's final database, which make rebuilds from the frozen design. It moves seven of the eight core_clk
 branches that the router had lowered onto met2 back to met3 and met4, balances them again at their
 roots, gives two SRAM clock pins leaves of their own and puts an inverter pair beside each of the 90
 SRAM address and mask pins. The sign-off run `signoff-9` on the ECO's configuration ended in
 `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`, the frozen comparison with
 release 1.3 among the passes, and `make frozen-fails` showed that comparison failing on a moved
-register. The [release 1.4 record](runs/eco_release_1_4.rst) gives the trials, the before and after
+register. Its release run `release-5` at 817a0dd, with the committed views, ended in
+`SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`. The [release 1.4 record](runs/eco_release_1_4.rst) gives the trials, the before and after
 figures and what was not done. Release 1.3 (`eco-12`, release run `release-4` at 7991857) stays
-recorded in [Releases](runs/releases.rst). `git tag` lists no tags in this checkout, so releases are
-identified by their commits.
+recorded in [Releases](runs/releases.rst). The commit that records release 1.4 carries the tag
+v1.4; the earlier releases have no tags in this checkout and are identified by their commits.
 
 The machine's `signoff` command is the project's sign-off. It passes on release 1.4 in both modes at
 ss, tt and ff, together with DRC, LVS, equivalence, gate-level simulation, coverage and the mutant
