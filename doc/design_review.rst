@@ -272,8 +272,12 @@ built.
        cut resistances. The routed branch balance delays only branches earlier than the latest and
        fails if the latest moves, and axi_clk's root delay is set again after it.
      - ``make clock-tree-stage`` (scripts/clock_tree.tcl with the tree-stage limits) on ``t5e``:
-       3.936 ns and 0.593 ns, a miss, so nothing was routed and the routed balance was not built;
-       the clock script after an ECO was not run
+       3.936 ns and 0.593 ns, a miss, so nothing was routed. Release 1.4's ECO balances the
+       rerouted branches at their roots and fails if its estimate moves the latest arrival, on
+       pin loads ahead of routing; with 0.2 ns a stage ``eco-24`` moved it from 3.721 to 3.798 ns
+       once routed, and with 0.25 ns ``eco-27`` read 3.711 ns and 0.528 ns at ss on the hand-off
+       SPEF (runs/eco_release_1_4.rst). A check of the latest arrival on the routed extraction was
+       not built.
    * - V2
      - From any pin in the freed stretch the front-end pocket is farther than from the channel at
        x 1,476 um, and a balanced tree puts branch points on the latest path.
