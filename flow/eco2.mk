@@ -28,24 +28,27 @@ $(ECO2_STAMPS)/eco2.digest: FORCE $(ECO_STAMPS)/eco.done
 	@{ sha256sum $(ECO2_INPUTS) $(ECO2_INPUT); echo "skew $(ECO2_SKEW)"; } | sha256sum > $@.new
 	@if [ -f $(ECO2_RESULTS)/6_final.gds ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Each session reads the wires of the one before as extracted. The func and shift sessions and the
-# last route are the closure ECO's own scripts.
+# Each session reads the wires of the one before as extracted. The layers and met2 sessions change
+# only wires, so both time with the input's extraction. The shift session and the last route are the
+# closure ECO's own scripts.
 $(ECO2_STAMPS)/eco2.done: $(ECO2_STAMPS)/eco2.digest
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_WORK)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_WORK)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/scan_chains.tsv $(ECO2_RESULTS)/
 	ECO_ODB=$(ECO2_INPUT) ECO_SPEF_DIR=$(ECO2_INPUT_SPEF) ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO2_WORK)/layers.odb \
 	  $(call eco2_run,flow/eco2_layers.tcl,6_0_eco2_layers,$(FLOW_ROUTE_CORES))
-	$(call eco_extract,$(ECO2_WORK)/layers.odb,$(ECO2_WORK)/layers)
+	ECO_ODB=$(ECO2_WORK)/layers.odb ECO_SPEF_DIR=$(ECO2_INPUT_SPEF) ECO_SDC=constraints/func.sdc ECO2_MOVED=$(ECO2_WORK)/layers.odb.moved \
+	  ECO_OUTPUT=$(ECO2_WORK)/met2.odb $(call eco2_run,flow/eco2_met2.tcl,6_0_eco2_met2,$(FLOW_ROUTE_CORES))
+	$(call eco_extract,$(ECO2_WORK)/met2.odb,$(ECO2_WORK)/met2)
 ifeq ($(ECO2_SKEW),1)
-	ECO_ODB=$(ECO2_WORK)/layers.odb ECO_SPEF_DIR=$(ECO2_WORK)/layers ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO2_WORK)/skew.odb \
+	ECO_ODB=$(ECO2_WORK)/met2.odb ECO_SPEF_DIR=$(ECO2_WORK)/met2 ECO_SDC=constraints/func.sdc ECO_OUTPUT=$(ECO2_WORK)/skew.odb \
 	  $(call eco2_run,flow/eco_skew.tcl,6_0_eco2_skew,$(ECO_THREADS))
 	$(call eco_extract,$(ECO2_WORK)/skew.odb,$(ECO2_WORK)/skew)
 else
-	ln -s layers.odb $(ECO2_WORK)/skew.odb
-	ln -s layers $(ECO2_WORK)/skew
+	ln -s met2.odb $(ECO2_WORK)/skew.odb
+	ln -s met2 $(ECO2_WORK)/skew
 endif
-	ECO2_SKEW=$(ECO2_SKEW) ECO2_MOVED=$(ECO2_WORK)/layers.odb.moved ECO_ODB=$(ECO2_WORK)/skew.odb ECO_SPEF_DIR=$(ECO2_WORK)/skew ECO_SDC=constraints/func.sdc \
+	ECO2_SKEW=$(ECO2_SKEW) ECO2_MOVED=$(ECO2_WORK)/met2.odb.moved ECO_ODB=$(ECO2_WORK)/skew.odb ECO_SPEF_DIR=$(ECO2_WORK)/skew ECO_SDC=constraints/func.sdc \
 	  ECO_OUTPUT=$(ECO2_WORK)/func.odb $(call eco2_run,flow/eco2_func.tcl,6_0_eco2_func,$(ECO_THREADS))
 	$(call eco_extract,$(ECO2_WORK)/func.odb,$(ECO2_WORK)/func)
 	ECO_ODB=$(ECO2_WORK)/func.odb ECO_SPEF_DIR=$(ECO2_WORK)/func ECO_SDC=constraints/shift.sdc ECO_OUTPUT=$(ECO2_WORK)/shift.odb \

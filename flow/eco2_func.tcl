@@ -176,7 +176,9 @@ foreach object $pairs {
 }
 
 # hold
-eco::repair_hold 0.05
+# The margin keeps hold at or above release 1.3's worst (+0.076 ns at ff): with 0.05 ns, the balance
+# stages left u_corr_bank/group[2].lane[15] at +0.069 ns in eco-27, and repair added nothing.
+eco::repair_hold 0.08
 
 eco::legalize_and_reroute $before
 eco::summary repaired
