@@ -619,3 +619,30 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,322 cells, 46.9%
      - eco_release_1_4.rst
+   * - eco-29
+     - release 1.4's ECO with temporary met2 obstructions along the one branch still on met2, made inside the layers session after its routes; the router, which reads obstructions only when it first reads the design, routed the branch as before (415 um on met2); stopped after the layers session
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
+   * - eco-30
+     - the met2 session on its own (flow/eco2_met2.tcl) on eco-29's layers database, obstructions 0.45 um from every met2 shape: the branch took a free track left between a strap's via pads and a signal wire, 331 um on met2
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
+   * - eco-31
+     - eco-30 with the obstructions 0.3 um from every met2 shape: 27 um on met2, 0 of 94 distribution nets over their pin access, 0 antennas; 2 other nets rerouted
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
