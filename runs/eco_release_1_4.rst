@@ -8,7 +8,11 @@ stage and summary lines as ``route-7`` and ``eco-20``. The ECO is ``make eco2`` 
 variant of its own, and its sign-off configuration, signoff/columbine_dcr_eco.toml, adds a frozen
 comparison against release 1.3's database to the same limits, modes and exceptions. It addresses
 three rules of the plan that fail on release 1.3: the core_clk distribution's layers, the SRAM
-address and mask transitions at ss and the SRAM clock pins at tt. The released layout is ``eco-27``.
+address and mask transitions at ss and the SRAM clock pins at tt. The released layout is ``eco-33``,
+built by ``make signoff`` in a clean checkout with an empty build folder (``clean-5``, runs/clean.rst),
+where the flow (``route-9``) and the closure ECO (``eco-32``) came out byte for byte equal to
+``route-8`` and ``eco-21``. ``eco-27`` was the first layout of release 1.4; it differs from ``eco-33``
+by the met2 session and the hold margin (below).
 
 Sessions
 --------
@@ -16,9 +20,12 @@ Sessions
 Each session reads the wires of the one before as extracted with the kit's via resistances.
 
 #. ``eco2_layers``: the lowered distribution runs go back to met3 and met4 (below).
+#. ``eco2_met2``: met2 closed by temporary obstructions along any distribution net that the detailed
+   router still keeps on met2, and that net routed again (below). It times nothing, so it reads the
+   input's extraction like the layers session.
 #. ``eco2_func``: branch balance at the roots of the rerouted branches, axi_clk's root against
    core_clk's mean, SRAM clock leaves, inverter pairs at the SRAM address and mask pins, hold repair
-   in func mode, then legalization with every start cell locked and a route of the changed nets.
+   in func mode with a margin of 0.08 ns, then legalization with every start cell locked and a route of the changed nets.
 #. ``eco_shift`` and ``eco_route``, the closure ECO's own scripts: hold in shift mode, setup and hold
    in func mode, the route, antenna repair and fill.
 #. The flow's final report and GDS, extraction, and the closure ECO's report in both modes.
@@ -49,50 +56,107 @@ changes nothing, and the router's own model is what lowers the net.
    * - Net
      - Release 1.3
      - ``eco-27``
+     - ``eco-33`` (released)
    * - core_clk_branch_0_12_clk
      - 0 / 2 / 578 / 380 / 233
+     - 0 / 0 / 10 / 435 / 802
      - 0 / 0 / 10 / 435 / 802
    * - core_clk_branch_3_5_clk
      - 0 / 750 / 90 / 466 / 1464
      - 0 / 1 / 13 / 1221 / 1545
+     - 0 / 1 / 13 / 1221 / 1545
    * - core_clk_branch_3_3_clk
      - 0 / 1 / 1000 / 883 / 426
+     - 0 / 9 / 64 / 892 / 1308
      - 0 / 9 / 64 / 892 / 1308
    * - core_clk_branch_3_2_clk
      - 0 / 1 / 494 / 1053 / 645
      - 0 / 0 / 7 / 1070 / 1138
+     - 0 / 0 / 7 / 1070 / 1138
    * - core_clk_branch_2_4_clk
      - 0 / 0 / 428 / 712 / 528
+     - 0 / 6 / 79 / 720 / 888
      - 0 / 6 / 79 / 720 / 888
    * - core_clk_branch_0_9_clk
      - 0 / 0 / 545 / 315 / 546
      - 0 / 0 / 29 / 316 / 1062
+     - 0 / 0 / 29 / 316 / 1062
    * - core_clk_branch_0_3_clk
      - 0 / 0 / 546 / 800 / 699
      - 0 / 6 / 415 / 816 / 847
+     - 0 / 6 / 27 / 810 / 1229
    * - core_clk_branch_0_0_clk
      - 0 / 0 / 579 / 1258 / 228
      - 0 / 0 / 12 / 1258 / 796
+     - 0 / 0 / 12 / 1258 / 796
 
-The detailed router routed 9 other nets again, and no signal net was released, so no signal path
-lost slack to the reroute. The layer check on ``eco-27`` reads::
+The detailed router routed 9 other nets again in the layers session, and no signal net was
+released, so no signal path lost slack to the reroute. After the layers session, seven of the eight
+branches keep to met3 and met4, as in ``eco-27``, whose layer check read::
 
     clock layers: FAIL 1 of 97 distribution nets over their pin access on li1/met1/met2: core_clk_branch_0_3_clk 421 um
 
-The 97 nets include the three balance stages, which the check follows as distribution. Seven of
-the eight branches now keep to met3 and met4. core_clk_branch_0_3_clk still runs 415 um up the
-channel on met2 from its branch buffer at the channel's south end, where the branch buffers stand
-together. Its guides are on met4 there, and the detailed router leaves them for met2 where their
-met4 tracks are taken. The same happened to core_clk_branch_0_0_clk and core_clk_branch_0_12_clk
-before the guides were widened, and the wider guides and antenna repair moved it between the two
-(below). The rule stays open in signoff/pending.
+The 97 nets include the three balance stages, which the check follows as distribution.
+core_clk_branch_0_3_clk still ran 415 um up the channel on met2 from its branch buffer at the
+channel's south end, where the branch buffers stand together. The same had happened to
+core_clk_branch_0_0_clk and core_clk_branch_0_12_clk before the guides were widened, and the wider
+guides and antenna repair moved it between the two (below).
+
+The met2 session
+~~~~~~~~~~~~~~~~
+
+The wires of ``eco-27`` show what the router did with that branch. Its met2 run is cut into pieces
+of about 48 um, each a step up to met4 on the same x (1483.50 um) and back, at y = 82.6, 130.9, 179.2 um
+and so on: the boundaries of the detailed router's work regions, seven gcells of 6.9 um. The branch
+crosses each boundary on met4 and runs on met2 inside each region, though no shape of any net lies on
+met4 along that track between the steps. The met4 tracks of the channel at y = 100 to 400 um carry 28
+core_clk branches and four straps, between x = 1452 and 1501 um, with free tracks at 1453, 1461 to
+1463, 1483.5, 1490.9 and 1491.8 um and more east of 1501 um.
+
+Three ways were tried on ``eco-27``'s layers database in sessions of their own, routing the branch
+alone:
+
+- guides widened four gcells either side on met3 and met4: the same wires as before;
+- met2 closed only from 1478.0 to 1484.3 um: met2 again, six tracks west (388 um);
+- met2 closed on the free tracks across the channel in one piece from y = 56 to 450 um, 0.45 um from
+  every other met2 wire (vias not counted): met4 at 1490.86 um, 27 um on met2, no router violation and
+  no antenna violation.
+
+The last is the met2 session (flow/eco2_met2.tcl): for each distribution net still over its pin
+access it closes every free met2 track within four gcells either side of each met2 run by a
+temporary routing obstruction, routes the net again and removes the obstructions. The other nets
+keep their wires, and the obstructions stand 0.3 um from every met2 shape there, so they touch none.
+
+.. list-table:: Trials of the met2 session
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - core_clk_branch_0_3_clk on li1 to met2
+   * - ``eco-29``
+     - obstructions made in the layers session, after its routes
+     - 421 um, unchanged: the router reads obstructions only when it first reads the design in a
+       session (no DRT-0150 line at the later routes), so the met2 session is a session of its own
+   * - ``eco-30``
+     - its own session on ``eco-29``'s layers database, obstructions 0.45 um from every met2 shape
+     - 337 um (331 on met2): the branch took met2 at 1486.49 um, a track left free between a
+       strap's via pads (to 1486.11 um) and a signal wire at 1486.95 um
+   * - ``eco-31``
+     - 0.3 um, which leaves no gap wide enough for a wire (met2's spacing beside a shape 3 um wide or
+       more is 0.28 um)
+     - 33 um (27 on met2); 0 of 94 nets over; 2 other nets rerouted; 0 router violations and 0
+       antenna violations
+   * - ``eco-33``
+     - the whole ECO with the met2 session, in ``clean-5``
+     - the same as ``eco-31``: 101 obstructions along the branch's 10 met2 runs
 
 runs/channel_release_1_3.png and runs/channel_release_1_4.png show the clock nets in the channel and
-north of it on met2 (green) and met4 (red), from ``eco-21`` and ``eco-27`` (make
-flow-images-channel). The long met2 runs up the channel are gone in release 1.4.
+north of it on met2 (green) and met4 (red), from ``eco-21`` and ``eco-33`` (make
+flow-images-channel in ``clean-5``'s checkout). The long met2 runs up the channel are gone in release
+1.4.
 
-Trials
-~~~~~~
+Trials of the layers session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
