@@ -276,7 +276,8 @@ built.
        rerouted branches at their roots and fails if its estimate moves the latest arrival, on
        pin loads ahead of routing; with 0.2 ns a stage ``eco-24`` moved it from 3.721 to 3.798 ns
        once routed, and with 0.25 ns ``eco-27`` read 3.711 ns and 0.528 ns at ss on the hand-off
-       SPEF (runs/eco_release_1_4.rst). A check of the latest arrival on the routed extraction was
+       SPEF, and ``eco-33``, the released layout with the last branch on met4 too, 3.700 ns and
+       0.515 ns (runs/eco_release_1_4.rst). A check of the latest arrival on the routed extraction was
        not built.
    * - V2
      - From any pin in the freed stretch the front-end pocket is farther than from the channel at

@@ -22,11 +22,11 @@ from ``signoff-1``, the complete sign-off on ``route-2``.
 Release 1.4
 -----------
 
-Release 1.4 (``eco-27``, runs/eco_release_1_4.rst) is an ECO on release 1.3's layout that keeps its
-ports, pins, pin order, outline, logic and placement, which the sign-off run ``signoff-9`` compared
+Release 1.4 (``eco-33``, runs/eco_release_1_4.rst) is an ECO on release 1.3's layout that keeps its
+ports, pins, pin order, outline, logic and placement, which the sign-off run ``signoff-10`` compared
 with release 1.3's database. The pin-side figures below therefore hold for release 1.4, and the
 committed LEF is unchanged. Its clock arrivals differ, and the chip should balance its registers to
-these. They are read by the clock tree script on the hand-off SPEF of ``eco-27`` at each corner, as
+these. They are read by the clock tree script on the hand-off SPEF of ``eco-33`` at each corner, as
 the table of release 1.3 below was read.
 
 .. list-table::
@@ -39,13 +39,13 @@ the table of release 1.3 below was read.
      - Mean
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.183 ns
-     - 3.711 ns
-     - 3.470 ns
+     - 3.185 ns
+     - 3.700 ns
+     - 3.471 ns
    * - ``core_clk``
      - ff_n40C_1v95
      - 1.185 ns
-     - 1.376 ns
+     - 1.377 ns
      - 1.282 ns
    * - ``axi_clk``
      - ss_100C_1v60

@@ -377,3 +377,47 @@ beside the clone. It started at 14:12 and ended at 17:30, CI sharing the machine
 The build's hashes of the earlier runs were not kept on the new machine, so the files were not
 compared byte for byte; the comparison is by the rebuilt check and the printed figures. No release
 run was made: release 1.3 stays the hand-off.
+
+Fifth clean checkout (clean-5)
+------------------------------
+
+``make signoff`` was run from a clean clone with an empty build folder (a new folder under
+/var/cache, linked as build/), with ``../shared`` beside the clone so that the lock check applies,
+and with no variables set, so the ECO ran in its default variant ``eco2``. Trials of the ECO shared
+the machine until 01:11.
+
+- 23:46 to 00:41, at 8e107ad: synthesis and the flow to GDS (``route-9``, 55 min). Its final
+  database, its netlist and the synthesis netlist equal ``route-8``'s byte for byte (sha256).
+- 00:41 to 01:11: the closure ECO (``eco-32``, 30 min). Its final database, netlist and summary
+  equal ``eco-21``'s.
+- 01:11: the run was stopped at the start of release 1.4's ECO, since the ECO's scripts had changed
+  (d50399b: the met2 session and the hold margin, runs/eco_release_1_4.rst). The checkout was
+  brought to d50399b and ``make eco2`` ran the ECO (``eco-33``) from 01:12 to 01:40; every earlier
+  stage was up to date by its input digest.
+- ``make views`` on ``eco-33`` (2.5 min) gave the Liberty models, which were committed (affd991).
+- 01:50 to 02:21, at affd991: ``make signoff`` again in the same checkout. The flow, both ECOs and
+  the views were up to date by their digests, so it rebuilt the views, ran the sign-off on the ECO's
+  configuration (``signoff-10``, 25 min with drc the longest at 1,420 s) and the project's scripts.
+
+::
+
+    SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 255 s
+    frozen failed on a moved cell as it must
+    SCAN PASS
+    XCHECK PASS
+    check: 0 failed
+    clock layers: PASS
+    sram pins: PASS
+    lane skew: PASS, every lane within +-1.0 ns and within 0.3 ns of the others          (ss and ff)
+    clock tree: FAIL core_clk insertion 3.700 ns, more than 3.5 ns                      (ss)
+    clock tree: PASS, core_clk within 3.5 ns with 0.6 ns of skew, fe_clk within 3.0 ns   (ff)
+    liberty check: PASS, 61 figures within 5 ps                                          (ss and ff)
+    utilization: PASS 45.97% is within 1.0 points of 46.0%
+
+``make signoff`` exited with status 2, for the clock tree script at ss alone, which stays in
+signoff/pending. The stop and the two restarts in one checkout are how this run differs from a
+single uninterrupted ``make signoff``; every stage's result was built in this checkout from its
+committed inputs.

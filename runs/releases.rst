@@ -33,14 +33,23 @@ that records it, because ``git tag`` lists no tags in this repository.
      - ``eco-12``, the ECO on ``route-5`` (``clean-2``), equal to ``eco-10``
      - ``release-4``
      - SIGNOFF PASS, 31 passed
-   * - 1.4
-     - 817a0dd, tagged v1.4 where it is recorded
+   * - 1.4, first layout
+     - 817a0dd, recorded in 6613a86
      - ``eco-27``, release 1.4's ECO on ``eco-21`` (release 1.3 rebuilt)
      - ``release-5``, on signoff/columbine_dcr_eco.toml
+     - SIGNOFF PASS, 32 passed; superseded
+   * - 1.4
+     - 527499c, tagged v1.4 where it is recorded
+     - ``eco-33``, release 1.4's ECO with the met2 session on ``eco-32``, in the clean checkout ``clean-5``
+     - ``release-6``, on signoff/columbine_dcr_eco.toml
      - SIGNOFF PASS, 32 passed
 
 Release 1.4 is the hand-off. Its ECO and figures are in the `release 1.4 record
-<eco_release_1_4.rst>`_. The core_clk insertion and skew at ss stay open in every release, and
+<eco_release_1_4.rst>`_. Its first layout, ``eco-27``, left one distribution branch on met2 and hold
+at ff 7 ps below release 1.3's, and was not built from a clean checkout; ``eco-33`` meets the layer
+rule, keeps hold at release 1.3's figure and was built by ``make signoff`` in ``clean-5``
+(runs/clean.rst). The tag v1.4 moved from 6613a86, which recorded ``release-5``, to the commit that
+records ``release-6``. The core_clk insertion and skew at ss stay open in every release, and
 the attempts to close them are described after the releases.
 
 Releases 1.0 to 1.2

@@ -646,3 +646,48 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - eco_release_1_4.rst
+   * - route-9
+     - clean-5: the flow to GDS from an empty build folder in a clean checkout of 8e107ad (55 min, trials sharing the machine); final database and netlist equal route-8's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean.rst
+   * - eco-32
+     - clean-5: the closure ECO on route-9 (30 min); final database, netlist and summary equal eco-21's
+     - 0.000 (func ss, a lockup latch); registers +0.162
+     - 0
+     - +0.076 (ECO's own timing)
+     - 
+     - 
+     - 
+     - clean.rst
+   * - eco-33
+     - clean-5: release 1.4's ECO at d50399b with the met2 session and a hold margin of 0.08 ns; 0 of 97 distribution nets over their pin access; core_clk 3.700 / 0.515 ns at ss; the layout of release 1.4
+     - 0.000; registers +0.211
+     - 0
+     - +0.060 (shift ff, ECO's own timing)
+     - 
+     - 0
+     - 
+     - eco_release_1_4.rst
+   * - signoff-10
+     - clean-5: the sign-off run of make signoff at affd991 on eco-33 with the ECO's configuration: SIGNOFF PASS, 32 passed, lock and frozen among them; every project script passes but the clock tree at ss (3.700 / 0.515 ns)
+     - 0.000 (a lockup latch)
+     - 0
+     - +0.062 (shift ff)
+     - 
+     - 0
+     - 63,324 cells, 46.9%
+     - eco_release_1_4.rst
+   * - release-6
+     - signoff run --release on eco-33 at 527499c in clean-5's checkout, with the ECO's configuration and the committed views: SIGNOFF PASS, 32 passed
+     - 0.000 (a lockup latch)
+     - 0
+     - +0.062 (shift ff)
+     - 
+     - 0
+     - 63,324 cells, 46.9%
+     - eco_release_1_4.rst

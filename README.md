@@ -12,102 +12,106 @@ and has four clocks (core_clk, axi_clk, fe_clk, scan_clk) and two modes (func, s
 
 <img src="runs/route_release_1_4.png" width="560" alt="Routed layout of columbine_dcr, release 1.4">
 
-The picture is the routed layout of release 1.4, run `eco-27` (make flow-images-final). It shows the
+The picture is the routed layout of release 1.4, run `eco-33` (make flow-images-final in the checkout of `clean-5`). It shows the
 seven SRAMs, the keep-out at the northwest corner and the signal and clock wires on met1 to met4.
 
 ## Targets and results
 
 Each figure names the run that made it, and the [runs table](runs/runs.rst) lists the runs. Release
-1.4's figures come from `make signoff` in one build folder that was empty at the start of the flow
-(`route-8`): the closure ECO `eco-21`, release 1.4's ECO `eco-27`, the views, the sign-off run
-`signoff-9` on the ECO's configuration (signoff/columbine_dcr_eco.toml) and the project's scripts, all
-from the scripts at 817a0dd. Timing that touches an SRAM rests on the kit's typical-only SRAM views
+1.4's figures come from `make signoff` in a clean checkout with an empty build folder (`clean-5`,
+[clean checkouts](runs/clean.rst)): the flow `route-9`, the closure ECO `eco-32`, release 1.4's ECO
+`eco-33`, the views, the sign-off run `signoff-10` on the ECO's configuration
+(signoff/columbine_dcr_eco.toml) and the project's scripts. The run was stopped once at the start of
+release 1.4's ECO, when its scripts changed (d50399b), and finished at affd991. Timing that touches an SRAM rests on the kit's typical-only SRAM views
 with a 10% derate, so those paths are estimates, as are power and IR drop, which count each SRAM at
 2.5 mA. Clock and lane figures are late arrivals with the SDC's 5% derate, read by the project's
 scripts on the hand-off SPEF of each corner (kit via resistances).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,322 (55,494 synthesized) | signoff-9 |
-| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECOs, on the 2977 x 1932 um die | signoff-9 |
-| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers and SRAMs +0.214 / +1.357 / +1.744 ns | signoff-9; registers from eco-27's ECO report |
-| hold, func, ss / tt / ff | 0 | +0.408 / +0.163 / +0.069 ns | signoff-9 |
-| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers +6.319 / +7.942 / +8.546 ns | signoff-9; registers from eco-27's ECO report |
-| hold, shift, ss / tt / ff | 0 | +0.316 / +0.128 / +0.068 ns | signoff-9 |
-| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-9 |
-| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0440 ns, 0 of 90 over | eco-27 (make sram-pins) |
-| clock-pin slew | 150 ps at tt | 131.3 ps at registers; SRAM clock pins up to 140.1 ps | signoff-9, eco-27 (make sram-pins) |
-| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.276 ns at most | signoff-9 |
-| spread between FE lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns, every lane within 1.0 ns | eco-27 (make lane-skew) |
-| core_clk insertion, ss / ff | 3.5 ns | 3.711 (missed) / 1.376 ns | eco-27 (make clock-tree) |
-| core_clk skew, ss / ff | 0.6 ns | 0.528 / 0.191 ns; STA's worst register pair 1.217 / 0.676 ns, for information | eco-27 (make clock-tree) |
-| core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 1 of 97 nets over, 421 um (missed) | eco-27 (make clock-layers) |
-| fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-27 (make clock-tree) |
-| axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.010 / -0.006 ns | eco-27 (make clock-tree) |
-| static IR drop | 3% | 0.081% (1.459 mV), fed over every met5 pin shape, at 119.6 mW | signoff-9 |
-| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-9 |
-| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-9 |
-| router violations, antennas | 0 | 0, 0 | eco-27, signoff-9 |
-| frozen against release 1.3 | ports, pins, pin order, outline, logic and placement kept | 7 of 7 items; 185 cells added, 0 removed, 0 resized, 1 tie cell moved (excepted), 307 nets rerouted | signoff-9 |
+| placed cells (taps aside) | about 37,000 (the requirements' estimate); 63,573 in the corrected plan | 63,324 (55,494 synthesized) | signoff-10 |
+| starting utilization | 46% | 45.97% at the floorplan; 46.9% after the ECOs, on the 2977 x 1932 um die | signoff-10 |
+| setup, func, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers and SRAMs +0.211 / +1.365 / +1.738 ns | signoff-10; registers from eco-33's ECO report |
+| hold, func, ss / tt / ff | 0 | +0.408 / +0.164 / +0.077 ns | signoff-10 |
+| setup, shift, ss / tt / ff | 0 | 0.000 / 0.000 / 0.000 ns at a lockup latch; registers +6.115 / +7.788 / +8.442 ns | signoff-10; registers from eco-33's ECO report |
+| hold, shift, ss / tt / ff | 0 | +0.404 / +0.145 / +0.062 ns | signoff-10 |
+| slew and capacitance | Liberty's and the SDC's | no pin over at any corner in either mode; the listed SRAM pins held to the SDC's 1.5 ns | signoff-10 |
+| SRAM address and mask transition, ss | 0.06 ns (the plan's, run-time view) | up to 0.0440 ns, 0 of 90 over | eco-33 (make sram-pins) |
+| clock-pin slew | 150 ps at tt | 131.3 ps at registers; SRAM clock pins up to 140.1 ps | signoff-10, eco-33 (make sram-pins) |
+| port registers from the clock's mean, ss | 0.5 ns (core_clk), 0.77 ns (axi_clk) | 0.272 ns at most | signoff-10 |
+| spread between FE lanes, ss / ff | 0.3 ns | 0.010 / 0.003 ns, every lane within 1.0 ns | eco-33 (make lane-skew) |
+| core_clk insertion, ss / ff | 3.5 ns | 3.700 (missed) / 1.377 ns | eco-33 (make clock-tree) |
+| core_clk skew, ss / ff | 0.6 ns | 0.515 / 0.192 ns; STA's worst register pair 1.216 / 0.676 ns, for information | eco-33 (make clock-tree) |
+| core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 0 of 97 nets over | eco-33 (make clock-layers) |
+| fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-33 (make clock-tree) |
+| axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.011 / -0.006 ns | eco-33 (make clock-tree) |
+| static IR drop | 3% | 0.081% (1.461 mV), fed over every met5 pin shape, at 119.6 mW | signoff-10 |
+| DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-10 |
+| LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-10 |
+| router violations, antennas | 0 | 0, 0 | eco-33, signoff-10 |
+| frozen against release 1.3 | ports, pins, pin order, outline, logic and placement kept | 7 of 7 items; 187 cells added, 0 removed, 0 resized, 1 tie cell moved (excepted), 315 nets rerouted | signoff-10 |
 | pass length | at most 4,180 cycles | 4,112 cycles | bench `test=workload` |
-| bench on the RTL and on both netlists | every run passes | 16 of 16 items; gatesim 20 of 20 | signoff-9 |
-| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-9 |
-| mutants | 85% of 30 and 70% of 20 | 100% and 95% (30 of 30 and 19 of 20) | signoff-9 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-9 |
-| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.4 ps at most at ss and 0.3 ps at ff | eco-27 (make liberty-check) |
+| bench on the RTL and on both netlists | every run passes | 16 of 16 items; gatesim 20 of 20 | signoff-10 |
+| final netlist against the RTL | proved or matched | 6 of 6 items | signoff-10 |
+| mutants | 85% of 30 and 70% of 20 | 100% and 95% (30 of 30 and 19 of 20) | signoff-10 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | signoff-10 |
+| Liberty against the block, ss / ff | within a few ps (the check's 5 ps) | PASS at both corners, 61 figures each, 0.5 ps at most at ss and 0.3 ps at ff | eco-33 (make liberty-check) |
 
 A setup figure of 0.000 ns is at the D pin of a lockup latch, where the latch borrows time. The
 register figures beside it are the worst setup checks on registers and SRAMs, taken from the ECO's
-final report on its extraction of `eco-27`.
+final report on its extraction of `eco-33`.
 
 ## Status
 
-Release 1.4 is the hand-off. Its layout is `eco-27`, a scripted ECO (`make eco2`) on release
-1.3's final database, which make rebuilds from the frozen design. It moves seven of the eight core_clk
-branches that the router had lowered onto met2 back to met3 and met4, balances them again at their
-roots, gives two SRAM clock pins leaves of their own and puts an inverter pair beside each of the 90
-SRAM address and mask pins. The sign-off run `signoff-9` on the ECO's configuration ended in
-`SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`, the frozen comparison with
-release 1.3 among the passes, and `make frozen-fails` showed that comparison failing on a moved
-register. Its release run `release-5` at 817a0dd, with the committed views, ended in
-`SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`. The [release 1.4 record](runs/eco_release_1_4.rst) gives the trials, the before and after
-figures and what was not done. Release 1.3 (`eco-12`, release run `release-4` at 7991857) stays
-recorded in [Releases](runs/releases.rst). The commit that records release 1.4 carries the tag
-v1.4; the earlier releases have no tags in this checkout and are identified by their commits.
+Release 1.4 is the hand-off. Its layout is `eco-33`, a scripted ECO (`make eco2`) on release 1.3's
+final database, which make rebuilds from the frozen design. It moves the eight core_clk branches
+that the router had lowered onto met2 back to met3 and met4 (the last of them with met2 closed
+beside it by temporary obstructions in a session of its own), balances them again at their roots,
+gives two SRAM clock pins leaves of their own, puts an inverter pair beside each of the 90 SRAM
+address and mask pins and repairs hold to 0.08 ns. It was built by `make signoff` in a clean checkout
+with an empty build folder (`clean-5`), where the flow and the closure ECO came out byte for byte
+equal to the earlier rebuild of release 1.3. The sign-off run `signoff-10` on the ECO's configuration
+ended in `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`, the lock and the
+frozen comparison with release 1.3 among the passes, and `make frozen-fails` showed that comparison
+failing on a moved register. Its release run `release-6` at 527499c, with the committed views, ended
+in `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`. The [release 1.4 record](runs/eco_release_1_4.rst) gives the trials, the before
+and after figures and what was not done. The first layout of release 1.4, `eco-27` (release run
+`release-5` at 817a0dd), and release 1.3 (`eco-12`, `release-4` at 7991857) stay recorded in
+[Releases](runs/releases.rst). The commit that records release 1.4 carries the tag v1.4; the earlier
+releases have no tags in this checkout and are identified by their commits.
 
 The machine's `signoff` command is the project's sign-off. It passes on release 1.4 in both modes at
 ss, tt and ff, together with DRC, LVS, equivalence, gate-level simulation, coverage and the mutant
 bars. The targets that the command does not measure are checked by the project's scripts, and a miss
 among them stands in signoff/pending under a key without a colon, which the command leaves to the
 project. No row starts with `tool:`, which would mark a fault of the command and name the check of
-the project that stands in for it. On `eco-27` the scan shift simulation, the four-state reset check,
-the floorplan check (0 of 120 port registers beyond 50 um), the SRAM pin script, the utilization
-script, the lane skew script at ss and ff, the Liberty check and the clock tree script at ff pass.
+the project that stands in for it. On `eco-33` the scan shift simulation, the four-state reset check,
+the floorplan check (0 of 120 port registers beyond 50 um), the distribution layer check, the SRAM
+pin script, the utilization script, the lane skew script at ss and ff, the Liberty check and the
+clock tree script at ff pass.
 
-The design is not signed off against every target of the specification. Two of the project's
-scripts fail on release 1.4, each with a row in signoff/pending, so `make signoff` exits with an
-error:
+The design is not signed off against every target of the specification. The clock tree script fails
+at ss on release 1.4, with a row in signoff/pending, so `make signoff` exits with an error:
 
 | Open item | Release 1.4 | Release 1.3 | Limit | Run |
 |---|---|---|---|---|
-| core_clk insertion at ss (`clock_tree_core_clk`) | 3.711 ns, skew 0.528 ns | 3.987 ns, skew 0.802 ns | 3.5 / 0.6 ns | eco-27 |
-| core_clk distribution layers (`clock_layers_core_clk`) | 1 of 97 nets, 421 um on li1 to met2 | 8 of 94 nets, up to 1,001 um | 15 um a pin | eco-27 |
-| mutant 97 (`DECODED_BITS` bit 17) | survives | survives | within the bar (95% of 20) | signoff-9 |
+| core_clk insertion at ss (`clock_tree_core_clk`) | 3.700 ns, skew 0.515 ns | 3.987 ns, skew 0.802 ns | 3.5 / 0.6 ns | eco-33 |
+| mutant 97 (`DECODED_BITS` bit 17) | survives | survives | within the bar (95% of 20) | signoff-10 |
 
 Six attempts at the core_clk tree are recorded, five in the [core_clk trunk](runs/clock_trunk.rst)
 record and the sixth in the release 1.4 record. The cause given with the pending row is that at ss
 each clkbuf_16 stage costs 0.4 to 0.7 ns with this tree's loads and the latest registers sit seven or
-eight stages from the port. The fourth attempt's rework on top of release 1.4's reroute (`eco-28`)
+eight stages from the port. The fourth attempt's rework on top of the ECO's first layout (`eco-28`)
 read 3.576 ns, but it broke setup at ss by 0.467 ns and left axi_clk's mean 0.111 ns early, so it was
-not kept. The remaining met2 branch runs up the channel between u_pmap1 and u_msgq from the branch
-buffers at its south end, where met4 is taken. Mutant 97 needs 23 million core cycles to reach the
-counter's bit 17, over twice the bench's 40 s, and the `bits` run of `make bench-long` kills it. The
-bench runs take 18.0 s of processor time in the sign-off check, against 29.7 s before the `select`
-run's reset sweep was thinned ([surviving mutants](runs/mutants.rst)).
+not kept. Mutant 97 needs 23 million core cycles to reach the counter's bit 17, over twice the
+bench's 40 s, and the `bits` run of `make bench-long` kills it. The bench runs take 18.0 s of
+processor time in the sign-off check, against 29.7 s before the `select` run's reset sweep was
+thinned ([surviving mutants](runs/mutants.rst)).
 
-Release 1.4 was not rebuilt from a clean checkout: the ECO's scripts changed between its trials, and
-`make signoff` was run with `ECO2_VARIANT=eco2b`, the variant that `eco-27` was built in, rather
-than the default variant from an empty build folder.
+Against release 1.3, three sign-off figures are worse by 8 ps at most: func hold at ss (+0.408
+against +0.409 ns), the core_clk port registers' spread at ss (0.272 against 0.264 ns) and the
+registers' clock-pin slew (131.3 against 131.2 ps). Shift register setup at ss, from the ECO's
+report, is 0.210 ns lower (+6.115 against +6.325 ns). Every other figure is equal or better.
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
@@ -133,9 +137,10 @@ four-state reset check (`make xcheck`), the floorplan check (`make check-floorpl
 layer check (`make clock-layers`), the SRAM pin script (`make sram-pins`), the lane skew and clock tree scripts at ss and ff on the hand-off
 SPEF of each corner (`make lane-skew`, `make clock-tree`), the Liberty check (`make liberty-check`) and
 the utilization script (`make utilization`). The sign-off run's rebuilt check compares the views with
-those committed under views/. In this release's build the flow took 48 min (4 threads a stage, 12 for
-global and detailed routing), the closure ECO 26 minutes, release 1.4's ECO about 30 minutes and the
-sign-off run 25 minutes.
+those committed under views/. In `clean-5` the flow took 55 min (4 threads a stage, 12 for
+global and detailed routing), the closure ECO 30 minutes, release 1.4's ECO 28 minutes, the views
+3 minutes and the sign-off run with the scripts 31 minutes, with trials sharing the machine for the
+first 85 minutes.
 
 Some variables change what `make signoff` builds. `ECO2_VARIANT` names another variant for release
 1.4's ECO and for sign-off, and `ECO_VARIANT` and `ECO_INPUT` do the same for the closure ECO.
@@ -151,6 +156,6 @@ database runs beside the flow checks (`make ci-flow`, `make ci-flow-fails`) and 
 (`make check-floorplan`, `make check-floorplan-fails`). Each step keeps a log of its own. CI took 749 s on
 this machine with other runs beside it, and 385 s on a clean clone of 817a0dd beside the sign-off run.
 
-The committed views are the LEF and the Liberty models at ss_100C_1v60 and ff_n40C_1v95 of `eco-27`. The [integration notes](doc/integration.rst) give the clock arrivals,
+The committed views are the LEF and the Liberty models at ss_100C_1v60 and ff_n40C_1v95 of `eco-33`. The [integration notes](doc/integration.rst) give the clock arrivals,
 port budgets, resets, scan chains, supplies and keep-out, and runs/lane_skew_ss.rpt and
 runs/lane_skew_ff.rpt give the lane skew of `clean-2`.
