@@ -445,3 +445,6 @@ What was not done
 - The cause of the lower shift register setup at u_fe_capture/fall_q[0] was not traced.
 - The met2 session's obstructions are judged by the router's own check and by sign-off's DRC on the
   final layout; no separate check of the obstructions themselves was written.
+- flow/eco2_met2.tcl repeats the layers session's antenna loop (17 lines, found by the duplicates
+  tool). Moving it into flow/eco2_lift.tcl changes the ECO's input digest and so the build of
+  ``eco-33``; it was left for a later change, together with a rebuild.
