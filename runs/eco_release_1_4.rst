@@ -369,7 +369,13 @@ because repair ran with a margin of 0.05 ns and added nothing. ``eco-33`` repair
 endpoint read +0.077 ns at the start of the func session, and repair added 2 hold buffers. Func hold
 at ff is now +0.077 ns by the ECO's timing and by the sign-off's, equal to release 1.3's sign-off
 figure. Shift setup on registers at ss is 0.210 ns lower than release 1.3's, at
-u_fe_capture/fall_q[0], with over 6 ns to spare; its cause was not traced.
+u_fe_capture/fall_q[0], with over 6 ns to spare. Its path, read with OpenSTA at ss on the final
+netlists and extractions of ``eco-32`` and ``eco-33`` (constraints/shift.sdc), starts at FE_D[0],
+whose input delay the SDC places at scan_clk's mean arrival (``at_mean_arrival``). The register that
+stands for that mean moved from u_trk3/code_byte[1][4] at 3.895 ns to u_loop_filter/pending[2] at
+4.011 ns, since the balance stages and the rerouted branches moved the mean, and the capture clock
+through the fe_clk mux arrives 0.102 ns earlier, at the scan_clk port buffer and the buffers behind
+it (6.376 ns of slack in ``eco-32`` and 6.157 ns in ``eco-33`` in that reading).
 
 Sign-off
 --------
@@ -422,10 +428,13 @@ The sign-off figures of ``signoff-10`` beside release 1.3's (``signoff-4``):
 ``signoff-10`` also reads IR drop 0.081% (1.461 mV), 63,324 placed cells and, for the frozen
 comparison, 187 cells added, none removed or resized, 1 moved and 315 nets rerouted.
 
-Three figures are worse than release 1.3's, by 8 ps at most: func hold at ss by 1 ps, the core_clk port registers' spread by 8 ps
-(0.272 against 0.264 ns, within 0.5 ns) and the registers' clock-pin slew by 0.1 ps. Shift register
-setup at ss, from the ECO's report, is 0.210 ns lower (above). Every other figure in the tables of
-this record is equal or better.
+Three figures are worse than release 1.3's, by 8 ps at most. The core_clk port registers' spread at
+ss is 0.272 against 0.264 ns (within 0.5 ns): it is read at u_frame_sync/report_bits[167], the tree's
+earliest sink (3.032 ns against a mean of 3.304 ns in ``signoff-10``), whose branch the ECO did not
+touch, while the rerouted branches and their balance stages moved the mean. Func hold at ss is 1 ps
+lower (+0.408 against +0.409 ns) and the registers' clock-pin slew 0.1 ps higher (131.3 against
+131.2 ps); these two were not traced. Shift register setup at ss, from the ECO's report, is 0.210 ns
+lower (above, with its cause). Every other figure in the tables of this record is equal or better.
 
 The scan shift simulation, the four-state check, the floorplan check, the distribution layer check,
 the SRAM pin script, the lane skew script at ss and ff, the clock tree script at ff, the Liberty check
@@ -442,7 +451,7 @@ What was not done
 - The ECO's check that the branch balance does not move the latest arrival times the new nets on
   their pin loads, ahead of routing. The clock tree script on the final database is the judge.
 - The fourth attempt's rework (``eco-28``) was not run again on top of the met2 session.
-- The cause of the lower shift register setup at u_fe_capture/fall_q[0] was not traced.
+- The 1 ps lower func hold at ss and the 0.1 ps higher clock-pin slew were not traced.
 - The met2 session's obstructions are judged by the router's own check and by sign-off's DRC on the
   final layout; no separate check of the obstructions themselves was written.
 - flow/eco2_met2.tcl repeats the layers session's antenna loop (17 lines, found by the duplicates

@@ -111,7 +111,9 @@ thinned ([surviving mutants](runs/mutants.rst)).
 Against release 1.3, three sign-off figures are worse by 8 ps at most: func hold at ss (+0.408
 against +0.409 ns), the core_clk port registers' spread at ss (0.272 against 0.264 ns) and the
 registers' clock-pin slew (131.3 against 131.2 ps). Shift register setup at ss, from the ECO's
-report, is 0.210 ns lower (+6.115 against +6.325 ns). Every other figure is equal or better.
+report, is 0.210 ns lower (+6.115 against +6.325 ns), because the shift-mode port budget follows
+scan_clk's mean arrival, which the rerouted and balanced branches moved. Every other figure is equal
+or better; the record gives each cause that was read.
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
