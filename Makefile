@@ -16,6 +16,7 @@ include flow/eco2.mk
 include flow/views.mk
 include tests/unit/unit.mk
 include tests/sim.mk
+include tests/power/power.mk
 include scripts/scripts.mk
 
 # the test command: lock, bench on the RTL, its mutants and coverage

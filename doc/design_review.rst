@@ -296,3 +296,65 @@ built.
      - ``t5e`` is built on release 1.3's placement, so no macro moved; the floorplan check on
        ``t5e``'s tree database passes (7 macros at release 1.3's places, 0 failed); global routing
        of ``t5e``'s tree database ended with no overflow on any layer
+
+Fifth review: workload power
+----------------------------
+
+The plan's section on workload power, in its first form (the SRAMs fixed at 31.5 mW, a gate on
+every group of at least 16 flops that loads under one enable, registered enables, held broadcast
+buses), was worked through with the Liberty, the RTL and the bench's data before any RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The sign-off counts 46.0 mW for the SRAMs, not 31.5 mW: beside 4.5 mW each it adds clk0's
+       internal power from the macro Liberty, 13.8 pJ at each edge (9.6 pJ on the 1 KB macro) whether
+       the macro is selected or not, 2.15 mW for a 2 KB macro at 78 MHz. The logic therefore draws
+       about 73.6 mW and the cut is 27% of it. In the workload ``u_msgq`` and ``u_region`` are never
+       accessed and ``u_surv`` takes two writes.
+     - high
+     - The base is taken from the power run's own macro figure, and each SRAM's clk0 passes a clock
+       gate at the macro, opened by its chip select.
+     - the breakdown of release 1.4's power run and release 1.5's power figure
+       (runs/power_release_1_5.rst); ``make power-estimate``: 13.92 mW from the SRAM gates
+   * - P2
+     - The broadcast buses already hold between samples and the bank takes a sample in 4,092 of
+       4,095 cycles, so data gating saves nothing. Of the 3,359 flops outside the bank and channels,
+       reg_bank's 476 run on axi_clk, about half of acquisition control's load in every cycle of a
+       pass and the 512-flop metric ring turns in every cycle, leaving about 8.5 mW. The bank's dump
+       registers (64 x 34 flops, loading in about 130 of 4,095 cycles) were left out.
+     - high
+     - Data gating is dropped. The dump registers, the idle SRAM clocks and the units that stop when
+       idle, the metric ring among them, are costed from the workload's duties and the Liberty
+       before any RTL.
+     - ``make power-estimate`` (scripts/power_estimate.py on the release 1.4 duties of
+       ``make power-duty-base``): 32.28 mW against 19.6 mW
+   * - P3
+     - flow/clock_trunk.tcl gives every clock gate on the mux net a clkbuf_16 branch of its own
+       through the channel between u_pmap1 and u_msgq. At ss the mux adds about 1.75 ns per pF, so
+       each gate's 10 fF adds about 18 ps to every core_clk sink, and a 2 mm branch draws about
+       0.1 mW, more than a 16-flop group saves.
+     - high
+     - A gate that serves fewer than 300 sinks joins the tap or gate tree that serves its registers,
+       at the height of the stages it stands for. Each gated path is costed at ss before the build.
+     - ``make clock-estimate`` on the gate paths (flow/estimate/gates/): every gated path 0.15 to
+       0.37 ns earlier than its plain neighbour, 30 gates on the mux 1.15 ns later on every sink;
+       the clock tree script at the tree stage and on the hand-off SPEF
+   * - P4
+     - The peak registers in power_unit load under a comparison of the new power with the running
+       peak. Registered, that enable opens the gate one edge late, so an even phase that wins is
+       never taken, and on the bench's acquisition map the peak moves from 0x66B5 at phase 0x7FC to
+       0x15DF at 0x037.
+     - medium
+     - Every gate's enable is its registers' present load condition, formed in the current cycle.
+       An enable that must be registered, the SRAM wrappers' read-issued flag, is formed a cycle
+       ahead from the read that loads the data.
+     - bench ``test=acq`` and ``test=workload`` on the RTL and both netlists

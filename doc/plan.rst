@@ -516,6 +516,102 @@ east of it, the decoder below ``u_surv``, and the framer, queue and matcher betw
 pins on the east edge above ``u_region``. The other pins are on the south edge, with ``core_clk`` and
 ``axi_clk`` in the channel nearest the middle and ``fe_rst_n`` westernmost.
 
+Workload power
+--------------
+
+Power is judged on the bench's workload run (``test=workload``), simulated on the final netlist with
+extracted parasitics at tt, ``core_clk`` at 12.82 ns. The block must draw at most 100 mW there.
+Release 1.4 drew 119.6 mW, of which the sign-off counted 46.0 mW in the seven SRAMs: 4.5 mW each for
+the array, and the internal power of clk0 from the macro Liberty, 13.8 pJ at each edge of a 2 KB macro
+and 9.6 pJ on the 1 KB one, whether the port is selected or not. A macro clocked in every cycle
+therefore costs 2.15 mW more (1.50 mW for ``u_region``). A scan flop's clock pin takes 0.046 pJ a
+cycle at tt, 3.6 uW at 78 MHz, before its share of the tree.
+
+The cut comes from clock gates. Each is a ``clock_gate`` instance with ``scan_en`` as its test enable,
+placed at its registers. Its enable is the condition under which those registers load, formed in the
+current cycle from the current cycle's values, so a gated register takes exactly the values it took
+before. Where a gate serves several register groups, the enable is the union of their load
+conditions and each register keeps its own load condition behind the gate. Gated registers keep
+their resets. The correlator bank's four group gates and each channel's burst gate stay as they
+were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Enable
+     - Clock in
+   * - one in each SRAM wrapper
+     - the macro's clk0
+     - the wrapper's chip select
+     - ``core_clk``
+   * - one in each SRAM wrapper
+     - the 32-bit read data register
+     - a read issued at the previous edge
+     - ``core_clk``
+   * - one in each correlator
+     - the 34 dump and chain flops
+     - dump or shift
+     - the group's gated clock
+   * - two in each channel
+     - carrier and code words; epoch count and the six dumped sums
+     - start or loop filter write; start or epoch end
+     - ``core_clk``; the burst clock
+   * - one in ``u_viterbi_acs``
+     - the metric ring, step and pairing registers
+     - a state other than idle, a symbol taken, a restart or a CRC pass
+     - ``core_clk``
+   * - one in ``u_viterbi_traceback``
+     - every register of the unit
+     - a state other than idle, a step offered or a restart
+     - ``core_clk``
+   * - one in ``u_loop_filter``
+     - integrators, stages and the loop word
+     - a slot running, a stage valid or a channel start
+     - ``core_clk``
+   * - one in ``u_frame_sync``
+     - the 250-bit window, CRC, counters and pending flags
+     - a bit shifted, a restart, a push, a CRC pass or a preamble found
+     - ``core_clk``
+   * - three in ``u_power``
+     - datapath; map word and address; peak power, phase and bin
+     - busy; dump start or a map read or write; a search start or a pair larger than the peak
+     - ``core_clk``
+   * - six in ``u_acq``
+     - shadow generator; shadow line in four groups of 16; bin and pass counters
+     - their load conditions
+     - ``core_clk``
+   * - one each in ``u_snapshot``, ``u_msg_queue``, ``u_region_match``, ``u_mem_window``
+     - capture registers; queue write data, address and counts; match stages; window read data
+     - their load conditions
+     - ``core_clk``
+   * - one in ``u_reg_bank``
+     - the configuration words
+     - a register write
+     - ``axi_clk``
+
+An SRAM's clock stops in every cycle without an access. The macro takes its inputs at the rising edge
+and reads or writes at the falling edge, so a stopped clock leaves dout as the last read left it.
+The wrapper's read data register loads at the edge after a read, under a flag registered at the
+read's own edge, which is the one enable formed a cycle ahead. Every user of a wrapper's read data
+takes it in the cycle after the read, so holding it longer changes nothing that a user sees.
+
+A gate that serves fewer than 300 sinks is not a branch of the trunk. It joins the tap or gate tree
+that serves its registers at the height of the stages it stands for, since a gate on the clock mux
+takes a branch of its own through the channel between ``u_pmap1`` and ``u_msgq`` and loads the mux
+that every sink passes. Costed at ss before the tree was built (``make clock-estimate``), each gated
+path comes out 0.15 to 0.37 ns earlier than the plain register beside it, so no gate moves the
+latest sink. The clock-gating setup check counts the gate's earlier clock and is met at ss.
+
+The estimate of each gate (``make power-estimate``) takes the release 1.4 RTL's workload duties of
+the load conditions, bound into the bench by probes (``make power-duty-base``), and the tt Liberty's
+clock-pin energies. It charges each gate its own clock pin, 10 fF of input wire in every cycle and
+10 fF of enable net twice for each open edge. It counts no clock-tree buffer below a gate, so the
+tree's share comes on top. The 104 gates save 32.3 mW against the 19.6 mW needed: 13.9 mW from the
+SRAM clocks, 0.7 mW from their read data registers, 6.7 mW from the correlator dumps, 1.5 mW from
+the channels and 9.5 mW from the other units.
+
 Power grid
 ----------
 

@@ -1,0 +1,234 @@
+Workload power (release 1.5)
+============================
+
+Release 1.4 draws 119.6 mW on the bench's workload run, as the sign-off's power check measures it
+(func mode, tt, ``core_clk`` at 12.82 ns, the workload simulated on the final netlist with extracted
+parasitics). Release 1.5 must bring that to at most 100 mW with the same clocks, function and
+testbench and every other figure of release 1.4 held. This record gives release 1.4's breakdown, the
+costed estimate made before any RTL was changed, and the runs that followed.
+
+Release 1.4's power
+-------------------
+
+Release 1.4's sign-off run ``signoff-10`` read 119.6 mW, of which 46.0 mW were the seven SRAMs
+(4.5 mW each and the internal power of their clk0 pins), leaving about 73.6 mW for the logic and its
+clock trees. The cut of 19.6 mW is therefore about 27% of the logic.
+
+Estimate
+--------
+
+The estimate was made on the release 1.4 RTL before any change. ``make power-duty-base`` builds the
+bench with probes bound into that RTL (tests/power/release_1_4_probe.sv), which count the cycles in
+which each planned gate's enable is true during ``test=workload``. ``make power-estimate``
+(scripts/power_estimate.py) turns those duties into savings with the clock-pin energies of the tt
+Liberty: for each gate, the flops' clock-pin energy in every closed cycle, less the gate's own clock
+pin, 10 fF of input wire in every cycle and 10 fF of enable net twice for each open edge. For an SRAM
+it is the macro's clk0 energy at both edges of every closed cycle. Savings in the clock tree below a
+gate are not counted. The table is that script's output at commit 10da743's RTL:
+
+Workload: 284667 core_clk cycles at 12.82 ns. Clock pin energy a cycle: scan flop 0.0463 pJ, sdlclkp_4 0.0418 pJ; SRAM clk0 a edge 13.81 pJ (2 KB), 9.59 pJ (1 KB). Each gate is charged 10 fF of input wire a cycle and 10 fF of enable net twice an open edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Gates
+     - Flops
+     - Open edges (%)
+     - Saving (mW)
+   * - SRAM clk0 at its leaf (u_snap0 to u_region)
+     - 7
+     - 0
+     - 3.03
+     - 13.92
+   * - SRAM wrapper rdata, opened by the read-issued flag
+     - 7
+     - 224
+     - 2.78
+     - 0.72
+   * - correlator dump and chain registers, one gate a correlator
+     - 64
+     - 2176
+     - 3.16
+     - 6.68
+   * - channel carrier and code words
+     - 4
+     - 256
+     - 0.00
+     - 0.90
+   * - channel epoch count and early, prompt and late dumps (burst clock)
+     - 4
+     - 560
+     - 0.01
+     - 0.56
+   * - add-compare-select: metric ring, step and pairing registers
+     - 1
+     - 679
+     - 0.08
+     - 2.44
+   * - loop filter: integrators, stages and loop word
+     - 1
+     - 447
+     - 0.06
+     - 1.61
+   * - framer: window, CRC, counters and pending flags
+     - 1
+     - 349
+     - 0.00
+     - 1.25
+   * - power unit datapath
+     - 1
+     - 260
+     - 6.21
+     - 0.87
+   * - power unit map word and address
+     - 1
+     - 64
+     - 2.92
+     - 0.22
+   * - power unit peak registers
+     - 1
+     - 35
+     - 0.00
+     - 0.12
+   * - traceback: every register
+     - 1
+     - 126
+     - 0.00
+     - 0.45
+   * - acquisition shadow generator
+     - 1
+     - 56
+     - 13.70
+     - 0.17
+   * - acquisition shadow line, one gate a group of 16
+     - 4
+     - 64
+     - 1.46
+     - 0.20
+   * - acquisition bin and pass counters
+     - 1
+     - 96
+     - 0.05
+     - 0.34
+   * - snapshot capture
+     - 1
+     - 96
+     - 0.00
+     - 0.34
+   * - message queue write data, address and counts
+     - 1
+     - 105
+     - 0.00
+     - 0.37
+   * - region match stage and compare registers
+     - 1
+     - 46
+     - 0.00
+     - 0.16
+   * - memory window read data
+     - 1
+     - 32
+     - 12.59
+     - 0.09
+   * - register bank configuration words (axi_clk)
+     - 1
+     - 476
+     - 0.02
+     - 0.86
+   * - total
+     - 104
+     - 6147
+     -
+     - 32.28
+
+Total: 32.28 mW against 19.6 mW needed, margin 12.68 mW.
+
+The correlators' duty is counted on their group clocks, which run in 263,284 of the 284,667 cycles,
+and the channels' dumps on their burst clocks. The estimate reaches the 19.6 mW needed with
+12.7 mW to spare before the tree's share, so every lever above is built. The SRAM clocks alone give
+13.9 mW, the largest part, since the workload never touches ``u_msgq`` or ``u_region``, writes
+``u_surv`` twice and opens the power map macros in about 1% of the cycles.
+
+Levers left out
+~~~~~~~~~~~~~~~
+
+Candidates of 16 flops or more that were measured and not gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Reason
+   * - symbol select's rings and bit index
+     - 67
+     - Idle without a dump in 99.7% of the cycles, but the rings stay aligned to the bit index only
+       if both stop, and the idle state starts in the middle of a pass, so stopping them moves the
+       symbol hand-off by up to 19 cycles (about 0.24 mW).
+   * - symbol select's injection entries
+     - 24
+     - Never loaded in the workload, about 0.08 mW, for a new port on the unit and its unit bench.
+   * - acquisition's main generator, code line, stage pipeline, code delay, wipe-off terms, phase
+       part and pass timer
+     - 20 to 85 each
+     - Load in 92% of the cycles, since a search runs throughout the workload.
+   * - acquisition's next bin and its carry
+     - 27
+     - Load in every cycle, and a stop needs a settling window after the bin word or step changes
+       (about 0.1 mW).
+   * - snapshot replay registers
+     - 33
+     - Load in 92% of the cycles.
+   * - memory window command and window registers
+     - 24
+     - Busy in 38.7% of the cycles, about 0.05 mW, spread over the request state machine.
+
+Gated clock paths
+~~~~~~~~~~~~~~~~~
+
+Each new kind of gated path was costed at ss with ``make clock-estimate`` before the tree was built,
+on release 1.4's trunk and stage loads (flow/estimate/gates/). The estimator reads release 1.4's
+latest path, the tracking burst gate to ``u_trk0/home_digit[37]``, at 4.012 ns against 3.700 ns
+measured on ``eco-33``, so each gated path is compared with the plain path beside it in the same
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at ss (ns)
+     - Against its plain neighbour (ns)
+   * - a tap's register (reference)
+     - 4.015
+     -
+   * - a gate of 34 registers on the tap's net with one leaf buffer below it
+     - 3.646
+     - -0.369
+   * - the same gate with two levels below it
+     - 3.842
+     - -0.173
+   * - the same gate as a leaf sink driving its registers itself
+     - 4.907
+     - +0.892
+   * - a correlator register below its group gate (reference)
+     - 4.015
+     -
+   * - a dump gate on the group tree's level net with one leaf buffer
+     - 3.861
+     - -0.154
+   * - an SRAM clock pin on a leaf net, as in release 1.4 (reference)
+     - 4.180
+     -
+   * - an SRAM gate 8 um from clk0 on the net one stage above the leaves
+     - 4.014
+     - -0.166
+   * - a tap's register with 30 more gate branches on the clock mux
+     - 5.169
+     - +1.154
+
+A gate that stands in for one tree stage is faster than the level buffer it replaces, which drives
+about 0.3 pF, so it cannot move the latest sink. A gate hung on a tap as a leaf sink adds a stage and
+breaks the 150 ps clock-pin slew at tt, and gates on the mux make every sink later. The tree rule
+follows from this: a gate that serves fewer than 300 sinks joins the tree that serves its registers
+as many stages above the leaves as it puts there.
