@@ -911,73 +911,80 @@ module columbine_dcr #(
 
   // memories
   sram_512x32 u_snap0 (
-    .clk   (core_clk_root),
-    .cs    (snap0_sram_cs),
-    .we    (snap_sram_we),
-    .wmask (snap_sram_wmask),
-    .addr  (snap_sram_addr),
-    .wdata (snap_sram_wdata),
-    .rdata (snap0_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (snap0_sram_cs),
+    .we          (snap_sram_we),
+    .wmask       (snap_sram_wmask),
+    .addr        (snap_sram_addr),
+    .wdata       (snap_sram_wdata),
+    .rdata       (snap0_sram_rdata)
   );
 
   sram_512x32 u_snap1 (
-    .clk   (core_clk_root),
-    .cs    (snap1_sram_cs),
-    .we    (snap_sram_we),
-    .wmask (snap_sram_wmask),
-    .addr  (snap_sram_addr),
-    .wdata (snap_sram_wdata),
-    .rdata (snap1_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (snap1_sram_cs),
+    .we          (snap_sram_we),
+    .wmask       (snap_sram_wmask),
+    .addr        (snap_sram_addr),
+    .wdata       (snap_sram_wdata),
+    .rdata       (snap1_sram_rdata)
   );
 
   sram_512x32 u_pmap0 (
-    .clk   (core_clk_root),
-    .cs    (pmap0_sram_cs),
-    .we    (pmap_sram_we),
-    .wmask (pmap_sram_wmask),
-    .addr  (pmap_sram_addr),
-    .wdata (pmap_sram_wdata),
-    .rdata (pmap0_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (pmap0_sram_cs),
+    .we          (pmap_sram_we),
+    .wmask       (pmap_sram_wmask),
+    .addr        (pmap_sram_addr),
+    .wdata       (pmap_sram_wdata),
+    .rdata       (pmap0_sram_rdata)
   );
 
   sram_512x32 u_pmap1 (
-    .clk   (core_clk_root),
-    .cs    (pmap1_sram_cs),
-    .we    (pmap_sram_we),
-    .wmask (pmap_sram_wmask),
-    .addr  (pmap_sram_addr),
-    .wdata (pmap_sram_wdata),
-    .rdata (pmap1_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (pmap1_sram_cs),
+    .we          (pmap_sram_we),
+    .wmask       (pmap_sram_wmask),
+    .addr        (pmap_sram_addr),
+    .wdata       (pmap_sram_wdata),
+    .rdata       (pmap1_sram_rdata)
   );
 
   sram_512x32 u_surv (
-    .clk   (core_clk_root),
-    .cs    (surv_sram_cs),
-    .we    (surv_sram_we),
-    .wmask (surv_sram_wmask),
-    .addr  (surv_sram_addr),
-    .wdata (surv_sram_wdata),
-    .rdata (surv_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (surv_sram_cs),
+    .we          (surv_sram_we),
+    .wmask       (surv_sram_wmask),
+    .addr        (surv_sram_addr),
+    .wdata       (surv_sram_wdata),
+    .rdata       (surv_sram_rdata)
   );
 
   sram_512x32 u_msgq (
-    .clk   (core_clk_root),
-    .cs    (msgq_sram_cs),
-    .we    (msgq_sram_we),
-    .wmask (msgq_sram_wmask),
-    .addr  (msgq_sram_addr),
-    .wdata (msgq_sram_wdata),
-    .rdata (msgq_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (msgq_sram_cs),
+    .we          (msgq_sram_we),
+    .wmask       (msgq_sram_wmask),
+    .addr        (msgq_sram_addr),
+    .wdata       (msgq_sram_wdata),
+    .rdata       (msgq_sram_rdata)
   );
 
   sram_256x32 u_region (
-    .clk   (core_clk_root),
-    .cs    (region_sram_cs),
-    .we    (region_sram_we),
-    .wmask (region_sram_wmask),
-    .addr  (region_sram_addr),
-    .wdata (region_sram_wdata),
-    .rdata (region_sram_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .cs          (region_sram_cs),
+    .we          (region_sram_we),
+    .wmask       (region_sram_wmask),
+    .addr        (region_sram_addr),
+    .wdata       (region_sram_wdata),
+    .rdata       (region_sram_rdata)
   );
 
 endmodule
