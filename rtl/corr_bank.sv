@@ -62,6 +62,7 @@ module corr_bank #(
     for (genvar l = 0; l < 16; l++) begin : lane
       correlator u_correlator (
         .clk         (group_clk),
+        .test_enable (test_enable),
         .wiped_i     (group_i),
         .wiped_q     (group_q),
         .code        (code_taps[16*g+l]),

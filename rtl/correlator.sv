@@ -1,5 +1,6 @@
 module correlator (
   input  logic        clk,
+  input  logic        test_enable,
 
   input  logic [5:0]  wiped_i,
   input  logic [5:0]  wiped_q,
@@ -58,7 +59,16 @@ module correlator (
   end
 
   // dump register and chain
-  always_ff @(posedge clk) begin
+  logic dump_clk;
+
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump || shift),
+    .test_enable (test_enable),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     if (dump) begin
       chain_out_i <= {high_sum_i, low_i};
       chain_out_q <= {high_sum_q, low_q};
