@@ -58,7 +58,7 @@ module correlator (
     end
   end
 
-  // dump register and chain
+  // dump register and chain, clocked only to dump or shift
   logic dump_clk;
 
   clock_gate u_dump_gate (
@@ -72,7 +72,7 @@ module correlator (
     if (dump) begin
       chain_out_i <= {high_sum_i, low_i};
       chain_out_q <= {high_sum_q, low_q};
-    end else if (shift) begin
+    end else begin
       chain_out_i <= chain_in_i;
       chain_out_q <= chain_in_q;
     end

@@ -320,7 +320,7 @@ module trk_channel (
     end
   end
 
-  // epoch count and dump registers, behind a second gate on the burst clock
+  // epoch count and dump registers, clocked only at a start or an epoch end
   logic dump_clk;
 
   clock_gate u_dump_gate (
@@ -336,7 +336,7 @@ module trk_channel (
       epochs <= '0;
     end else if (channel_start) begin
       epochs <= '0;
-    end else if (epoch_end) begin
+    end else begin
       epochs[15:0]  <= epochs[15:0] + 16'd1;
       epochs[31:16] <= epochs[31:16] + {15'd0, &epochs[15:0]};
     end
@@ -363,7 +363,7 @@ module trk_channel (
       prompt_q <= '0;
       late_i   <= '0;
       late_q   <= '0;
-    end else if (epoch_end && !channel_start) begin
+    end else if (!channel_start) begin
       early_i  <= {home_digit[1],  home_digit[0]};
       early_q  <= {home_digit[3],  home_digit[2]};
       prompt_i <= {home_digit[5],  home_digit[4]};
