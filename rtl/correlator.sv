@@ -1,5 +1,6 @@
 module correlator (
   input  logic        clk,
+  input  logic        test_enable,
 
   input  logic [5:0]  wiped_i,
   input  logic [5:0]  wiped_q,
@@ -57,12 +58,21 @@ module correlator (
     end
   end
 
-  // dump register and chain
-  always_ff @(posedge clk) begin
+  // dump register and chain, clocked only to dump or shift
+  logic dump_clk;
+
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump || shift),
+    .test_enable (test_enable),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     if (dump) begin
       chain_out_i <= {high_sum_i, low_i};
       chain_out_q <= {high_sum_q, low_q};
-    end else if (shift) begin
+    end else begin
       chain_out_i <= chain_in_i;
       chain_out_q <= chain_in_q;
     end
