@@ -687,6 +687,7 @@ module columbine_dcr #(
   frame_sync u_frame_sync (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .dec_restart     (dec_restart),
     .bit_valid       (bit_valid),
     .bit_value       (bit_value),

@@ -1,6 +1,7 @@
 module frame_sync (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         dec_restart,
   input  logic         bit_valid,
   input  logic         bit_value,
@@ -45,18 +46,32 @@ module frame_sync (
   logic [5:0]   message_type;
   logic         dc_report;
 
+  // clock for the window, the check and the counters, which load only with a bit, a check or a restart
+  logic gated_clk;
+  logic gate_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign gate_enable = shift || dec_restart || push || crc_pass || found || !rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // bits wait here while the window is held for the matcher and the queue
   assign push          = bit_valid && !dec_restart;
   assign pending_empty = (pending_write == pending_read);
   assign pending_full  = (pending_write == {~pending_read[4], pending_read[3:0]});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (push) begin
       pending[pending_write[3:0]] <= bit_value;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_write <= 5'd0;
       pending_read  <= 5'd0;
@@ -84,20 +99,26 @@ module frame_sync (
 
   assign remainder_shifted = {remainder[22:0], new_bit} ^ (remainder[23] ? CRC_POLY : 24'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (shift) begin
       window <= {window[248:0], new_bit};
     end
   end
 
-  // bits from before a restart are left out of the remainder, and the window is never cleared
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= shift;
+    end
+  end
+
+  // bits from before a restart are left out of the remainder, and the window is never cleared
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= 24'd0;
       bit_count <= 8'd0;
-      checking  <= 1'b0;
     end else begin
-      checking <= shift;
       if (dec_restart) begin
         remainder <= 24'd0;
         bit_count <= 8'd0;
@@ -130,23 +151,29 @@ module frame_sync (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc_pass        <= 1'b0;
-      crc_passes      <= 32'd0;
-      last_message    <= 11'd0;
-      report_start    <= 1'b0;
-      report_inverted <= 1'b0;
-      busy            <= 1'b0;
+      crc_passes   <= 32'd0;
+      last_message <= 11'd0;
     end else begin
-      crc_pass     <= found;
-      report_start <= found && dc_report;
       if (crc_pass) begin
         crc_passes <= crc_passes + 32'd1;
       end
       if (found) begin
         last_message <= {preamble_index, found_inverted, 2'd0, message_type};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_pass        <= 1'b0;
+      report_start    <= 1'b0;
+      report_inverted <= 1'b0;
+      busy            <= 1'b0;
+    end else begin
+      crc_pass     <= found;
+      report_start <= found && dc_report;
       if (found && dc_report) begin
         report_inverted <= found_inverted;
         busy            <= 1'b1;
