@@ -389,6 +389,7 @@ module columbine_dcr #(
   power_unit #(.NUM_CORRELATORS(NUM_CORRELATORS)) u_power (
     .clk          (core_clk_root),
     .rst_n        (core_rst_n_logic),
+    .test_enable  (scan_en),
     .power_shift  (power_shift),
     .search_start (search_start),
     .dump_start   (power_dump),

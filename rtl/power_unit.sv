@@ -3,6 +3,7 @@ module power_unit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [3:0]  power_shift,
   input  logic        search_start,
@@ -83,6 +84,16 @@ module power_unit #(
   assign chain_shift = capture;
   assign busy        = arm || capture || (captures_left != 8'd0) || (pair_pipe != '0);
 
+  // the squaring datapath runs while busy, which lasts from the arm to the last pair's peak update
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
+  );
+
   // capture, then offset removal, I in the first cycle and Q in the second
   logic [16:0] dump_i;
   logic [16:0] dump_q;
@@ -95,7 +106,7 @@ module power_unit #(
   assign above   = {1'b0, operand} - {1'b0, OFFSET};
   assign below   = {1'b0, OFFSET} - {1'b0, operand};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (capture) begin
       dump_i <= chain_i;
       dump_q <= chain_q;
@@ -148,7 +159,7 @@ module power_unit #(
   logic [31:0] square_i;
   logic [32:0] total;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     square_sum   <= tree[LEVELS][0];
     square_carry <= tree[LEVELS][1];
     square       <= square_sum + square_carry;
@@ -171,7 +182,7 @@ module power_unit #(
   assign shifted = {total, 1'b0} >> power_shift;
   assign rounded = {1'b0, scaled} + 18'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     scaled      <= shifted[16:0];
     scaled_over <= shifted[33:17] != '0;
     power       <= (scaled_over || rounded[17]) ? 16'hFFFF : rounded[16:1];
@@ -191,22 +202,39 @@ module power_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pmap_cs <= 1'b0;
+      pmap_we <= 1'b0;
+    end else begin
+      pmap_cs <= (pair_pipe[7] && map_half && !drop) || (pair_pipe[10] && !drop);
+      pmap_we <= pair_pipe[10] && !drop;
+    end
+  end
+
+  logic map_clk;
+  logic map_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign map_enable = dump_start || pair_pipe[7] || pair_pipe[10] || !rst_n;
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_enable),
+    .test_enable (test_enable),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word       <= '0;
       peak_word  <= '0;
-      pmap_cs    <= 1'b0;
-      pmap_we    <= 1'b0;
       pmap_addr  <= '0;
       pmap_wdata <= '0;
     end else begin
-      pmap_cs <= 1'b0;
-      pmap_we <= 1'b0;
-
       if (dump_start) begin
         word <= {1'b0, dump_phase[10:1]};
       end
 
       if (pair_pipe[7] && map_half && !drop) begin
-        pmap_cs   <= 1'b1;
         pmap_addr <= word[9:0];
       end
 
@@ -214,8 +242,6 @@ module power_unit #(
         word      <= word + 11'd1;
         peak_word <= word;
         if (!drop) begin
-          pmap_cs    <= 1'b1;
-          pmap_we    <= 1'b1;
           pmap_addr  <= word[9:0];
           pmap_wdata <= {entry_odd[16] ? 16'hFFFF : entry_odd[15:0],
                          entry_even[16] ? 16'hFFFF : entry_even[15:0]};
@@ -226,12 +252,27 @@ module power_unit #(
 
   assign pmap_wmask = 4'hF;
 
-  // peak search over the final entries, even phase first
+  // peak search over the final entries, even phase first. The gate opens on the comparison of
+  // this cycle, since a registered enable would miss every even phase that wins.
   logic peak_valid;
+  logic even_wins;
+  logic odd_wins;
+  logic peak_clk;
+  logic peak_enable;
 
-  assign peak_valid = map_half && (peak_word < FIRST_DROP);
+  assign peak_valid  = map_half && (peak_word < FIRST_DROP);
+  assign even_wins   = pair_pipe[11] && peak_valid && (pmap_wdata[15:0] > peak_power);
+  assign odd_wins    = pair_pipe[12] && peak_valid && (pmap_wdata[31:16] > peak_power);
+  assign peak_enable = search_start || even_wins || odd_wins || !rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_enable),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_power <= '0;
       peak_phase <= '0;
@@ -240,11 +281,11 @@ module power_unit #(
       peak_power <= '0;
       peak_phase <= '0;
       peak_bin   <= '0;
-    end else if (pair_pipe[11] && peak_valid && (pmap_wdata[15:0] > peak_power)) begin
+    end else if (even_wins) begin
       peak_power <= pmap_wdata[15:0];
       peak_phase <= {peak_word[9:0], 1'b0};
       peak_bin   <= map_bin;
-    end else if (pair_pipe[12] && peak_valid && (pmap_wdata[31:16] > peak_power)) begin
+    end else begin
       peak_power <= pmap_wdata[31:16];
       peak_phase <= {peak_word[9:0], 1'b1};
       peak_bin   <= map_bin;
