@@ -193,6 +193,7 @@ module columbine_dcr #(
   reg_bank u_reg_bank (
     .clk               (axi_clk_root),
     .rst_n             (axi_rst_n_logic),
+    .test_enable       (scan_en),
     .write_enable      (config_write_enable),
     .write_index       (config_write_index),
     .write_data        (config_write_data),

@@ -1,6 +1,7 @@
 module reg_bank (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // access from the bus slave
   input  logic              write_enable,
@@ -88,6 +89,15 @@ module reg_bank (
   endfunction
 
   logic [31:0] word [32];
+  logic        write_clk;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write_enable || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
 
   // registers with byte strobes
   // bits outside implemented_bits keep their reset value, so ID and unlisted bits are constants
@@ -99,7 +109,7 @@ module reg_bank (
 
     assign byte_enable = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         word[i] <= RESET;
       end else if (write_enable && write_index == 5'(i)) begin
