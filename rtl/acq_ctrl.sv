@@ -3,6 +3,7 @@ module acq_ctrl #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       acq_enable,
   input  logic [9:0]                 acq_code,
@@ -102,13 +103,7 @@ module acq_ctrl #(
       replay_start    <= 1'b0;
       complete        <= 1'b0;
       finish_armed    <= 1'b0;
-      pass            <= '0;
-      bin             <= '0;
-      pass_phase      <= '0;
-      bin_word        <= '0;
       pass_timer      <= '0;
-      pass_longest    <= '0;
-      acq_passes      <= '0;
     end else begin
       acq_done     <= 1'b0;
       search_start <= 1'b0;
@@ -116,10 +111,6 @@ module acq_ctrl #(
 
       if (pass_timer != 16'd0) begin
         pass_timer <= pass_timer + 16'd1;
-      end
-
-      if (power_dump && power_half) begin
-        acq_passes <= acq_passes + 32'd1;
       end
 
       case (state)
@@ -130,12 +121,6 @@ module acq_ctrl #(
             bank_enable  <= 1'b1;
             search_start <= 1'b1;
             complete     <= 1'b0;
-            pass         <= '0;
-            bin          <= '0;
-            pass_phase   <= '0;
-            bin_word     <= doppler_start;
-            pass_longest <= '0;
-            acq_passes   <= '0;
           end
         end
 
@@ -159,18 +144,6 @@ module acq_ctrl #(
             end else begin
               replay_start <= 1'b1;
               pass_timer   <= 16'd1;
-              if (pass_timer > pass_longest) begin
-                pass_longest <= pass_timer;
-              end
-              if (pass == LAST_PASS) begin
-                pass       <= '0;
-                pass_phase <= '0;
-                bin        <= bin + 8'd1;
-                bin_word   <= bin_next;
-              end else begin
-                pass       <= pass + 5'd1;
-                pass_phase <= pass_phase + WIDTH;
-              end
             end
           end
         end
@@ -180,9 +153,6 @@ module acq_ctrl #(
           if (power_dump && power_half) begin
             finish_armed <= 1'b1;
             pass_timer   <= '0;
-            if (pass_timer > pass_longest) begin
-              pass_longest <= pass_timer;
-            end
           end
           if (finish_armed && !power_busy) begin
             state        <= IDLE;
@@ -197,6 +167,60 @@ module acq_ctrl #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // pass and bin counts, clocked at a start, a pass end and a dump
+  logic count_clk;
+  logic count_enable;
+  logic next_pass;
+  logic pass_timed;
+
+  assign next_pass    = pass_decide && !final_pass && acq_enable;
+  assign pass_timed   = next_pass || ((state == FINISH) && power_dump && power_half);
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign count_enable = accept || next_pass || (power_dump && power_half) || !rst_n;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass         <= '0;
+      bin          <= '0;
+      pass_phase   <= '0;
+      bin_word     <= '0;
+      pass_longest <= '0;
+      acq_passes   <= '0;
+    end else if (accept) begin
+      pass         <= '0;
+      bin          <= '0;
+      pass_phase   <= '0;
+      bin_word     <= doppler_start;
+      pass_longest <= '0;
+      acq_passes   <= '0;
+    end else begin
+      if (power_dump && power_half) begin
+        acq_passes <= acq_passes + 32'd1;
+      end
+
+      if (pass_timed && (pass_timer > pass_longest)) begin
+        pass_longest <= pass_timer;
+      end
+
+      if (next_pass && (pass == LAST_PASS)) begin
+        pass       <= '0;
+        pass_phase <= '0;
+        bin        <= bin + 8'd1;
+        bin_word   <= bin_next;
+      end else if (next_pass) begin
+        pass       <= pass + 5'd1;
+        pass_phase <= pass_phase + WIDTH;
+      end
     end
   end
 
@@ -434,7 +458,20 @@ module acq_ctrl #(
                        (shadow_target >= WIDTH) ? shadow_target - WIDTH :
                                                   shadow_target + 11'd2046 - WIDTH;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shadow_clk;
+  logic shadow_enable;
+
+  assign shadow_enable = accept || main_load || (shadow_state == SHADOW_SEEK)
+                      || (shadow_state == SHADOW_FILL) || !rst_n;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_state     <= SHADOW_IDLE;
       shadow_generator <= '0;
@@ -504,6 +541,14 @@ module acq_ctrl #(
   for (genvar g = 0; g < GROUPS; g++) begin : line_group
     logic shadow_in;
     logic main_in;
+    logic fill_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_copy[g]),
+      .test_enable (test_enable),
+      .gated_clk   (fill_clk)
+    );
 
     if (g == 0) begin : head
       assign shadow_in = shadow_chip;
@@ -513,11 +558,11 @@ module acq_ctrl #(
       assign main_in   = main_line[16*g-1];
     end
 
-    always_ff @(posedge clk) begin
-      if (fill_copy[g]) begin
-        shadow_line[16*g +: 16] <= {shadow_line[16*g +: 15], shadow_in};
-      end
+    always_ff @(posedge fill_clk) begin
+      shadow_line[16*g +: 16] <= {shadow_line[16*g +: 15], shadow_in};
+    end
 
+    always_ff @(posedge clk) begin
       if (load_copy[g]) begin
         main_line[16*g +: 16] <= shadow_line[16*g +: 16];
       end else begin

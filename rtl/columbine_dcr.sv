@@ -345,6 +345,7 @@ module columbine_dcr #(
   acq_ctrl #(.NUM_CORRELATORS(NUM_CORRELATORS)) u_acq (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .acq_enable      (acq_enable),
     .acq_code        (acq_code),
     .doppler_start   (acq_doppler_start),
