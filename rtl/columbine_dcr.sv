@@ -638,6 +638,7 @@ module columbine_dcr #(
   viterbi_traceback u_viterbi_traceback (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .dec_restart     (dec_restart),
     .traceback_depth (traceback_depth),
     .step_valid      (step_valid),

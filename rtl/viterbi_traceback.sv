@@ -1,6 +1,7 @@
 module viterbi_traceback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        dec_restart,
   input  logic [7:0]  traceback_depth,
@@ -45,8 +46,23 @@ module viterbi_traceback (
   logic         address_bit;
   logic         decision;
 
+  // the unit holds in IDLE, so its clock runs only for a step and a restart. depth is read in
+  // WRITE_HIGH, two edges after the gate opens.
+  logic gated_clk;
+  logic gate_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign gate_enable = (state != IDLE) || step_valid || dec_restart || !rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // traceback depth, limited to 35 to 200 steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       depth <= 8'd35;
     end else if (traceback_depth < 8'd35) begin
@@ -74,7 +90,7 @@ module viterbi_traceback (
 
   assign decision = surv_rdata[trace_state[4:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       position     <= '0;
@@ -177,7 +193,7 @@ module viterbi_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if ((state == IDLE) && step_valid) begin
       surv_wdata <= decisions[31:0];
     end else if (state == WRITE_LOW) begin
