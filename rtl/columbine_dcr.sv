@@ -707,6 +707,7 @@ module columbine_dcr #(
   msg_queue u_msg_queue (
     .clk                (core_clk_root),
     .rst_n              (core_rst_n_logic),
+    .test_enable        (scan_en),
     .report_start       (report_start),
     .report_bits        (report_bits),
     .report_inverted    (report_inverted),
@@ -736,6 +737,7 @@ module columbine_dcr #(
   region_match u_region_match (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .report_start    (report_start),
     .report_bits     (report_bits),
     .report_inverted (report_inverted),

@@ -1,6 +1,7 @@
 module msg_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         report_start,
   input  logic [249:0] report_bits,
   input  logic         report_inverted,
@@ -73,23 +74,15 @@ module msg_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count    <= 7'd0;
-      queue_head     <= 6'd0;
-      queue_locked   <= 1'b0;
-      word_index     <= 3'd0;
-      queue_discards <= 32'd0;
-      queue_drops    <= 32'd0;
-      discarded      <= 1'b0;
-      dropped        <= 1'b0;
+      queue_count  <= 7'd0;
+      queue_head   <= 6'd0;
+      queue_locked <= 1'b0;
+      word_index   <= 3'd0;
+      discarded    <= 1'b0;
+      dropped      <= 1'b0;
     end else begin
       discarded <= discard;
       dropped   <= drop;
-      if (discarded) begin
-        queue_discards <= queue_discards + 32'd1;
-      end
-      if (dropped) begin
-        queue_drops <= queue_drops + 32'd1;
-      end
 
       if (pop_taken || discard) begin
         queue_head <= queue_head + 6'd1;
@@ -102,6 +95,34 @@ module msg_queue (
       end else if (serve_read && (queue_count != 7'd0)) begin
         queue_locked <= 1'b1;
         word_index   <= word_index + 3'd1;
+      end
+    end
+  end
+
+  // loss counters and the memory port registers, clocked for a loss, a write and a read
+  logic gated_clk;
+  logic gate_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign gate_enable = writing || serve_read || discarded || dropped || !rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_discards <= 32'd0;
+      queue_drops    <= 32'd0;
+    end else begin
+      if (discarded) begin
+        queue_discards <= queue_discards + 32'd1;
+      end
+      if (dropped) begin
+        queue_drops <= queue_drops + 32'd1;
       end
     end
   end
@@ -174,7 +195,7 @@ module msg_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (writing) begin
       msgq_addr  <= {write_slot, write_word};
       msgq_wdata <= report_word;

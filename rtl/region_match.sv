@@ -1,6 +1,7 @@
 module region_match (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         report_start,
   input  logic [249:0] report_bits,
   input  logic         report_inverted,
@@ -78,6 +79,19 @@ module region_match (
     end
   end
 
+  // stage registers, clocked while table data moves through them
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = data_pending || stage_valid;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // stage 1: field position, range, type and width mask
   assign entry_shift  = 9'd249 - {1'b0, region_rdata[29:22]} - {5'd0, region_rdata[21:18]};
   assign entry_usable = region_rdata[31] && (region_rdata[30] == report_is_44) && !entry_shift[8];
@@ -91,7 +105,7 @@ module region_match (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (data_pending) begin
       stage_usable    <= entry_usable;
       stage_shift     <= entry_shift[7:0];
@@ -128,7 +142,7 @@ module region_match (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (stage_valid) begin
       compare_usable    <= stage_usable;
       compare_condition <= stage_condition;
