@@ -321,6 +321,7 @@ module columbine_dcr #(
   snapshot_ctrl u_snapshot (
     .clk          (core_clk_root),
     .rst_n        (core_rst_n_logic),
+    .test_enable  (scan_en),
     .fe_enable    (fe_enable),
     .fe_in_reset  (fe_in_reset),
     .snap_start   (snap_start),

@@ -1,6 +1,7 @@
 module snapshot_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        fe_enable,
   input  logic        fe_in_reset,
@@ -38,6 +39,7 @@ module snapshot_ctrl (
   logic        write_pending;
   logic        write_final;
   logic        capture_abort;
+  logic        capture_begin;
   logic        capture_sample;
 
   logic        replaying;
@@ -57,6 +59,7 @@ module snapshot_ctrl (
   assign read_now       = replaying && (read_timer == 3'd0);
   assign write_now      = write_pending && !read_now;
   assign capture_abort  = snap_busy && (!fe_enable || fe_in_reset);
+  assign capture_begin  = snap_start && fe_enable && !snap_busy;
   assign capture_sample = capture_taking && sample_valid;
 
   // capture
@@ -65,12 +68,7 @@ module snapshot_ctrl (
       snap_busy      <= 1'b0;
       snap_done      <= 1'b0;
       snap_error     <= 1'b0;
-      snap_t0        <= '0;
       capture_taking <= 1'b0;
-      capture_count  <= '0;
-      capture_slot   <= '0;
-      capture_word   <= '0;
-      capture_data   <= '0;
       write_pending  <= 1'b0;
       write_final    <= 1'b0;
     end else begin
@@ -82,13 +80,65 @@ module snapshot_ctrl (
         snap_error     <= 1'b1;
         capture_taking <= 1'b0;
         write_pending  <= 1'b0;
-      end else if (snap_start && fe_enable && !snap_busy) begin
+      end else if (capture_begin) begin
         snap_busy      <= 1'b1;
         capture_taking <= 1'b1;
-        capture_count  <= '0;
-        capture_slot   <= '0;
-        capture_word   <= '0;
       end else begin
+        if (capture_sample) begin
+          if (capture_slot == 3'd4 || capture_count == LAST_SAMPLE) begin
+            write_pending <= 1'b1;
+            write_final   <= (capture_count == LAST_SAMPLE);
+          end
+
+          if (capture_count == LAST_SAMPLE) begin
+            capture_taking <= 1'b0;
+          end
+        end
+
+        if (write_now) begin
+          write_pending <= 1'b0;
+          if (write_final) begin
+            snap_busy <= 1'b0;
+            snap_done <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // capture counters, the word being filled and the write data
+  logic capture_clk;
+  logic capture_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign capture_enable = capture_begin || capture_sample || write_now || !rst_n;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_t0       <= '0;
+      capture_count <= '0;
+      capture_slot  <= '0;
+      capture_word  <= '0;
+      capture_data  <= '0;
+      snap_wdata    <= '0;
+    end else begin
+      if (write_now) begin
+        snap_wdata <= {2'b00, capture_data};
+      end
+
+      // a start never meets an abort, since it needs the capture idle
+      if (capture_begin) begin
+        capture_count <= '0;
+        capture_slot  <= '0;
+        capture_word  <= '0;
+      end else if (!capture_abort) begin
         if (capture_sample) begin
           for (int s = 0; s < 5; s++) begin
             if (capture_slot == 3'(s)) begin
@@ -103,26 +153,16 @@ module snapshot_ctrl (
           end
 
           if (capture_slot == 3'd4 || capture_count == LAST_SAMPLE) begin
-            write_pending <= 1'b1;
-            write_final   <= (capture_count == LAST_SAMPLE);
-            capture_slot  <= '0;
+            capture_slot <= '0;
           end else begin
-            capture_slot  <= capture_slot + 3'd1;
+            capture_slot <= capture_slot + 3'd1;
           end
 
-          if (capture_count == LAST_SAMPLE) begin
-            capture_taking <= 1'b0;
-          end
           capture_count <= capture_count + 12'd1;
         end
 
         if (write_now) begin
-          write_pending <= 1'b0;
-          capture_word  <= capture_word + 10'd1;
-          if (write_final) begin
-            snap_busy <= 1'b0;
-            snap_done <= 1'b1;
-          end
+          capture_word <= capture_word + 10'd1;
         end
       end
     end
@@ -160,18 +200,16 @@ module snapshot_ctrl (
   // memory port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_cs    <= 1'b0;
-      snap_we    <= 1'b0;
-      snap_addr  <= '0;
-      snap_wdata <= '0;
+      snap_cs   <= 1'b0;
+      snap_we   <= 1'b0;
+      snap_addr <= '0;
     end else begin
       snap_cs <= read_now || write_now;
       snap_we <= write_now;
       if (read_now) begin
         snap_addr <= read_word;
       end else if (write_now) begin
-        snap_addr  <= capture_word;
-        snap_wdata <= {2'b00, capture_data};
+        snap_addr <= capture_word;
       end
     end
   end
