@@ -792,6 +792,7 @@ module columbine_dcr #(
   mem_window u_mem_window (
     .clk                (core_clk_root),
     .rst_n              (core_rst_n_logic),
+    .test_enable        (scan_en),
     .reset_request_n    (core_reset_request_n),
     .request            (core_request),
     .write              (core_write),

@@ -1,6 +1,7 @@
 module mem_window (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              reset_request_n,
 
   // bridge from the bus slave (axi_clk registers, stable while request is high)
@@ -289,7 +290,6 @@ module mem_window (
       acknowledge <= 1'b0;
       withdrawn <= 1'b0;
       error <= 1'b0;
-      read_data <= 32'd0;
       command_bits <= 8'd0;
       command_step <= 3'd0;
       window_select <= 3'd0;
@@ -316,7 +316,6 @@ module mem_window (
           withdrawn <= 1'b0;
           if (live) begin
             error <= 1'b0;
-            read_data <= 32'd0;
             state <= DONE;
             acknowledge <= 1'b1;
             if (write) begin
@@ -341,7 +340,6 @@ module mem_window (
                 end
               endcase
             end else begin
-              read_data <= register_value;
               if (address == QUEUE_DATA) begin
                 queue_read_sent <= 1'b0;
                 state <= QUEUE_WAIT;
@@ -380,16 +378,12 @@ module mem_window (
         WINDOW_READ: begin
           window_read_second <= 1'b1;
           if (window_read_second) begin
-            read_data <= window_rdata;
             window_address <= window_address + 10'd1;
           end
         end
 
         QUEUE_WAIT: begin
           queue_read_sent <= 1'b1;
-          if (queue_read_done) begin
-            read_data <= queue_read_data;
-          end
         end
 
         INJECT_WAIT: begin
@@ -410,6 +404,33 @@ module mem_window (
           acknowledge <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // read data, clocked when an access starts and when a read result arrives
+  logic read_clk;
+  logic window_read_done;
+  logic queue_read_taken;
+
+  assign window_read_done = state == WINDOW_READ && window_read_second;
+  assign queue_read_taken = state == QUEUE_WAIT && queue_read_done;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (start || window_read_done || queue_read_taken || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else if (start) begin
+      read_data <= write ? 32'd0 : register_value;
+    end else if (window_read_done) begin
+      read_data <= window_rdata;
+    end else begin
+      read_data <= queue_read_data;
     end
   end
 
