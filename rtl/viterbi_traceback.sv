@@ -46,8 +46,20 @@ module viterbi_traceback (
   logic         address_bit;
   logic         decision;
 
-  // the unit holds in IDLE, so its clock runs only for a step and a restart. depth is read in
-  // WRITE_HIGH, two edges after the gate opens.
+  // traceback depth, limited to 35 to 200 steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth <= 8'd35;
+    end else if (traceback_depth < 8'd35) begin
+      depth <= 8'd35;
+    end else if (traceback_depth > 8'd200) begin
+      depth <= 8'd200;
+    end else begin
+      depth <= traceback_depth;
+    end
+  end
+
+  // the unit holds in IDLE, so its clock runs only for a step and a restart
   logic gated_clk;
   logic gate_enable;
 
@@ -60,19 +72,6 @@ module viterbi_traceback (
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
-
-  // traceback depth, limited to 35 to 200 steps
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      depth <= 8'd35;
-    end else if (traceback_depth < 8'd35) begin
-      depth <= 8'd35;
-    end else if (traceback_depth > 8'd200) begin
-      depth <= 8'd200;
-    end else begin
-      depth <= traceback_depth;
-    end
-  end
 
   assign deep_enough = wrapped || (position >= depth);
   assign step_ready  = (state == IDLE);
