@@ -193,6 +193,7 @@ module columbine_dcr #(
   reg_bank u_reg_bank (
     .clk               (axi_clk_root),
     .rst_n             (axi_rst_n_logic),
+    .test_enable       (scan_en),
     .write_enable      (config_write_enable),
     .write_index       (config_write_index),
     .write_data        (config_write_data),
@@ -320,6 +321,7 @@ module columbine_dcr #(
   snapshot_ctrl u_snapshot (
     .clk          (core_clk_root),
     .rst_n        (core_rst_n_logic),
+    .test_enable  (scan_en),
     .fe_enable    (fe_enable),
     .fe_in_reset  (fe_in_reset),
     .snap_start   (snap_start),
@@ -344,6 +346,7 @@ module columbine_dcr #(
   acq_ctrl #(.NUM_CORRELATORS(NUM_CORRELATORS)) u_acq (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .acq_enable      (acq_enable),
     .acq_code        (acq_code),
     .doppler_start   (acq_doppler_start),
@@ -389,6 +392,7 @@ module columbine_dcr #(
   power_unit #(.NUM_CORRELATORS(NUM_CORRELATORS)) u_power (
     .clk          (core_clk_root),
     .rst_n        (core_rst_n_logic),
+    .test_enable  (scan_en),
     .power_shift  (power_shift),
     .search_start (search_start),
     .dump_start   (power_dump),
@@ -550,6 +554,7 @@ module columbine_dcr #(
   loop_filter u_loop_filter (
     .clk            (core_clk_root),
     .rst_n          (core_rst_n_logic),
+    .test_enable    (scan_en),
     .dump_valid     (dump_valid),
     .early_i        (ch_early_i),
     .early_q        (ch_early_q),
@@ -616,6 +621,7 @@ module columbine_dcr #(
   viterbi_acs u_viterbi_acs (
     .clk           (core_clk_root),
     .rst_n         (core_rst_n_logic),
+    .test_enable   (scan_en),
     .dec_restart   (dec_restart),
     .crc_pass      (crc_pass),
     .flip_symbols  (flip_symbols),
@@ -633,6 +639,7 @@ module columbine_dcr #(
   viterbi_traceback u_viterbi_traceback (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .dec_restart     (dec_restart),
     .traceback_depth (traceback_depth),
     .step_valid      (step_valid),
@@ -685,6 +692,7 @@ module columbine_dcr #(
   frame_sync u_frame_sync (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .dec_restart     (dec_restart),
     .bit_valid       (bit_valid),
     .bit_value       (bit_value),
@@ -700,6 +708,7 @@ module columbine_dcr #(
   msg_queue u_msg_queue (
     .clk                (core_clk_root),
     .rst_n              (core_rst_n_logic),
+    .test_enable        (scan_en),
     .report_start       (report_start),
     .report_bits        (report_bits),
     .report_inverted    (report_inverted),
@@ -729,6 +738,7 @@ module columbine_dcr #(
   region_match u_region_match (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_logic),
+    .test_enable     (scan_en),
     .report_start    (report_start),
     .report_bits     (report_bits),
     .report_inverted (report_inverted),
@@ -782,6 +792,7 @@ module columbine_dcr #(
   mem_window u_mem_window (
     .clk                (core_clk_root),
     .rst_n              (core_rst_n_logic),
+    .test_enable        (scan_en),
     .reset_request_n    (core_reset_request_n),
     .request            (core_request),
     .write              (core_write),

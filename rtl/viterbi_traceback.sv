@@ -1,6 +1,7 @@
 module viterbi_traceback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        dec_restart,
   input  logic [7:0]  traceback_depth,
@@ -58,6 +59,20 @@ module viterbi_traceback (
     end
   end
 
+  // the unit holds in IDLE, so its clock runs only for a step and a restart
+  logic gated_clk;
+  logic gate_enable;
+
+  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
+  assign gate_enable = (state != IDLE) || step_valid || dec_restart || !rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   assign deep_enough = wrapped || (position >= depth);
   assign step_ready  = (state == IDLE);
   assign surv_wmask  = 4'hF;
@@ -74,7 +89,7 @@ module viterbi_traceback (
 
   assign decision = surv_rdata[trace_state[4:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       position     <= '0;
@@ -177,7 +192,7 @@ module viterbi_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if ((state == IDLE) && step_valid) begin
       surv_wdata <= decisions[31:0];
     end else if (state == WRITE_LOW) begin
