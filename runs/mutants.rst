@@ -284,3 +284,34 @@ lock, design, bench, mutants and coverage, gave SIGNOFF PARTIAL with all five ch
 
 Mutant 97 survives, as above. The ``bits`` run was not run again, since neither the decoder nor that
 run changed. Gate-level simulation, which repeats every run on two netlists, was not run.
+
+Release 1.5
+-----------
+
+The clock gates of release 1.5 changed the RTL, so the check drew a new set of mutants. With the
+testbench locked, a survivor that the bench cannot catch stays in signoff/pending with its cause. The
+check on the merged RTL of release 1.5 (``signoff run signoff/columbine_dcr.toml --only
+lock,design,bench,mutants,coverage``, at the merge of the gate branches) caught 30 of 30 mutants,
+with 3 proved equivalent, and 18 of 20 in control logic. Coverage was 99.33% of lines and 98.94% of
+branches, and the bench runs took 44 s in all, over the check's 40 s note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 91
+     - the ``!channel_start`` condition on a channel's early, prompt and late registers held true
+     - survives; the registers then take the ring's contents at a channel start instead of keeping
+       the last dump, and no bench run reads them between a start and the channel's first epoch end.
+       Release 1.4's condition (``epoch_end && !channel_start``) had the same gap, but the check did
+       not draw it.
+   * - 99
+     - ``state == FINISH`` inverted in the acquisition's pass timing
+     - survives; every pass of the bench lasts 4,095 cycles, so the final pass never sets
+       ``ACQ_PASS_CYCLES`` by itself. Release 1.4 had the same gap, but the check did not draw it.
+
+Mutant 97 is not in the new draw. The unreachable branches that cost coverage are the default arm
+of the acquisition's shadow state case, which the shadow gate keeps from running, and the traceback's
+idle branch without a step offered, which its gate keeps closed.
