@@ -7,8 +7,8 @@
 # sinks or of a smaller part where the sinks are sparse. The tree builder buffers each tap's net
 # and each gate's output down to the registers. Every cut is at the median on the longer side. The
 # clock gates' trees are the deepest, so their branch buffers hang on the mux itself, which is
-# upsized to mux2_8 for the load. The SRAM clock pins join the register tree after it is built
-# (flow/cts.tcl).
+# upsized to mux2_8 for the load. The SRAM clock pins, and the gates that serve fewer sinks than a
+# tap, join the tap trees after they are built (flow/cts.tcl).
 namespace eval trunk {
   variable tap_cuts 2
   variable tap_span 700
@@ -17,6 +17,138 @@ namespace eval trunk {
   variable taps {}
   variable quarters {}
   variable repeaters {}
+  variable gates {}
+  # A clock gate keeps a branch of its own from the mux when it serves at least this many sinks, about
+  # as many as a tap, whose tree it then stands for. The 27 taps serve 365 sinks on average and the
+  # smallest gate with a branch, a tracking channel's, 354. A smaller gate stands at its registers and
+  # joins the tap tree that serves them once that tree is built (flow/cts.tcl), since a branch of its
+  # own would cross the channel between u_pmap1 and u_msgq and load the mux for every sink.
+  variable branch_gate_sinks 300
+}
+
+proc trunk::is_gate {inst} {
+  return [string match *clkp* [[$inst getMaster] getName]]
+}
+
+proc trunk::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc trunk::clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# sinks that a clock gate serves, counted through the gates below it
+proc trunk::gated_sinks {gate} {
+  set count 0
+  set net [output_net $gate]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      incr count [expr {[is_gate $load] ? [gated_sinks $load] : 1}]
+    }
+  }
+  return $count
+}
+
+# A gate on a branch of the trunk, reached from a branch buffer through buffers alone, roots a branch;
+# a gate in a tap's tree does not.
+proc trunk::on_branch {inst} {
+  if {![is_gate $inst]} {
+    return 0
+  }
+  set input [clock_input $inst]
+  for {set depth 0} {$input ne "NULL" && [$input getNet] ne "NULL" && $depth < 32} {incr depth} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [[$driver getInst] getName]
+    if {[regexp {^core_clk_branch_\d+_\d+$} $name]} {
+      return 1
+    }
+    if {[string match core_clk_tap_* $name] || ![regexp {__(clk)?(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
+proc trunk::core_clk_mux {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_core_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "trunk: no core_clk clock mux"
+}
+
+# The clock pins that join the tree only once it is built, as {instance pin root}: the clock pin of
+# every SRAM, or of the gate in front of it, and of every gate below branch_gate_sinks. Tied clock
+# pins are left alone.
+proc trunk::late_pins {} {
+  variable branch_gate_sinks
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set iterm NULL
+    if {[[$inst getMaster] isBlock]} {
+      foreach candidate [$inst getITerms] {
+        set net [$candidate getNet]
+        if {$net eq "NULL" || ![$candidate isInputSignal]
+            || ![get_property [get_pins [$inst getName]/[[$candidate getMTerm] getName]] is_register_clock]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set iterm $candidate
+        if {$driver ne "NULL" && [is_gate [$driver getInst]]} {
+          set iterm [clock_input [$driver getInst]]
+        }
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      }
+    } elseif {[is_gate $inst] && [gated_sinks $inst] < $branch_gate_sinks} {
+      set iterm [clock_input $inst]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set entry [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        if {$entry ni $pins} {
+          lappend pins $entry
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# a point just outside the macro edge that holds a pin, at the given distance in database units
+proc trunk::beside_pin {iterm distance} {
+  set pin [$iterm getBBox]
+  set box [[$iterm getInst] getBBox]
+  lassign [centre $iterm] x y
+  if {[$pin yMin] <= [$box yMin]} {
+    return [list $x [expr {[$box yMin] - $distance}]]
+  } elseif {[$pin yMax] >= [$box yMax]} {
+    return [list $x [expr {[$box yMax] + $distance}]]
+  } elseif {[$pin xMin] <= [$box xMin]} {
+    return [list [expr {[$box xMin] - $distance}] $y]
+  }
+  return [list [expr {[$box xMax] + $distance}] $y]
 }
 
 proc trunk::centre {object} {
@@ -155,27 +287,23 @@ proc trunk::build {} {
   variable tap_cuts
   variable taps
   variable quarters
+  variable gates
+  variable branch_gate_sinks
   set block [ord::get_db_block]
-  set mux ""
-  foreach inst [$block getInsts] {
-    if {[string match u_core_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
-      set mux $inst
-    }
-  }
-  if {$mux eq ""} {
-    error "trunk: no core_clk clock mux"
-  }
+  set mux [core_clk_mux]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
   set clock_net [[$mux findITerm X] getNet]
   set sinks {}
-  set gates {}
+  set branch_gates {}
   foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [centre $iterm] x y
-    if {[string match *clkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [list $x $y $iterm]
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [gated_sinks $inst] >= $branch_gate_sinks} {
+      lappend branch_gates [list $x $y $iterm]
+      lappend gates $inst
     } else {
       lappend sinks [list $x $y $iterm]
     }
@@ -186,7 +314,7 @@ proc trunk::build {} {
   set groups [parts_of $sinks 2]
   set quarter_points [lmap group $groups {middle $group}]
   set gate_groups [lrepeat [llength $groups] {}]
-  foreach gate $gates {
+  foreach gate $branch_gates {
     lassign $gate x y
     set best 0
     set best_distance ""
@@ -235,19 +363,22 @@ proc trunk::build {} {
     incr quarter_index
   }
   puts [format "core_clk trunk: %d sinks on %d taps, %d clock gates, %d feed and %d branch buffers" \
-    [llength $sinks] [llength $taps] [llength $gates] [llength $quarters] [expr {[llength $taps] + [llength $gates]}]]
+    [llength $sinks] [llength $taps] [llength $branch_gates] [llength $quarters] [expr {[llength $taps] + [llength $branch_gates]}]]
 }
 
-# The nets that the tree builder buffers: the taps', every clock gate's output below any clock, and
-# the roots of the other clocks.
+# The nets that the tree builder buffers: the taps', every clock gate's output below any clock that
+# has more than one load, and the roots of the other clocks.
 proc trunk::tree_nets {} {
   variable taps
   set block [ord::get_db_block]
   set nets [lmap tap $taps {[[$tap findITerm X] getNet] getName}]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match *clkp* $name]} {
-      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[is_gate $inst]} {
+      set net [output_net $inst]
+      if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 1} {
+        lappend nets [$net getName]
+      }
     } elseif {[string match *__mux2* $name] && [regexp {^u_(axi|fe)_clk_mux/} [$inst getName]]} {
       lappend nets [[[$inst findITerm X] getNet] getName]
     }

@@ -11,38 +11,113 @@ proc centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# sram clock pins on the register tree
-# Each SRAM clock pin joins the leaf net below its old root whose driver stands nearest the pin.
-set leaves {}
-foreach entry $::sram_clock_pins {
-  lassign $entry name root
-  if {![dict exists $leaves $root]} {
-    set found {}
-    set nets [list [$block findNet $root]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-          continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![string match *clkp* [$master getName]]} {
-          lappend found $net
-        } elseif {[regexp {__(clk)?(buf|inv)} [$master getName]]} {
-          set output [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
-          if {$output ne "NULL"} {
-            lappend nets $output
-          }
-        }
+# late clock pins on the built tree
+# Each pin that flow/cts_prepare.tcl took off joins a net below its old root in a tree that the tree
+# builder made, the one whose driver stands nearest the pin. An SRAM clock pin joins a leaf net, among
+# registers. A clock gate joins a net as many stages above the leaves as it puts between that net and
+# its own registers, itself and its own tree's levels, so that its registers end level with the
+# others. Where the tree is not that deep it joins the tree's top net. Pins below other late pins
+# join first, so that a gate's own tree is whole when it is measured.
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc is_repeater {inst} {
+  return [regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]
+}
+
+# stages from a net to the registers below it, along the deepest path
+proc tree_height {net} {
+  global heights
+  if {[info exists heights($net)]} {
+    return $heights($net)
+  }
+  set height 0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst] || [trunk::is_gate $inst]} {
+      set output [trunk::output_net $inst]
+      if {$output ne "NULL"} {
+        set height [expr {max($height, 1 + [tree_height $output])}]
       }
     }
-    dict set leaves $root [lsort -unique $found]
   }
-  set pin [[$block findInst $name] findITerm clk0]
+  set heights($net) $height
+  return $height
+}
+
+# {net height has_register} for each net below the root, through buffers and inverters, that lies
+# in a tree that the tree builder made
+proc tree_below {root} {
+  global heights
+  array unset heights
+  set block [ord::get_db_block]
+  set built [lmap name $::tree_nets {$block findNet $name}]
+  set found {}
+  set queue [list [list $root [expr {$root in $built}]]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inside
+    set has_register 0
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set output [trunk::output_net $inst]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$inside || $output in $built}]]
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![trunk::is_gate $inst]} {
+        set has_register 1
+      }
+    }
+    if {$inside} {
+      lappend found [list $net [tree_height $net] $has_register]
+    }
+  }
+  return $found
+}
+
+# clock gates between a net and its clock's root
+proc gates_above {net} {
+  set count 0
+  for {set depth 0} {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $depth < 64} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[trunk::is_gate $inst]} {
+      incr count
+      set input [trunk::clock_input $inst]
+    } elseif {[is_repeater $inst]} {
+      set input [lindex [clock_loads_of $inst] 0]
+    } else {
+      break
+    }
+    set net [expr {$input eq "NULL" || $input eq "" ? "NULL" : [$input getNet]}]
+  }
+  return $count
+}
+
+proc clock_loads_of {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set late_pins [lmap entry $::late_clock_pins {list {*}$entry [gates_above [$block findNet [lindex $entry 2]]]}]
+foreach entry [lsort -integer -decreasing -index 3 $late_pins] {
+  lassign $entry name pin_name root
+  set pin [[$block findInst $name] findITerm $pin_name]
+  set inst [$pin getInst]
+  set nets [tree_below [$block findNet $root]]
+  if {[trunk::is_gate $inst]} {
+    set wanted [expr {1 + [tree_height [trunk::output_net $inst]]}]
+    set wanted [expr {min($wanted, [tcl::mathfunc::max 0 {*}[lmap item $nets {lindex $item 1}]])}]
+    set candidates [lmap item $nets {expr {[lindex $item 1] == $wanted ? [lindex $item 0] : [continue]}}]
+  } else {
+    set candidates [lsort -unique [lmap item $nets {expr {[lindex $item 2] ? [lindex $item 0] : [continue]}}]]
+  }
+  if {![llength $candidates]} {
+    error "cts: no net of a built tree below $root for $name/$pin_name"
+  }
   lassign [centre $pin] x y
   set best ""
-  foreach net [dict get $leaves $root] {
+  foreach net $candidates {
     lassign [centre [[$net getFirstOutput] getInst]] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -51,7 +126,9 @@ foreach entry $::sram_clock_pins {
     }
   }
   $pin connect $best
-  puts [format "sram clock: %s on %s, driver %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+  array unset ::heights
+  puts [format "late clock pin: %s/%s on %s, %d stages above the registers, driver %.0f um away" $name $pin_name \
+    [$best getName] [tree_height $best] [expr {double($best_distance) / $dbu}]]
 }
 
 estimate_parasitics -placement
@@ -145,8 +222,11 @@ proc branch_of {iterm} {
         set net [[$inst findITerm CLK] getNet]
         continue
       }
-    } elseif {[string match core_clk_tap_* [$inst getName]] || [string match *clkp* $cell]} {
+    } elseif {[string match core_clk_tap_* [$inst getName]] || [trunk::on_branch $inst]} {
       return $inst
+    } elseif {[trunk::is_gate $inst]} {
+      set net [[trunk::clock_input $inst] getNet]
+      continue
     }
     if {![regexp {__(clk)?(buf|inv)} $cell]} {
       return ""

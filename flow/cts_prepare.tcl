@@ -15,20 +15,46 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# sram clock pins
+source flow/clock_trunk.tcl
+
+# late clock pins
 # The tree builder gives macros a tree of their own, which clocks them apart from the registers that
-# they talk to. Their clock pins leave the clock net here and join a leaf of the register tree once
-# it is built.
-set ::sram_clock_pins {}
+# they talk to. It treats a clock gate's clock pin as a macro's, and moves the registers beside it
+# behind a buffer of their own. So every SRAM clock pin, or the clock pin of the gate in front of it,
+# and the clock pin of every gate that serves fewer than trunk::branch_gate_sinks sinks, leave their
+# nets here and join the tree below their old root once it is built (flow/cts.tcl).
+set ::late_clock_pins [trunk::late_pins]
+foreach entry $::late_clock_pins {
+  lassign $entry name pin root
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+puts "clock pins taken off the tree: [llength $::late_clock_pins]"
+
+# gates at the sram clock pins
+# A gate in front of an SRAM clock pin stands beside that pin, 8 um out like the pin's address
+# buffers, so that its output wire stays short.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk0]
-  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![trunk::is_gate [$driver getInst]]} {
+      continue
+    }
+    lassign [trunk::beside_pin $iterm [expr {8 * $dbu}]] x y
+    set gate [$driver getInst]
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
 }
-puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
+puts "clock gates moved to their sram clock pins: $moved"
 
 # front-end capture clock
 # The six capture flops are clocked from one buffer right after the fe clock mux, outside the tree.
@@ -94,20 +120,22 @@ if {[llength $::held_clock_muxes] != 2} {
 
 # core_clk trunk and the nets that the tree builder buffers
 # CLOCK_TREE=one_trunk builds the distribution from one trunk through the channel (flow/clock_one_trunk.tcl),
-# which gives every SRAM clock pin a buffer of its own and leaves nothing for flow/cts.tcl to join. The
-# other clocks' root wires take their repeaters from flow/clock_trunk.tcl in either case.
+# which gives every late clock pin on the core_clk mux a buffer of its own and leaves only the pins
+# below other gates for flow/cts.tcl to join. The other clocks' root wires take their repeaters from
+# flow/clock_trunk.tcl in either case.
 set ::clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "trunk"}]
-source flow/clock_trunk.tcl
 if {$::clock_tree eq "one_trunk"} {
   source flow/clock_one_trunk.tcl
-  one_trunk::build [lmap entry $::sram_clock_pins {[$block findInst [lindex $entry 0]] findITerm clk0}]
-  set ::sram_clock_pins {}
+  set core_root [[[trunk::core_clk_mux] findITerm X] getNet]
+  set on_mux [lmap entry $::late_clock_pins {expr {[lindex $entry 2] eq [$core_root getName] ? $entry : [continue]}}]
+  one_trunk::build [lmap entry $on_mux {[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]}]
+  set ::late_clock_pins [lmap entry $::late_clock_pins {expr {$entry in $on_mux ? [continue] : $entry}}]
   global_connect
-  set tree_nets [one_trunk::tree_nets]
+  set ::tree_nets [one_trunk::tree_nets]
 } elseif {$::clock_tree eq "trunk"} {
   trunk::build
   global_connect
-  set tree_nets [trunk::tree_nets]
+  set ::tree_nets [trunk::tree_nets]
 } else {
   error "cts: CLOCK_TREE must be trunk or one_trunk, not '$::clock_tree'"
 }
@@ -115,5 +143,5 @@ if {$::clock_tree eq "one_trunk"} {
 # joined, not as a Tcl list, whose braces would stay on the escaped ones.
 # Dummy loads, which the tree builder adds to even out its branches, slowed the gates' trees by a
 # tenth of a nanosecond at ss, and the branch balance after the tree does that work.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]]
-puts "tree builder nets: [llength $tree_nets]"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $::tree_nets " "]]
+puts "tree builder nets: [llength $::tree_nets]"

@@ -37,7 +37,10 @@ proc loads_of {net} {
     expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" ? $iterm : [continue]}}]
 }
 
-# the tap or clock gate whose tree holds a sink
+source flow/clock_trunk.tcl
+
+# the tap, or the clock gate on a trunk branch, whose tree holds a sink; a gate inside a tap's or a
+# branch gate's tree is passed through
 proc branch_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -47,8 +50,12 @@ proc branch_of {iterm} {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {[regexp {^core_clk_tap_\d+_\d+$} [$inst getName]] || [string match *clkp* $cell]} {
+    if {[regexp {^core_clk_tap_\d+_\d+$} [$inst getName]] || [trunk::on_branch $inst]} {
       return $inst
+    }
+    if {[trunk::is_gate $inst]} {
+      set net [[trunk::clock_input $inst] getNet]
+      continue
     }
     if {![regexp {__(clk)?(buf|inv)} $cell]} {
       return ""

@@ -121,11 +121,15 @@ proc repeater {master} {
 }
 
 # A sink whose clock net is driven by the port, the clock mux or a clock gate, rather than by a buffer
-# or an inverter, has no tree above it.
+# or an inverter, has no tree above it. A gate that a tree drives passes it on.
 proc unbuffered {pins} {
   set count 0
   foreach pin $pins {
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    for {set depth 0} {$driver ne "NULL" && [string match *clkp* [[[$driver getInst] getMaster] getName]] && $depth < 8} {incr depth} {
+      set input [[$driver getInst] findITerm CLK]
+      set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+    }
     if {$driver eq "NULL" || [repeater [[[$driver getInst] getMaster] getName]] eq ""} {
       incr count
     }
