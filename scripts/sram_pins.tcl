@@ -47,12 +47,24 @@ proc pin_slew {pin corner} {
 }
 
 # address and mask pins at ss
+# Every connected address and mask pin of port 0 on a macro is counted from the database, so a pattern
+# that missed one fails.
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]]} {
+        incr expected
+      }
+    }
+  }
+}
 set slews {}
 foreach pin [get_pins -quiet {u_*/u_sram/addr0[*] u_*/u_sram/wmask0[*]}] {
   lappend slews [list [get_full_name $pin] [pin_slew $pin ss]]
 }
-if {[llength $slews] != 90} {
-  fail "[llength $slews] SRAM address and mask pins found, not 90"
+if {$expected == 0 || [llength $slews] != $expected} {
+  fail "[llength $slews] SRAM address and mask pins found, not $expected"
 }
 set slews [lsort -real -decreasing -index 1 $slews]
 set over [llength [lmap entry $slews {expr {[lindex $entry 1] > $address_limit ? 1 : [continue]}}]]
