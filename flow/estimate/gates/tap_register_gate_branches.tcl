@@ -1,0 +1,10 @@
+# the same register with 30 more gates on branches of their own from the mux, as the trunk hung every
+# gate before release 1.5
+input_transition 0.2
+stage port_buffer {cell sky130_fd_sc_hd__clkbuf_8 capacitance 0.015}
+stage mux {cell sky130_fd_sc_hd__mux2_8 wire {met4 20} side {{cell sky130_fd_sc_hd__clkbuf_16 count 41 wire {met3 25}}}}
+stage feed {cell sky130_fd_sc_hd__clkbuf_16 wire {met3 20} side {{cell sky130_fd_sc_hd__clkbuf_16 count 5 wire {met3 15}}}}
+stage branch {cell sky130_fd_sc_hd__clkbuf_16 wire {met3 900 met4 1100}}
+stage tap {cell sky130_fd_sc_hd__clkbuf_16 wire {met3 60} side {{cell sky130_fd_sc_hd__clkbuf_16 count 2 wire {met3 60 met4 60}}}}
+stage level {cell sky130_fd_sc_hd__clkbuf_16 wire {met3 150 met4 150} side {{cell sky130_fd_sc_hd__clkbuf_16 count 7 wire {met3 60 met4 60}}}}
+stage leaf {cell sky130_fd_sc_hd__clkbuf_16 sinks {cell sky130_fd_sc_hd__sdfrtp_1 count 20 wire {met1 35 met2 35}}}
