@@ -1,8 +1,10 @@
 # columbine_dcr: RTL, bench, flow and sign-off
 
 SIGNOFF_CONFIG := signoff/columbine_dcr.toml
-# release 1.4, the ECO on release 1.3's final database
+# release 1.4, the ECO on release 1.3's final database, built from its own commit
 SIGNOFF_ECO_CONFIG := signoff/columbine_dcr_eco.toml
+# release 1.5, built again from synthesis with both ECO stages
+SIGNOFF_POWER_CONFIG := signoff/columbine_dcr_power.toml
 
 .PHONY: all test
 

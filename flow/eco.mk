@@ -1,4 +1,4 @@
-ECO_VARIANT ?= eco
+ECO_VARIANT ?= power_eco
 ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/columbine_dcr/$(ECO_VARIANT)

@@ -1,8 +1,8 @@
-# Release 1.4's ECO on release 1.3's final database: the core_clk distribution back on met3 and met4,
-# its branches balanced again, the SRAM clock pins on leaves of their own and the SRAM address and
-# mask pins on inverter pairs, then hold in both modes. The closure ECO and the flow before it stay
-# as they are, so make rebuilds that database first.
-ECO2_VARIANT ?= eco2
+# The second ECO, release 1.4's ECO scripts on the closure ECO's final database: the core_clk
+# distribution back on met3 and met4 where the router lowered it, its branches balanced again, the
+# SRAM clock pins over their slew on leaves of their own and the SRAM address and mask pins on
+# inverter pairs, then hold in both modes. Release 1.4 ran it on release 1.3's database.
+ECO2_VARIANT ?= power_eco2
 ECO2_INPUT = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO_VARIANT)/6_final.odb
 ECO2_INPUT_SPEF = $(ECO_WORK)/final
 ECO2_RESULTS = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO2_VARIANT)
@@ -68,7 +68,8 @@ endif
 
 eco2: $(ECO2_STAMPS)/eco2.done
 
-# the frozen check on a copy of the ECO's database with one cell moved by 10 um must fail
+# the frozen check on a copy of the ECO's database with one cell moved by 10 um must fail; release
+# 1.4's configuration holds the only [frozen] table, so this runs on release 1.4's own commit
 FROZEN_PROBE = frozen_probe
 frozen-fails: $(ECO2_STAMPS)/eco2.done
 	rm -rf $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(FROZEN_PROBE)

@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-FLOW_VARIANT ?= base
+# Release 1.5, the workload power release, is built in variants of its own. Release 1.4 and the
+# releases before it are built from their own commits (tag v1.4), where base, eco and eco2 hold them.
+FLOW_VARIANT ?= power
 FLOW_WORK := build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/columbine_dcr/$(FLOW_VARIANT)
@@ -94,13 +96,14 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.digest
 	CLOCK_TREE=trunk $(ORFS) do-4_1_cts do-4_cts
 	cp $< $@
 
-# a clock tree trial on the base variant's placement, in the variant FLOW_VARIANT, with ONE_TRUNK
-# settings for the one-trunk tree
+# a clock tree trial on the placement of the variant CTS_TRIAL_FROM, in the variant FLOW_VARIANT, with
+# ONE_TRUNK settings for the one-trunk tree
+CTS_TRIAL_FROM ?= power
 .PHONY: cts-trial
-cts-trial: $(FLOW_WORK)/stamps/base/place.done
-	@test "$(FLOW_VARIANT)" != base || { echo "cts-trial: name a variant of its own, as in FLOW_VARIANT=t5d"; exit 1; }
+cts-trial: $(FLOW_WORK)/stamps/$(CTS_TRIAL_FROM)/place.done
+	@test "$(FLOW_VARIANT)" != $(CTS_TRIAL_FROM) || { echo "cts-trial: name a variant of its own, as in FLOW_VARIANT=t5d"; exit 1; }
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	cp $(FLOW_WORK)/results/sky130hd/columbine_dcr/base/3_place.odb $(FLOW_WORK)/results/sky130hd/columbine_dcr/base/3_place.sdc $(FLOW_RESULTS)/
+	cp $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(CTS_TRIAL_FROM)/3_place.odb $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(CTS_TRIAL_FROM)/3_place.sdc $(FLOW_RESULTS)/
 	CLOCK_TREE=$(CLOCK_TREE) ONE_TRUNK="$(ONE_TRUNK)" $(ORFS) do-4_1_cts do-4_cts
 
 cts: $(FLOW_STAMPS)/cts.done
@@ -119,11 +122,10 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.digest
 
 gds: $(FLOW_STAMPS)/gds.done
 
-# every result, the closure ECO on the routed database and release 1.4's ECO on the closure ECO's
-# result, then the hand-off views, which the rebuilt check compares with the committed ones, the
-# sign-off run over all checks, modes and corners, the frozen comparison shown to fail on a moved
-# cell, and the project's own checks on the final layout, among them the core_clk distribution's
-# layers and the SRAM pins' transitions
+# every result of release 1.5, the closure ECO on the routed database and release 1.4's ECO scripts on
+# the closure ECO's result, then the hand-off views, which the rebuilt check compares with the
+# committed ones, the sign-off run over all checks, modes and corners, and the project's own checks on
+# the final layout, among them the core_clk distribution's layers and the SRAM pins' transitions
 # The clock and lane scripts read the hand-off parasitics of their corner, extracted with the kit's
 # via resistances as sign-off extracts, where the flow's own SPEF has the platform's via3 and via4
 # at about a tenth of them.
@@ -131,16 +133,15 @@ SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as --record after a change that moves its
 # figures
 SIGNOFF_FLAGS ?=
-# ECO_VARIANT (flow/eco.mk) names the closure ECO's variant and ECO2_VARIANT (flow/eco2.mk) release
-# 1.4's, which sign-off reads with -D variant
-ECO_VARIANT ?= eco
-ECO2_VARIANT ?= eco2
+# ECO_VARIANT (flow/eco.mk) names the closure ECO's variant and ECO2_VARIANT (flow/eco2.mk) the second
+# ECO's, which sign-off reads with -D variant
+ECO_VARIANT ?= power_eco
+ECO2_VARIANT ?= power_eco2
 FLOW_FINAL = $(FLOW_WORK)/results/sky130hd/columbine_dcr/$(ECO2_VARIANT)
 signoff: $(FLOW_WORK)/stamps/$(ECO2_VARIANT)/eco2.done
 	@status=0; \
 	  $(MAKE) --no-print-directory views FLOW_VIEWS_ODB=$(FLOW_FINAL)/6_final.odb FLOW_VIEWS_GDS=$(FLOW_FINAL)/6_final.gds || status=1; \
-	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full -D variant=$(ECO2_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory frozen-fails || status=1; \
+	  signoff run $(SIGNOFF_POWER_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full -D variant=$(ECO2_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan FLOW_CHECK_ODB=$(FLOW_FINAL)/6_final.odb || status=1; \

@@ -1,6 +1,6 @@
 SCRIPTS_WORK := build/scripts
 SCRIPTS_THREADS ?= 4
-SCRIPTS_RESULTS = build/flow/results/sky130hd/columbine_dcr/$(or $(FLOW_VARIANT),base)
+SCRIPTS_RESULTS = build/flow/results/sky130hd/columbine_dcr/$(or $(FLOW_VARIANT),power)
 SCRIPTS_VIEWS = build/flow/views
 SCRIPTS_FLOW_HOME = $(or $(FLOW_HOME),/opt/orfs/flow)
 CORNER ?= ss
@@ -111,7 +111,7 @@ utilization-fails:
 	$(call scripts_fails,utilization,tests/cases/utilization_bad/extra_macro.tcl,$(ODB),TOLERANCE=$(TOLERANCE))
 
 # SRAM address and mask transitions at ss and clock pin transitions at tt, on extracted wires
-SRAM_PINS_SPEF ?= build/flow/objects/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),eco2)/eco/final
-sram-pins: ODB ?= build/flow/results/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),eco2)/6_final.odb
+SRAM_PINS_SPEF ?= build/flow/objects/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),power_eco2)/eco/final
+sram-pins: ODB ?= build/flow/results/sky130hd/columbine_dcr/$(or $(ECO2_VARIANT),power_eco2)/6_final.odb
 sram-pins:
 	$(call scripts_run,sram-pins,ODB=$(ODB) SPEF_SS=$(SRAM_PINS_SPEF)/slow.spef SPEF_TT=$(SRAM_PINS_SPEF)/typical.spef,$(SCRIPTS_WORK)/sram_pins.log)

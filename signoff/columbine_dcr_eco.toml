@@ -1,7 +1,9 @@
 include = ["signoff/columbine_dcr.limits.toml", "signoff/columbine_dcr.common.toml"]
 name = "columbine_dcr"
 
-# release 1.4: the ECO of flow/eco2.mk on release 1.3's final database
+# release 1.4: the ECO of flow/eco2.mk on release 1.3's final database. It is built from its own
+# commit (tag v1.4), where base, eco and eco2 are the variants of its flow and ECOs; later commits
+# build release 1.5 in variants of its own.
 [vars]
 variant = "eco2"
 

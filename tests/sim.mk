@@ -22,8 +22,8 @@ xcheck:
 		&& awk '/^reset released/ { released = 1 } released && /^ERROR:/ { exit 1 }' $(XCHECK_BUILD)/sim.log
 
 # scan shift through every chain of the stitched netlist
-NETLIST ?= build/flow/results/sky130hd/columbine_dcr/base/6_final.v
-CHAINS ?= build/flow/results/sky130hd/columbine_dcr/base/scan_chains.tsv
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
 
 scan-sim:
 	PDK_ROOT=$(SIM_PDK_ROOT) tclsh tests/scan/scan_sim.tcl $(NETLIST) $(CHAINS) build/scan_sim/run
