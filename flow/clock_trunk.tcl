@@ -18,12 +18,20 @@ namespace eval trunk {
   variable quarters {}
   variable repeaters {}
   variable gates {}
-  # A clock gate keeps a branch of its own from the mux when it serves at least this many sinks, about
-  # as many as a tap, whose tree it then stands for. The 27 taps serve 365 sinks on average and the
-  # smallest gate with a branch, a tracking channel's, 354. A smaller gate stands at its registers and
-  # joins the tap tree that serves them once that tree is built (flow/cts.tcl), since a branch of its
-  # own would cross the channel between u_pmap1 and u_msgq and load the mux for every sink.
+  # A clock gate on the mux keeps a branch of its own from the mux when it serves at least this many
+  # sinks, about as many as a tap, whose tree it then stands for. The 27 taps of release 1.4 served
+  # 365 sinks on average and its smallest gate with a branch, a tracking channel's, 354.
   variable branch_gate_sinks 300
+  # A gate on the mux with fewer sinks, but more than the four leaves of 24 that it drives itself
+  # (flow/cts_prepare.tcl), has a tree of two levels or more below it. Hung in a tap's tree its
+  # registers landed 0.3 to 1.3 ns after the tap's own at the tree stage, so it takes a branch from
+  # its quarter's feed, as a tap does. A smaller gate stands at its registers and joins the tap tree
+  # that serves them once that tree is built (flow/cts.tcl), so that it loads neither the mux nor the
+  # channel between u_pmap1 and u_msgq with a branch of its own.
+  variable feed_gate_sinks 97
+  variable branch_gate_names {}
+  variable gate_sinks {}
+  variable sram_gates {}
 }
 
 proc trunk::is_gate {inst} {
@@ -88,6 +96,26 @@ proc trunk::on_branch {inst} {
   return 0
 }
 
+# the register and macro clock pins below a net, through buffers and gates
+proc trunk::sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst] || [regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[sinks_below $output]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 proc trunk::core_clk_mux {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match u_core_clk_mux/* [$inst getName]] && [string match *__mux2* [[$inst getMaster] getName]]} {
@@ -98,12 +126,30 @@ proc trunk::core_clk_mux {} {
 }
 
 # The clock pins that join the tree only once it is built, as {instance pin root}: the clock pin of
-# every SRAM, or of the gate in front of it, and of every gate below branch_gate_sinks. Tied clock
-# pins are left alone.
+# every SRAM, or of the gate in front of it, and of every gate that gets no branch. Tied clock pins
+# are left alone. The gates that get a branch, those with branch_gate_sinks anywhere and those on the
+# mux with feed_gate_sinks, are counted here, while the gates below them still hang on their nets.
 proc trunk::late_pins {} {
   variable branch_gate_sinks
+  variable feed_gate_sinks
+  variable branch_gate_names
+  variable gate_sinks
+  variable sram_gates
   set block [ord::get_db_block]
   set pins {}
+  set sram_gates {}
+  set mux_net [output_net [core_clk_mux]]
+  set branch_gate_names {}
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      set sinks [gated_sinks $inst]
+      dict set gate_sinks [$inst getName] $sinks
+      set input [clock_input $inst]
+      if {$sinks >= $branch_gate_sinks || ($sinks >= $feed_gate_sinks && $input ne "NULL" && [$input getNet] eq $mux_net)} {
+        lappend branch_gate_names [$inst getName]
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     set iterm NULL
     if {[[$inst getMaster] isBlock]} {
@@ -120,10 +166,11 @@ proc trunk::late_pins {} {
         set iterm $candidate
         if {$driver ne "NULL" && [is_gate [$driver getInst]]} {
           set iterm [clock_input [$driver getInst]]
+          lappend sram_gates [[$driver getInst] getName]
         }
         lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
       }
-    } elseif {[is_gate $inst] && [gated_sinks $inst] < $branch_gate_sinks} {
+    } elseif {[is_gate $inst] && [$inst getName] ni $branch_gate_names} {
       set iterm [clock_input $inst]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         set entry [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
@@ -288,7 +335,9 @@ proc trunk::build {} {
   variable taps
   variable quarters
   variable gates
+  variable branch_gate_names
   variable branch_gate_sinks
+  variable gate_sinks
   set block [ord::get_db_block]
   set mux [core_clk_mux]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
@@ -301,13 +350,29 @@ proc trunk::build {} {
     }
     lassign [centre $iterm] x y
     set inst [$iterm getInst]
-    if {[is_gate $inst] && [gated_sinks $inst] >= $branch_gate_sinks} {
+    if {[is_gate $inst] && [$inst getName] in $branch_gate_names} {
       lappend branch_gates [list $x $y $iterm]
       lappend gates $inst
     } else {
       lappend sinks [list $x $y $iterm]
     }
     $iterm disconnect
+  }
+
+  # The registers behind the late gates on the mux count where they stand when the sinks are cut into
+  # taps, though only the gates join the taps' trees, once they are built, so that each tap stands
+  # among all the registers that its tree will serve.
+  set served 0
+  foreach entry $::late_clock_pins {
+    lassign $entry name pin root
+    set inst [$block findInst $name]
+    if {$root ne [$clock_net getName] || ![is_gate $inst]} {
+      continue
+    }
+    foreach iterm [sinks_below [output_net $inst]] {
+      lappend sinks [list {*}[centre $iterm] ""]
+      incr served
+    }
   }
 
   lassign [centre $mux] mx my
@@ -342,6 +407,9 @@ proc trunk::build {} {
       lappend parts {*}[compact $part]
     }
     foreach part $parts {
+      if {![llength [lmap point $part {expr {[lindex $point 2] ne "" ? 1 : [continue]}}]]} {
+        continue
+      }
       lassign [middle $part] tx ty
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
       [$branch findITerm A] connect $feed_net
@@ -349,25 +417,31 @@ proc trunk::build {} {
       [$tap findITerm A] connect [[$branch findITerm X] getNet]
       set tap_net [[$tap findITerm X] getNet]
       foreach point $part {
-        [lindex $point 2] connect $tap_net
+        if {[lindex $point 2] ne ""} {
+          [lindex $point 2] connect $tap_net
+        }
       }
       lappend taps $tap
       incr tap_index
     }
     foreach gate $quarter_gates {
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
-      [$branch findITerm A] connect $clock_net
+      set deep [expr {[dict get $gate_sinks [[[lindex $gate 2] getInst] getName]] >= $branch_gate_sinks}]
+      [$branch findITerm A] connect [expr {$deep ? $clock_net : $feed_net}]
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
       incr tap_index
     }
     incr quarter_index
   }
   puts [format "core_clk trunk: %d sinks on %d taps, %d clock gates, %d feed and %d branch buffers" \
-    [llength $sinks] [llength $taps] [llength $branch_gates] [llength $quarters] [expr {[llength $taps] + [llength $branch_gates]}]]
+    [expr {[llength $sinks] - $served}] [llength $taps] [llength $branch_gates] [llength $quarters] [expr {[llength $taps] + [llength $branch_gates]}]]
+  if {$served} {
+    puts "core_clk trunk: the taps also stand among the $served registers of the gates that join their trees"
+  }
 }
 
 # The nets that the tree builder buffers: the taps', every clock gate's output below any clock that
-# has more than one load, and the roots of the other clocks.
+# drives more than one register of its own, and the roots of the other clocks.
 proc trunk::tree_nets {} {
   variable taps
   set block [ord::get_db_block]
@@ -376,7 +450,15 @@ proc trunk::tree_nets {} {
     set name [[$inst getMaster] getName]
     if {[is_gate $inst]} {
       set net [output_net $inst]
-      if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 1} {
+      set registers 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+          }
+        }
+      }
+      if {$registers > 1} {
         lappend nets [$net getName]
       }
     } elseif {[string match *__mux2* $name] && [regexp {^u_(axi|fe)_clk_mux/} [$inst getName]]} {

@@ -13,11 +13,11 @@ proc centre {object} {
 
 # late clock pins on the built tree
 # Each pin that flow/cts_prepare.tcl took off joins a net below its old root in a tree that the tree
-# builder made, the one whose driver stands nearest the pin. An SRAM clock pin joins a leaf net, among
-# registers. A clock gate joins a net as many stages above the leaves as it puts between that net and
-# its own registers, itself and its own tree's levels, so that its registers end level with the
-# others. Where the tree is not that deep it joins the tree's top net. Pins below other late pins
-# join first, so that a gate's own tree is whole when it is measured.
+# builder made. An SRAM clock pin joins the leaf net whose driver stands nearest, among registers. A
+# clock gate first joins a net as many stages above the leaves as it puts between that net and its
+# own registers, itself and its tree's levels, or the highest net below that where no tree is that
+# deep, taking of those nets the one with a pin nearest the gate. Pins below other late pins join
+# first, so that a gate's own tree is whole when it is measured.
 proc clock_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
@@ -46,35 +46,53 @@ proc tree_height {net} {
   return $height
 }
 
-# {net height has_register} for each net below the root, through buffers and inverters, that lies
-# in a tree that the tree builder made
+# {net height has_register tree} for each net below the root, through buffers and inverters, that
+# lies in a tree that the tree builder made, tree being the top net of that tree
 proc tree_below {root} {
   global heights
   array unset heights
   set block [ord::get_db_block]
   set built [lmap name $::tree_nets {$block findNet $name}]
   set found {}
-  set queue [list [list $root [expr {$root in $built}]]]
+  set queue [list [list $root [expr {$root in $built ? $root : ""}]]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net inside
+    lassign $entry net tree
     set has_register 0
     foreach iterm [clock_loads $net] {
       set inst [$iterm getInst]
       if {[is_repeater $inst]} {
         set output [trunk::output_net $inst]
         if {$output ne "NULL"} {
-          lappend queue [list $output [expr {$inside || $output in $built}]]
+          lappend queue [list $output [expr {$tree ne "" ? $tree : ($output in $built ? $output : "")}]]
         }
       } elseif {[[$inst getMaster] isSequential] && ![trunk::is_gate $inst]} {
         set has_register 1
       }
     }
-    if {$inside} {
-      lappend found [list $net [tree_height $net] $has_register]
+    if {$tree ne ""} {
+      lappend found [list $net [tree_height $net] $has_register $tree]
     }
   }
   return $found
+}
+
+proc distance {from x y} {
+  lassign [centre $from] fx fy
+  return [expr {abs($fx - $x) + abs($fy - $y)}]
+}
+
+# the pin of a net nearest a point, and its distance
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set gap [distance $iterm $x $y]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $iterm
+      set best_distance $gap
+    }
+  }
+  return [list $best $best_distance]
 }
 
 # clock gates between a net and its clock's root
@@ -86,50 +104,178 @@ proc gates_above {net} {
       incr count
       set input [trunk::clock_input $inst]
     } elseif {[is_repeater $inst]} {
-      set input [lindex [clock_loads_of $inst] 0]
+      set input [$inst findITerm A]
     } else {
       break
     }
-    set net [expr {$input eq "NULL" || $input eq "" ? "NULL" : [$input getNet]}]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
   return $count
 }
 
-proc clock_loads_of {inst} {
-  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-set late_pins [lmap entry $::late_clock_pins {list {*}$entry [gates_above [$block findNet [lindex $entry 2]]]}]
-foreach entry [lsort -integer -decreasing -index 3 $late_pins] {
+set late_pins [lsort -integer -decreasing -index 3 \
+  [lmap entry $::late_clock_pins {list {*}$entry [gates_above [$block findNet [lindex $entry 2]]]}]]
+foreach entry $late_pins {
   lassign $entry name pin_name root
   set pin [[$block findInst $name] findITerm $pin_name]
   set inst [$pin getInst]
+  lassign [centre $pin] x y
   set nets [tree_below [$block findNet $root]]
+  set best ""
   if {[trunk::is_gate $inst]} {
     set wanted [expr {1 + [tree_height [trunk::output_net $inst]]}]
-    set wanted [expr {min($wanted, [tcl::mathfunc::max 0 {*}[lmap item $nets {lindex $item 1}]])}]
-    set candidates [lmap item $nets {expr {[lindex $item 1] == $wanted ? [lindex $item 0] : [continue]}}]
+    set wanted [tcl::mathfunc::max {*}[lmap item $nets {expr {[lindex $item 1] <= $wanted ? [lindex $item 1] : [continue]}}]]
+    foreach item $nets {
+      if {[lindex $item 1] == $wanted} {
+        lassign [nearest_pin [lindex $item 0] $x $y] nearest gap
+        if {$best eq "" || $gap < $best_distance} {
+          set best [lindex $item 0]
+          set best_distance $gap
+        }
+      }
+    }
   } else {
-    set candidates [lsort -unique [lmap item $nets {expr {[lindex $item 2] ? [lindex $item 0] : [continue]}}]]
-  }
-  if {![llength $candidates]} {
-    error "cts: no net of a built tree below $root for $name/$pin_name"
-  }
-  lassign [centre $pin] x y
-  set best ""
-  foreach net $candidates {
-    lassign [centre [[$net getFirstOutput] getInst]] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach net [lsort -unique [lmap item $nets {expr {[lindex $item 2] ? [lindex $item 0] : [continue]}}]] {
+      set gap [distance [[$net getFirstOutput] getInst] $x $y]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
     }
   }
+  if {$best eq ""} {
+    error "cts: no net of a built tree below $root for $name/$pin_name"
+  }
   $pin connect $best
-  array unset ::heights
-  puts [format "late clock pin: %s/%s on %s, %d stages above the registers, driver %.0f um away" $name $pin_name \
-    [$best getName] [tree_height $best] [expr {double($best_distance) / $dbu}]]
+  puts [format "late clock pin: %s/%s on %s, %.0f um away" $name $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# A delay buffer is made at the top of the hierarchy with a flat name: insert_buffer puts it in the
+# load's module, and the module path then stood twice in the SPEF's names (STA-1650 on 8 nets).
+proc insert_ahead {iterm name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set delayed [odb::dbNet_create $block ${name}_clk]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $iterm connect $delayed
+}
+
+# late gates balanced
+# Counted stages leave a gate's registers early or late against the tree that it joined, since a gate
+# is a slower stage than a buffer and the tree builder's levels differ in load. Each round times the
+# trees at ss, then a gate whose registers end more than half a stage after the latest register of
+# its own tree moves up to the net above, short of the tree's top net, or loses a delay stage that an
+# earlier round gave it, and a gate whose registers end more than half a stage early gets a clkbuf_8
+# ahead of its clock pin, until no gate changes.
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# the register and SRAM clock pins below a net, through buffers and, with through_gates, clock gates
+proc registers_below {net {through_gates 1}} {
+  set found {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst] || ($through_gates && [trunk::is_gate $inst])} {
+      set output [trunk::output_net $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[registers_below $output $through_gates]
+      }
+    } elseif {![trunk::is_gate $inst]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc latest_of {iterms} {
+  set times [lmap iterm $iterms {expr {[set time [arrival $iterm]] eq "" ? [continue] : $time}}]
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+# the top net of the built tree that holds a net, through the buffers above it
+proc tree_of {net trees} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $trees $net]} {
+      return [dict get $trees $net]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set step 0.21
+set delayed 0
+set raised 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set trees_by_root {}
+  set tree_latest {}
+  set changes 0
+  foreach entry $late_pins {
+    lassign $entry name pin_name root
+    set inst [$block findInst $name]
+    if {![trunk::is_gate $inst]} {
+      continue
+    }
+    if {![dict exists $trees_by_root $root]} {
+      set trees {}
+      foreach item [tree_below [$block findNet $root]] {
+        dict set trees [lindex $item 0] [lindex $item 3]
+      }
+      dict set trees_by_root $root $trees
+    }
+    set pin [$inst findITerm $pin_name]
+    set tree [tree_of [$pin getNet] [dict get $trees_by_root $root]]
+    if {$tree eq ""} {
+      continue
+    }
+    if {![dict exists $tree_latest $tree]} {
+      dict set tree_latest $tree [latest_of [registers_below $tree 0]]
+    }
+    set target [dict get $tree_latest $tree]
+    set latest [latest_of [registers_below [trunk::output_net $inst]]]
+    if {$target eq "" || $latest eq ""} {
+      continue
+    }
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    set own_delay [string match [regsub -all {[^A-Za-z0-9]+} $name _]_delay_* [$driver getName]]
+    if {$latest > $target + 0.5 * $step && ($own_delay || ([$pin getNet] ne $tree && [is_repeater $driver]))} {
+      set above [[$driver findITerm A] getNet]
+      $pin disconnect
+      $pin connect $above
+      if {$own_delay} {
+        odb::dbNet_destroy [[$driver findITerm X] getNet]
+        odb::dbInst_destroy $driver
+        incr delayed -1
+      } else {
+        incr raised
+      }
+      incr changes
+    } elseif {$latest < $target - 0.5 * $step} {
+      lassign [centre $inst] x y
+      insert_ahead $pin [regsub -all {[^A-Za-z0-9]+} $name _]_delay_$round $x $y
+      incr delayed
+      incr changes
+    }
+  }
+  if {!$changes} {
+    break
+  }
+}
+global_connect
+puts "late clock gates balanced: $raised moved up a level, $delayed clkbuf_8 ahead of their clock pins"
 
 estimate_parasitics -placement
 
@@ -251,27 +397,12 @@ proc branch_latest {} {
   return $latest
 }
 
-# A delay buffer is made at the top of the hierarchy with a flat name: insert_buffer puts it in the
-# load's module, and the module path then stood twice in the SPEF's names (STA-1650 on 8 nets).
-proc insert_ahead {iterm name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
-  set master [$buffer getMaster]
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [$iterm getNet]
-  set delayed [odb::dbNet_create $block ${name}_clk]
-  $delayed setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $delayed
-  $iterm connect $delayed
-}
-
 set step 0.21
 set added 0
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[dict values [branch_latest]]]
+set natural [branch_latest]
+set target [tcl::mathfunc::max {*}[dict values $natural]]
+puts "core_clk branches before the balance, latest first: [join [lmap {branch time} [lrange [lsort -stride 2 -index 1 -real -decreasing $natural] 0 9] {format {%s %.3f} [$branch getName] $time}] {, }]"
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set latest [branch_latest]

@@ -21,7 +21,7 @@ source flow/clock_trunk.tcl
 # The tree builder gives macros a tree of their own, which clocks them apart from the registers that
 # they talk to. It treats a clock gate's clock pin as a macro's, and moves the registers beside it
 # behind a buffer of their own. So every SRAM clock pin, or the clock pin of the gate in front of it,
-# and the clock pin of every gate that serves fewer than trunk::branch_gate_sinks sinks, leave their
+# and the clock pin of every gate that gets no branch of the trunk (flow/clock_trunk.tcl), leave their
 # nets here and join the tree below their old root once it is built (flow/cts.tcl).
 set ::late_clock_pins [trunk::late_pins]
 foreach entry $::late_clock_pins {
@@ -34,27 +34,53 @@ puts "clock pins taken off the tree: [llength $::late_clock_pins]"
 # A gate in front of an SRAM clock pin stands beside that pin, 8 um out like the pin's address
 # buffers, so that its output wire stays short.
 set dbu [$block getDbUnitsPerMicron]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach name $trunk::sram_gates {
+  set gate [$block findInst $name]
+  set pin [lindex [lmap iterm [[trunk::output_net $gate] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  lassign [trunk::beside_pin $pin [expr {8 * $dbu}]] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+puts "clock gates moved to their sram clock pins: [llength $trunk::sram_gates]"
+
+# leaves of the small gates
+# The tree builder starts every tree with a buffer at its root, which below a gate only adds a stage,
+# and it gave 34 registers two levels. A late gate whose registers fill at most four leaves drives
+# their leaf buffers itself: the registers are cut at the median into parts of at most 24, each with
+# a clkbuf_16 at its middle. The gates with more registers are left to the tree builder.
+set leaf_size 24
+set gates_with_leaves 0
+foreach entry $::late_clock_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  if {![trunk::is_gate $gate]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![trunk::is_gate [$driver getInst]]} {
-      continue
-    }
-    lassign [trunk::beside_pin $iterm [expr {8 * $dbu}]] x y
-    set gate [$driver getInst]
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    incr moved
+  set net [trunk::output_net $gate]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list {*}[trunk::centre $iterm] $iterm] : [continue]}}]
+  if {[llength $sinks] < 2} {
+    continue
   }
+  set parts [list $sinks]
+  while {[tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $leaf_size} {
+    set parts [concat {*}[lmap part $parts {expr {[llength $part] > $leaf_size ? [trunk::halves $part] : [list $part]}}]]
+  }
+  if {[llength $parts] > 4} {
+    continue
+  }
+  set index 0
+  foreach part $parts {
+    lassign [trunk::middle $part] x y
+    set leaf [trunk::buffer [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_leaf_$index $x $y]
+    [$leaf findITerm A] connect $net
+    foreach point $part {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect [[$leaf findITerm X] getNet]
+    }
+    incr index
+  }
+  incr gates_with_leaves
 }
-puts "clock gates moved to their sram clock pins: $moved"
+puts "late clock gates on leaves of their own: $gates_with_leaves"
 
 # front-end capture clock
 # The six capture flops are clocked from one buffer right after the fe clock mux, outside the tree.
