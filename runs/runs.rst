@@ -691,3 +691,62 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 63,324 cells, 46.9%
      - eco_release_1_4.rst
+   * - tree14-rule
+     - tree stage of release 1.4's RTL on its placement with the release 1.5 tree scripts; the tree's
+       DEF and netlist equal to those of release 1.4's scripts byte for byte, tree stage 3.802 /
+       0.518 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-1
+     - tree stage of the release 1.5 RTL, late gates moved by arrival; 2.737 to 4.307 ns; tree stage
+       4.793 / 2.086 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-2
+     - late gates balanced with clkbuf_8 stages; 3.201 to 4.001 ns; tree stage 4.430 / 1.139 ns;
+       not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-3
+     - leaves of 32, gates moved down when early; tree stage 4.809 / 1.544 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-4
+     - gates of 48 to 96 sinks on feed branches; tree stage 4.431 / 1.138 ns, a tap without sinks;
+       not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-5
+     - tree15-2 from the committed scripts; tree stage 4.430 / 1.139 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
