@@ -15,20 +15,72 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# sram clock pins
+source flow/clock_trunk.tcl
+
+# late clock pins
 # The tree builder gives macros a tree of their own, which clocks them apart from the registers that
-# they talk to. Their clock pins leave the clock net here and join a leaf of the register tree once
-# it is built.
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+# they talk to. It treats a clock gate's clock pin as a macro's, and moves the registers beside it
+# behind a buffer of their own. So every SRAM clock pin, or the clock pin of the gate in front of it,
+# and the clock pin of every gate that gets no branch of the trunk (flow/clock_trunk.tcl), leave their
+# nets here and join the tree below their old root once it is built (flow/cts.tcl).
+set ::late_clock_pins [trunk::late_pins]
+foreach entry $::late_clock_pins {
+  lassign $entry name pin root
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+puts "clock pins taken off the tree: [llength $::late_clock_pins]"
+
+# gates at the sram clock pins
+# A gate in front of an SRAM clock pin stands beside that pin, 8 um out like the pin's address
+# buffers, so that its output wire stays short.
+set dbu [$block getDbUnitsPerMicron]
+foreach name $trunk::sram_gates {
+  set gate [$block findInst $name]
+  set pin [lindex [lmap iterm [[trunk::output_net $gate] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  lassign [trunk::beside_pin $pin [expr {8 * $dbu}]] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+puts "clock gates moved to their sram clock pins: [llength $trunk::sram_gates]"
+
+# leaves of the small gates
+# The tree builder starts every tree with a buffer at its root, which below a gate only adds a stage,
+# and it gave 34 registers two levels. A late gate whose registers fill at most four leaves drives
+# their leaf buffers itself: the registers are cut at the median into parts of at most 24, each with
+# a clkbuf_16 at its middle. The gates with more registers are left to the tree builder.
+set leaf_size 24
+set gates_with_leaves 0
+foreach entry $::late_clock_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  if {![trunk::is_gate $gate]} {
     continue
   }
-  set pin [$inst findITerm clk0]
-  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  set net [trunk::output_net $gate]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list {*}[trunk::centre $iterm] $iterm] : [continue]}}]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set parts [list $sinks]
+  while {[tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $leaf_size} {
+    set parts [concat {*}[lmap part $parts {expr {[llength $part] > $leaf_size ? [trunk::halves $part] : [list $part]}}]]
+  }
+  if {[llength $parts] > 4} {
+    continue
+  }
+  set index 0
+  foreach part $parts {
+    lassign [trunk::middle $part] x y
+    set leaf [trunk::buffer [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_leaf_$index $x $y]
+    [$leaf findITerm A] connect $net
+    foreach point $part {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect [[$leaf findITerm X] getNet]
+    }
+    incr index
+  }
+  incr gates_with_leaves
 }
-puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
+puts "late clock gates on leaves of their own: $gates_with_leaves"
 
 # front-end capture clock
 # The six capture flops are clocked from one buffer right after the fe clock mux, outside the tree.
@@ -94,20 +146,22 @@ if {[llength $::held_clock_muxes] != 2} {
 
 # core_clk trunk and the nets that the tree builder buffers
 # CLOCK_TREE=one_trunk builds the distribution from one trunk through the channel (flow/clock_one_trunk.tcl),
-# which gives every SRAM clock pin a buffer of its own and leaves nothing for flow/cts.tcl to join. The
-# other clocks' root wires take their repeaters from flow/clock_trunk.tcl in either case.
+# which gives every late clock pin on the core_clk mux a buffer of its own and leaves only the pins
+# below other gates for flow/cts.tcl to join. The other clocks' root wires take their repeaters from
+# flow/clock_trunk.tcl in either case.
 set ::clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "trunk"}]
-source flow/clock_trunk.tcl
 if {$::clock_tree eq "one_trunk"} {
   source flow/clock_one_trunk.tcl
-  one_trunk::build [lmap entry $::sram_clock_pins {[$block findInst [lindex $entry 0]] findITerm clk0}]
-  set ::sram_clock_pins {}
+  set core_root [[[trunk::core_clk_mux] findITerm X] getNet]
+  set on_mux [lmap entry $::late_clock_pins {expr {[lindex $entry 2] eq [$core_root getName] ? $entry : [continue]}}]
+  one_trunk::build [lmap entry $on_mux {[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]}]
+  set ::late_clock_pins [lmap entry $::late_clock_pins {expr {$entry in $on_mux ? [continue] : $entry}}]
   global_connect
-  set tree_nets [one_trunk::tree_nets]
+  set ::tree_nets [one_trunk::tree_nets]
 } elseif {$::clock_tree eq "trunk"} {
   trunk::build
   global_connect
-  set tree_nets [trunk::tree_nets]
+  set ::tree_nets [trunk::tree_nets]
 } else {
   error "cts: CLOCK_TREE must be trunk or one_trunk, not '$::clock_tree'"
 }
@@ -115,5 +169,5 @@ if {$::clock_tree eq "one_trunk"} {
 # joined, not as a Tcl list, whose braces would stay on the escaped ones.
 # Dummy loads, which the tree builder adds to even out its branches, slowed the gates' trees by a
 # tenth of a nanosecond at ss, and the branch balance after the tree does that work.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]]
-puts "tree builder nets: [llength $tree_nets]"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $::tree_nets " "]]
+puts "tree builder nets: [llength $::tree_nets]"
