@@ -10,9 +10,71 @@ costed estimate made before any RTL was changed, and the runs that followed.
 Release 1.4's power
 -------------------
 
-Release 1.4's sign-off run ``signoff-10`` read 119.6 mW, of which 46.0 mW were the seven SRAMs
-(4.5 mW each and the internal power of their clk0 pins), leaving about 73.6 mW for the logic and its
-clock trees. The cut of 19.6 mW is therefore about 27% of the logic.
+Release 1.4's layout was built again from its commit (10da743) in a clean checkout with an empty
+build folder (``clean-6``: the flow ``route-10``, the closure ECO ``eco-34`` and release 1.4's ECO
+``eco-35``), and the sign-off's power and IR checks were run on it alone (``power-1``, ``signoff
+run signoff/columbine_dcr_eco.toml --only power,ir -D variant=eco2``). The run read 119.57 mW and an
+IR drop of 1.461 mV, the figures of ``signoff-10``. By kind, as the run counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+   * - clock network (1,475 clock buffers and inverters, 8 clock gates)
+     - 31.02
+   * - sequential (10,515 flops and latches)
+     - 34.63
+   * - combinational (47,239 cells)
+     - 7.88
+   * - macros (31.50 from the configuration's 4.5 mW a macro, 14.54 from clk0)
+     - 46.04
+   * - leakage, counted within the kinds above
+     - 0.12
+   * - total
+     - 119.57
+
+Internal power is 64.87 mW and switching 23.09 mW. By unit, from power/instances.tsv, with every
+clock buffer counted in the clock tree and each SRAM wrapper holding its macro's clk0 power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - clock tree (trunk, taps, the tree builder's buffers)
+     - 30.87
+   * - ``u_corr_bank``
+     - 22.71
+   * - the seven SRAM wrappers (``u_snap0``, ``u_snap1``, ``u_pmap0``, ``u_pmap1``, ``u_msgq``,
+       ``u_surv``, ``u_region``)
+     - 15.41
+   * - ``u_viterbi_acs``
+     - 2.63
+   * - ``u_acq``
+     - 2.26
+   * - ``u_loop_filter``
+     - 1.97
+   * - ``u_power``
+     - 1.42
+   * - ``u_frame_sync``
+     - 1.35
+   * - ``u_trk0`` to ``u_trk3``
+     - 3.76
+   * - ``u_reg_bank``
+     - 0.87
+   * - ``u_snapshot``, ``u_mem_window``, ``u_msg_queue``, ``u_symbol_select``,
+       ``u_viterbi_traceback``, ``u_region_match``
+     - 3.29
+   * - front end, AXI slave, clock muxes, reset synchronizers and top-level cells
+     - 1.56
+   * - instances in all
+     - 88.07
+
+The logic and its trees draw 88.07 mW less the SRAMs' 14.54 mW of clk0, 73.5 mW, so the cut of
+19.6 mW is 27% of it. The clock network is a third of that, about 3 uW a sink on top of the sink's
+own clock pin, so a gate that stops a subtree saves its buffers too. The estimate below leaves that
+share out. The table comes from ``python3 scripts/power_breakdown.py`` on the run's folder.
 
 Estimate
 --------
