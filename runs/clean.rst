@@ -421,3 +421,25 @@ the machine until 01:11.
 signoff/pending. The stop and the two restarts in one checkout are how this run differs from a
 single uninterrupted ``make signoff``; every stage's result was built in this checkout from its
 committed inputs.
+
+Sixth clean checkout (clean-6)
+------------------------------
+
+Release 1.4 was built again on a new machine, to give the power run that the release 1.5 power work
+starts from. ``make signoff`` ran in a fresh clone at 10da743 (release 1.4's recording commit) with
+an empty build folder and ``../shared`` beside it, while the release 1.5 RTL and tree work shared
+the machine (a load of 9 to 28 on 15 cores).
+
+- 04:07 to 05:24: synthesis and the flow to GDS (``route-10``, 77 min).
+- 05:24 to 05:59: the closure ECO (``eco-34``).
+- 05:59 to 06:36: release 1.4's ECO (``eco-35``). Its summary gives 36 branches, 3 clkbuf_8 at the
+  roots of rerouted branches and 90 inverter pairs, with the worst SRAM pin before the pairs at
+  0.0673 ns, the figure that the release 1.4 record gives for ``u_msgq`` ``addr0[7]``.
+- 06:36: the run was stopped once the ECO was done, and only the sign-off's power and IR checks ran
+  on ``eco-35`` (``power-1``, ``signoff run signoff/columbine_dcr_eco.toml --only power,ir -D
+  variant=eco2``, 4 min): 119.57 mW and 1.461 mV (0.081%), the figures of ``signoff-10``.
+
+The views, the rest of the sign-off and the project's scripts were not run in this checkout, and no
+file was compared byte for byte with ``clean-5``, whose build did not survive the move to the new
+machine. The ECO summaries were read against the release 1.4 record, and the power and IR figures
+are the comparison.
