@@ -294,3 +294,127 @@ about 0.3 pF, so it cannot move the latest sink. A gate hung on a tap as a leaf 
 breaks the 150 ps clock-pin slew at tt, and gates on the mux make every sink later. The tree rule
 follows from this: a gate that serves fewer than 300 sinks joins the tree that serves its registers
 as many stages above the leaves as it puts there.
+
+First routed trial
+------------------
+
+To judge the estimate before the tree was closed, the tree of ``tree15-5`` (runs/clock_tree_release_1_5.rst,
+4.430 / 1.139 ns at the tree stage) was routed by the flow's own route and final stages, without
+either ECO (``route-11``, 8 threads, 70 min, 0 router violations), and the sign-off's power, IR and
+routing checks ran on it alone (``power-2``, ``signoff run signoff/columbine_dcr_power.toml --only
+power,ir,routing -D flow=power_t1 -D variant=power_t1``). Its RTL is the merge of the gate
+branches one commit short of each: the correlator's chain flops still carry their load conditions
+behind the new gate, and the traceback's depth clamp is still behind the unit's gate. Both change
+the netlist, not the gates' edges.
+
+::
+
+    PASS  routing      5 of 5 items passed, 318 s
+    PASS  power        5 of 5 items passed, 372 s
+    PASS  ir           2 of 2 items passed, 482 s
+    figures: wire_length_um=3.015e+06 power_mw=73.022
+
+The workload draws 73.02 mW against 119.57 mW, 46.55 mW less, where the estimate gave 32.3 mW. The
+difference is the clock tree below the gates, which the estimate left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4 (``power-1``), mW
+     - ``power-2``, mW
+   * - clock network
+     - 31.02
+     - 17.82
+   * - sequential
+     - 34.63
+     - 15.37
+   * - combinational
+     - 7.88
+     - 7.75
+   * - macros (31.50 fixed and clk0)
+     - 46.04
+     - 32.08
+   * - total
+     - 119.57
+     - 73.02
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4, mW
+     - ``power-2``, mW
+   * - clock tree
+     - 30.87
+     - 17.39
+   * - ``u_corr_bank``
+     - 22.71
+     - 15.97
+   * - the seven SRAM wrappers
+     - 15.41
+     - 0.81
+   * - ``u_viterbi_acs``
+     - 2.63
+     - 0.01
+   * - ``u_acq``
+     - 2.26
+     - 1.57
+   * - ``u_loop_filter``
+     - 1.97
+     - 0.15
+   * - ``u_power``
+     - 1.42
+     - 0.28
+   * - ``u_frame_sync``
+     - 1.35
+     - 0.02
+   * - ``u_trk0`` to ``u_trk3``
+     - 3.76
+     - 2.26
+   * - ``u_reg_bank``
+     - 0.87
+     - 0.00
+   * - ``u_snapshot``, ``u_mem_window``, ``u_msg_queue``, ``u_symbol_select``,
+       ``u_viterbi_traceback``, ``u_region_match``
+     - 3.29
+     - 1.68
+   * - front end, AXI slave, clock muxes, reset synchronizers and top-level cells
+     - 1.56
+     - 1.39
+   * - instances in all
+     - 88.07
+     - 41.52
+
+Each lever against its estimate, from the units that it touches (the clock tree's saving is not
+split by lever):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate, mW
+     - Measured in its units, mW
+   * - SRAM clocks and read data registers
+     - 14.64
+     - 14.60
+   * - correlator dumps (``u_corr_bank``)
+     - 6.68
+     - 6.74
+   * - tracking words and dumps
+     - 1.46
+     - 1.50
+   * - add-compare-select, loop filter, framer, power unit, register bank
+     - 7.37
+     - 7.78
+   * - acquisition, snapshot, traceback, queue, region match, window (the measured figure also
+       holds symbol select, which has no gate and rose by 0.09 mW)
+     - 2.12
+     - 2.30
+   * - clock tree below the gates
+     - not counted
+     - 13.48
+
+The 112 gates draw 0.32 mW together. The trial's timing was not read: it has neither ECO, and its
+tree misses release 1.4's by 0.6 ns at the tree stage, so its power stands for the gates' effect and
+not for a release.
