@@ -268,3 +268,15 @@ flow-images-channel:
 	    || { tail -20 $(FLOW_WORK)/images/channel_$$variant.log; exit 1; }; \
 	done
 	@ls $(FLOW_WORK)/images/channel_*.png
+
+# the clock gates' places by kind, for the power record
+FLOW_GATES_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_GATES_IMAGE ?= $(FLOW_WORK)/images/$(FLOW_VARIANT)_gates.png
+FLOW_GATES_TITLE ?= columbine_dcr clock gates, $(FLOW_VARIANT)
+.PHONY: flow-images-gates
+flow-images-gates:
+	@mkdir -p $(dir $(FLOW_GATES_IMAGE)) $(FLOW_LOGS)
+	FLOW_ODB=$(FLOW_GATES_ODB) FLOW_IMAGE=$(FLOW_GATES_IMAGE) FLOW_IMAGE_TITLE="$(FLOW_GATES_TITLE)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -threads 2 -exit flow/gate_image.tcl > $(FLOW_LOGS)/images_gates.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/images_gates.log; exit 1; }
+	@grep '^gates:' $(FLOW_LOGS)/images_gates.log

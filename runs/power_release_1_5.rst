@@ -418,3 +418,11 @@ split by lever):
 The 112 gates draw 0.32 mW together. The trial's timing was not read: it has neither ECO, and its
 tree misses release 1.4's by 0.6 ns at the tree stage, so its power stands for the gates' effect and
 not for a release.
+
+.. image:: gates_route11.png
+   :width: 700
+   :alt: Clock gates of the trial route-11 by kind
+
+The picture is ``make flow-images-gates`` (flow/gate_image.tcl) on ``route-11``'s final database. The
+SRAM gates stand at their macros' clock and data pins, the correlator dump gates follow the bank's
+rows, and the unit gates sit among their units' registers.
