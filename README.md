@@ -128,11 +128,13 @@ model on that Python. The EDA tools come with the machine image, and CI stops if
 | Command | What it does |
 |---|---|
 | `make test` | the test command, `signoff run signoff/columbine_dcr.toml --only lock,design,bench,mutants,coverage` |
-| `make signoff` | rebuilds every stage from a clean checkout, runs the closure ECO on the routed database (`make eco`) and release 1.4's ECO on its result (`make eco2`), builds the hand-off views, runs the whole sign-off (`-j 12`) on the ECO's configuration, shows the frozen comparison failing on a moved cell (`make frozen-fails`) and then runs the project's scripts |
+| `make signoff` | builds release 1.5 from a clean checkout: synthesis of the gated RTL and the flow (variant `power`), the closure ECO (`power_eco`) and the second ECO (`power_eco2`) on its result, the hand-off views, the whole sign-off (`-j 12`) on signoff/columbine_dcr_power.toml, which adds the 100 mW power goal, and then the project's scripts. At commit 10da743 (tag v1.4) it builds and signs off release 1.4 |
 | `make views` | writes the hand-off views from the final database: GDS, LEF, Liberty at both corners, netlists with and without supply pins, SPEF at both corners and a standalone SDC for each mode and corner |
 | `make views-commit` | copies the LEF and Liberty files to views/ |
 | `make bench-long` | the bench's long run `test=bits`, which decodes past 131,072 bits in about 4 minutes and stays out of CI and sign-off |
-| `make flow-images-final`, `make flow-images-units`, `make flow-images-clock`, `make flow-images-channel` | the routed layout, the placement by unit, the core_clk distribution and the channel between u_pmap1 and u_msgq before and after release 1.4's ECO |
+| `make power-duty-base`, `make power-estimate` | the workload duties of the gated registers' load conditions on release 1.4's RTL, and the costed estimate of each clock gate from them and the tt Liberty |
+| `make power-duty` | the workload's open edges of every clock gate in the present RTL |
+| `make flow-images-final`, `make flow-images-units`, `make flow-images-clock`, `make flow-images-channel`, `make flow-images-gates` | the routed layout, the placement by unit, the core_clk distribution, the channel between u_pmap1 and u_msgq before and after release 1.4's ECO, and the clock gates by kind |
 
 The project's scripts in `make signoff` are the scan shift simulation (`make scan-sim`), the
 four-state reset check (`make xcheck`), the floorplan check (`make check-floorplan`), the distribution
@@ -144,12 +146,11 @@ global and detailed routing), the closure ECO 30 minutes, release 1.4's ECO 28 m
 3 minutes and the sign-off run with the scripts 31 minutes, with trials sharing the machine for the
 first 85 minutes.
 
-Some variables change what `make signoff` builds. `ECO2_VARIANT` names another variant for release
-1.4's ECO and for sign-off, and `ECO_VARIANT` and `ECO_INPUT` do the same for the closure ECO.
-`ECO2_SKEW=1` adds the core_clk rework of the fourth attempt to release 1.4's ECO (`eco-28`), and
-release 1.4 is built without it. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
-`signoff run signoff/columbine_dcr.toml` signs off release 1.3's layout, the closure ECO's variant,
-and `-D variant=base` the flow's routed database without either ECO.
+Some variables change what `make signoff` builds. `FLOW_VARIANT`, `ECO_VARIANT` and `ECO2_VARIANT`
+name other variants for the flow, the closure ECO and the second ECO, which sign-off reads with
+`-D variant`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `signoff run
+signoff/columbine_dcr.toml` signs off the closure ECO's variant, and `-D variant=power` the flow's
+routed database without either ECO.
 
 CI (.ci/run) runs on every landing. It starts `make test`, the model's self-checks
 (`make model-test`), the symbol-edge unit test (`make unit-symbols`) and the four-state reset check
