@@ -461,6 +461,11 @@ total                                                                    55,418 
 The smaller modules, with their instances, are ``clock_gate`` (8), ``clock_mux`` (3), ``fe_capture``
 (1), ``reset_delay`` (1), ``reset_sync`` (3), ``reset_sync_async`` (2), ``sync_2ff`` (2).
 
+The table is release 1.4's. Release 1.5's RTL has 112 ``clock_gate`` instances in place of 8 and
+synthesizes to 55,446 cells and 2,354,138 um2 with the SRAMs, against 55,501 cells and 2,375,613 um2
+for release 1.4's RTL in ``route-10``, because the correlators' chain flops lose their load
+multiplexers to the new gates.
+
 A correlator has 356 cells, 70 of them flops, so the bank with its four clock gates has 22,849 cells
 and the rest of the design 32,569. Within the estimate, the rest leaves room for 12 correlators before
 placement adds a cell, so no accepted count can meet it. Placement adds 3,799 logic cells. The top
@@ -597,12 +602,18 @@ The wrapper's read data register loads at the edge after a read, under a flag re
 read's own edge, which is the one enable formed a cycle ahead. Every user of a wrapper's read data
 takes it in the cycle after the read, so holding it longer changes nothing that a user sees.
 
-A gate that serves fewer than 300 sinks is not a branch of the trunk. It joins the tap or gate tree
-that serves its registers at the height of the stages it stands for, since a gate on the clock mux
-takes a branch of its own through the channel between ``u_pmap1`` and ``u_msgq`` and loads the mux
-that every sink passes. Costed at ss before the tree was built (``make clock-estimate``), each gated
-path comes out 0.15 to 0.37 ns earlier than the plain register beside it, so no gate moves the
-latest sink. The clock-gating setup check counts the gate's earlier clock and is met at ss.
+The trunk keeps a branch from the clock mux for a gate that serves 300 sinks or more, counted
+through the gates below it. These are the bank's four group gates, the four tracking burst gates and
+three new gates, those of the framer (349), the loop filter (444) and the add-compare-select unit
+(679), against the rule that no new gate hangs on the mux. A gate on the mux with 97 to 299 sinks
+takes a branch from its quarter's feed, as a tap does. Every other gate, every gate below another
+gate and every SRAM gate leaves the tree builder and then joins the tap or gate tree that serves its
+registers, as many stages above the leaves as it puts there, since a gate hung on a tap as a leaf
+sink adds a stage and a gate on the mux loads the net that every sink passes. Costed at ss before
+the tree was built (``make clock-estimate``), each gated path came out 0.15 to 0.37 ns earlier than
+the plain register beside it. The built tree did not bear that out: at the tree stage the gated RTL
+reads well over release 1.4's 3.802 / 0.518 ns (runs/clock_tree_release_1_5.rst), so the tree of
+release 1.5 is not yet closed. The clock-gating setup checks are met at ss on placement estimates.
 
 The estimate of each gate (``make power-estimate``) takes the release 1.4 RTL's workload duties of
 the load conditions, bound into the bench by probes (``make power-duty-base``), and the tt Liberty's
