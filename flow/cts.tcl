@@ -123,7 +123,12 @@ foreach entry $late_pins {
   set nets [tree_below [$block findNet $root]]
   set best ""
   if {[trunk::is_gate $inst]} {
-    set wanted [expr {1 + [tree_height [trunk::output_net $inst]]}]
+    set output [trunk::output_net $inst]
+    set wanted [expr {1 + [tree_height $output]}]
+    set loads [clock_loads $output]
+    if {[llength $loads] == 1 && [string match *_driver [[[lindex $loads 0] getInst] getName]]} {
+      incr wanted -1
+    }
     set wanted [tcl::mathfunc::max {*}[lmap item $nets {expr {[lindex $item 1] <= $wanted ? [lindex $item 1] : [continue]}}]]
     foreach item $nets {
       if {[lindex $item 1] == $wanted} {

@@ -48,8 +48,12 @@ puts "clock gates moved to their sram clock pins: [llength $trunk::sram_gates]"
 # and it gave 34 registers two levels. A late gate whose registers fill at most four leaves drives
 # their leaf buffers itself: the registers are cut at the median into parts of at most 24, each with
 # a clkbuf_16 at its middle. The gates with more registers are left to the tree builder.
+# A gate with three or four leaves drives them through a clkbuf_16 beside it. The tracking channels'
+# word gates drove their four leaves over 0.141 pF of wire in 0.72 ns at ss, with a 0.65 ns slew into
+# the leaves, where a clkbuf_16 takes about 0.35 ns. The gate and that buffer count as one stage.
 set leaf_size 24
 set gates_with_leaves 0
+set gates_with_drivers 0
 foreach entry $::late_clock_pins {
   set gate [$block findInst [lindex $entry 0]]
   if {![trunk::is_gate $gate]} {
@@ -67,11 +71,19 @@ foreach entry $::late_clock_pins {
   if {[llength $parts] > 4} {
     continue
   }
+  set leaf_net $net
+  if {[llength $parts] > 2} {
+    lassign [trunk::centre $gate] x y
+    set driver [trunk::buffer [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_driver $x $y]
+    [$driver findITerm A] connect $net
+    set leaf_net [[$driver findITerm X] getNet]
+    incr gates_with_drivers
+  }
   set index 0
   foreach part $parts {
     lassign [trunk::middle $part] x y
     set leaf [trunk::buffer [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_leaf_$index $x $y]
-    [$leaf findITerm A] connect $net
+    [$leaf findITerm A] connect $leaf_net
     foreach point $part {
       [lindex $point 2] disconnect
       [lindex $point 2] connect [[$leaf findITerm X] getNet]
@@ -80,7 +92,7 @@ foreach entry $::late_clock_pins {
   }
   incr gates_with_leaves
 }
-puts "late clock gates on leaves of their own: $gates_with_leaves"
+puts "late clock gates on leaves of their own: $gates_with_leaves, $gates_with_drivers of them through a clkbuf_16"
 
 # front-end capture clock
 # The six capture flops are clocked from one buffer right after the fe clock mux, outside the tree.
