@@ -178,7 +178,10 @@ proc insert_ahead {iterm name x y} {
 # trees at ss, then a gate whose registers end more than half a stage after the latest register of
 # its own tree moves up to the net above, short of the tree's top net, or loses a delay stage that an
 # earlier round gave it, and a gate whose registers end more than half a stage early gets a clkbuf_8
-# ahead of its clock pin, until no gate changes.
+# ahead of its clock pin, until no gate changes. A round times every gate before it changes any,
+# since a changed net has no parasitics until the next estimate. Timed after the first change on a
+# correlator group's root net, the dump gates behind it came out 0.4 ns early and took two stages
+# that they did not need (run tree15-dbg).
 proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -227,7 +230,8 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set trees_by_root {}
   set tree_latest {}
-  set changes 0
+  set moves {}
+  set delays {}
   foreach entry $late_pins {
     lassign $entry name pin_name root
     set inst [$block findInst $name]
@@ -257,25 +261,31 @@ for {set round 0} {$round < 6} {incr round} {
     set driver [[[$pin getNet] getFirstOutput] getInst]
     set own_delay [string match [regsub -all {[^A-Za-z0-9]+} $name _]_delay_* [$driver getName]]
     if {$latest > $target + 0.5 * $step && ($own_delay || ([$pin getNet] ne $tree && [is_repeater $driver]))} {
-      set above [[$driver findITerm A] getNet]
-      $pin disconnect
-      $pin connect $above
-      if {$own_delay} {
-        odb::dbNet_destroy [[$driver findITerm X] getNet]
-        odb::dbInst_destroy $driver
-        incr delayed -1
-      } else {
-        incr raised
-      }
-      incr changes
+      lappend moves [list $pin $driver $own_delay]
     } elseif {$latest < $target - 0.5 * $step} {
-      lassign [centre $inst] x y
-      insert_ahead $pin [regsub -all {[^A-Za-z0-9]+} $name _]_delay_$round $x $y
-      incr delayed
-      incr changes
+      lappend delays [list $inst $pin $name]
     }
   }
-  if {!$changes} {
+  foreach move $moves {
+    lassign $move pin driver own_delay
+    set above [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $above
+    if {$own_delay} {
+      odb::dbNet_destroy [[$driver findITerm X] getNet]
+      odb::dbInst_destroy $driver
+      incr delayed -1
+    } else {
+      incr raised
+    }
+  }
+  foreach delay $delays {
+    lassign $delay inst pin name
+    lassign [centre $inst] x y
+    insert_ahead $pin [regsub -all {[^A-Za-z0-9]+} $name _]_delay_$round $x $y
+    incr delayed
+  }
+  if {![llength $moves] && ![llength $delays]} {
     break
   }
 }
