@@ -12,6 +12,7 @@
 namespace eval trunk {
   variable tap_cuts 2
   variable tap_span 700
+  variable small_part 8
   variable repeat_span 1600
   variable cell sky130_fd_sc_hd__clkbuf_16
   variable taps {}
@@ -299,6 +300,47 @@ proc trunk::compact {points} {
   return [concat {*}[lmap half [halves $points] {compact $half}]]
 }
 
+# A part with fewer than small_part free sinks gives them to the part of its quarter whose middle is
+# nearest, so that it takes no branch through the channel of its own. The registers of the late
+# gates count in the cut but not here, and they left a part of one register (u_mem_window/wake_irq)
+# and one of six, each on a 2 mm branch, and the first was the latest sink of run tree15-12. Giving
+# away every part under 32 left 15 taps, whose trees spread too far (run tree15-10). A cut leaves at
+# least 32 sinks a part, so a tree without late gates keeps every part.
+proc trunk::merge_small {parts} {
+  variable small_part
+  set kept {}
+  set small {}
+  foreach part $parts {
+    set free [llength [lmap point $part {expr {[lindex $point 2] ne "" ? 1 : [continue]}}]]
+    if {$free > 0 && $free < $small_part} {
+      lappend small $part
+    } else {
+      lappend kept $part
+    }
+  }
+  if {![llength [lmap part $kept {expr {[llength [lmap point $part {expr {[lindex $point 2] ne "" ? 1 : [continue]}}]] ? 1 : [continue]}}]]} {
+    return $parts
+  }
+  foreach part $small {
+    lassign [middle $part] x y
+    set best ""
+    set index 0
+    foreach other $kept {
+      if {[llength [lmap point $other {expr {[lindex $point 2] ne "" ? 1 : [continue]}}]]} {
+        lassign [middle $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    lset kept $best [concat [lindex $kept $best] [lmap point $part {expr {[lindex $point 2] ne "" ? $point : [continue]}}]]
+  }
+  return $kept
+}
+
 # A clock wire longer than repeat_span gets clkbuf_16 repeaters spaced evenly along its path, x
 # first, so that no driver sees the whole wire. Returns the net that reaches the far end. The core_clk
 # branches keep their single buffer: with repeaters on the 17 branches over 1,600 um the latest
@@ -406,6 +448,7 @@ proc trunk::build {} {
     foreach part [parts_of $group $tap_cuts] {
       lappend parts {*}[compact $part]
     }
+    set parts [merge_small $parts]
     foreach part $parts {
       if {![llength [lmap point $part {expr {[lindex $point 2] ne "" ? 1 : [continue]}}]]} {
         continue
