@@ -67,6 +67,43 @@ tree-stage figure ``make clock-tree-stage`` on global routing with the kit's cut
      - ``tree15-2`` again from the committed scripts
      - 3.201 to 4.001 ns
      - 4.430 ns, skew 1.139 ns
+   * - ``tree15-6``
+     - a late gate on a tap's net may also move up to the tap's branch (14 gates did, the four word
+       gates among them)
+     - 3.201 to 4.094 ns
+     - 4.970 ns, skew 1.672 ns, axi_clk +0.172 ns
+   * - ``tree15-7``
+     - a late gate with three or four leaves drives them through a clkbuf_16 (8 gates), and the branch
+       and axi_clk balances add each branch's offset from one global route in the flow
+     - 3.028 to 4.149 ns
+     - 4.294 ns, skew 1.203 ns, axi_clk +0.035 ns
+   * - ``tree15-8``
+     - the clkbuf_16 behind gates of three or four leaves alone
+     - 3.201 to 3.956 ns
+     - 4.137 ns, skew 0.843 ns, axi_clk +0.139 ns
+   * - ``tree15-9``
+     - meant as ``tree15-12``, but the flow read the scripts of ``tree15-8`` while they stood in the
+       worktree for its commit
+     - 3.201 to 3.956 ns
+     - not run, since the flow's lines equal those of ``tree15-8``
+   * - ``tree15-10``
+     - ``tree15-8`` with parts of fewer than 32 free sinks given to the nearest tap of their quarter
+     - stopped at 15 taps, the latest branch 4.170 ns before the balance
+     - not run
+   * - ``tree15-11``
+     - ``tree15-8`` with axi_clk's gap taken on one global route in the flow
+     - 3.226 to 4.006 ns
+     - 4.224 ns, skew 0.933 ns, axi_clk +0.200 ns
+   * - ``tree15-12``
+     - ``tree15-8`` with each round of the late-gate balance timing every gate before it changes any
+       (20 stages instead of 49)
+     - 3.229 to 3.932 ns
+     - 4.380 ns, skew 1.052 ns, axi_clk +0.081 ns
+   * - ``tree15-13``
+     - ``tree15-12`` with the parts of fewer than 8 free sinks given to the nearest tap of their quarter
+       (22 taps)
+     - 3.228 to 3.921 ns
+     - 4.159 ns, skew 0.818 ns, axi_clk +0.081 ns
 
 The latest sink at the tree stage is ``u_trk2/carrier_word[18]``, behind the tracking channel's word
 gate, and the earliest a correlator register of group 0. The word gate's path on global routing::
@@ -96,9 +133,69 @@ ns), so its stages on the east branches are found late at the tree stage. The gr
 the mux carries three more branches (15 loads, +0.05 ns on every sink). Global routing also lowered
 16 of 42 distribution nets to met1 or met2, where release 1.4's tree had none before its ECO.
 
+Later trials
+------------
+
+Raising the word gates above their tap (``tree15-6``) put them at the far end of the 2.2 mm branch,
+where its slew is 0.94 ns. With two delay stages of their own in front, the gates then drove their
+leaves with a 1.11 ns slew on global routing, and ``u_trk2/carrier_word[16]`` ended at 4.970 ns. A
+clkbuf_16 beside each late gate with three or four leaves (``tree15-8``, 8 gates, the word gates
+among them) leaves the gate one input to drive, and the word registers are no longer the latest. The
+latest sink is then ``u_msgq/rdata[3]`` at 4.137 ns, behind the message queue's read gate, and the
+skew falls from 1.139 to 0.843 ns.
+
+One global route in the flow ahead of the branch balance (``tree15-7``) gave the branches offsets of
+-0.160 to +0.429 ns over their placement estimates. They did not hold at the tree stage, because
+global routing assigns the channel's layers differently from one tree to the next (distribution nets
+below met3: 16 in ``tree15-5``, none in ``tree15-7``, 15 in ``tree15-8``, 17 in ``tree15-12``, none in
+``tree15-13``). Branch 3_4, which the flow's route had put 0.43 ns late, came out with the earliest
+registers of the tree at 3.092 ns. axi_clk's offset held in that run (+0.035 ns at the tree stage)
+but not in ``tree15-11``, where the flow's route put axi_clk's gap 0.045 ns under its placement
+estimate and the tree stage found axi_clk's mean 0.200 ns after core_clk's. Neither offset was kept.
+
+Group 0's tree set the skew up to ``tree15-8``. Its own registers ended at 3.29 to 3.65 ns on global
+routing, while 13 of its 16 dump gates carried two clkbuf_8 from the late-gate balance and ended at
+about 4.05 ns, so the branch's latest register was a dump register and the branch balance never
+lifted the group's own registers. A fresh openroad session on the flow's database just ahead of that
+balance times the dump gates' registers 0.05 to 0.13 ns before the group's latest register (3.630
+ns). A print of the flow's rounds (run ``tree15-dbg``, stopped after the balance) showed the cause:
+each round timed a gate after the change that the gate before it got, and a changed net has no
+parasitics until the next estimate. After lane 11's delay stage went onto the group's root net, the
+13 dump gates timed next came out 0.4 ns early (3.13 to 3.20 ns, against 3.50 to 3.58 ns before).
+With every gate of a round timed before any changes (``tree15-12``), the balance adds 20 stages
+instead of 49, group 0 is no longer the earliest, and the flow's estimate narrows to 3.229 to 3.932
+ns. At the tree stage the latest sink was then ``u_mem_window/wake_irq`` at 4.380 ns, the only
+register of tap 3_5, whose 2 mm branch global routing put on met1 and met2 for 1,987 um.
+
+The registers of the late gates count where the taps are cut but do not get a tap, which left parts
+of 1 and 6 free sinks, each with a branch of its own. Giving the parts of fewer than 32 free sinks to
+the nearest tap of their quarter (``tree15-10``) left 15 taps instead of 24, whose trees spread so far
+that tap 0_3 ended at 4.170 ns before the balance, and that run was stopped. Below 8 free sinks
+(``tree15-13``) only the two smallest go, 22 taps remain, 36 branches cross the channel instead of 38,
+and no distribution net went below met3. The tree stage then reads 4.159 / 0.818 ns at ss, with the
+latest sink ``u_trk1/carrier_word[9]``, the earliest ``u_acq/search_start`` (3.341 ns), and axi_clk's
+mean 0.081 ns after core_clk's. ``tree15-9`` was meant as ``tree15-12``, but the flow read the
+scripts of ``tree15-8``, which stood in the worktree for their commit at the time.
+
 Not done
 --------
 
-The tree misses release 1.4's figures (3.700 / 0.515 ns at hand-off, 3.802 / 0.518 ns at the tree
-stage), so it was not routed, and neither ECO nor the sign-off run of release 1.5 ran. The record
-holds no power figure of release 1.5.
+The best tree, ``tree15-13``, misses release 1.4's figures (3.700 / 0.515 ns at hand-off, 3.802 /
+0.518 ns at the tree stage) by 0.357 ns of insertion and 0.300 ns of skew. It was not routed, and
+neither ECO nor the sign-off run of release 1.5 ran. The record holds no power figure of release 1.5.
+
+The three changes act only on late gates and on the parts that their registers leave, and release
+1.4's RTL has no late gate on core_clk and no part under 32 sinks, so its tree is unchanged by
+reading. ``tree14-rule`` was not run again, since release 1.4's placement was not at hand. No gate
+was dropped. The latest sink of ``tree15-13`` is again a word register (``u_trk1/carrier_word[9]``,
+4.159 ns), and whether the word gates can stand anywhere on the tree without setting the latest sink
+was not settled.
+
+Three things remain, largest first. The tree stage moves by 0.2 to 0.3 ns on the east branches with
+the layers that global routing gives the distribution nets in the channel, so the distribution wants
+a fixed layer there (a non-default rule or a route of its own ahead of the signals) before the
+balance can be trusted to 0.1 ns. The tracking burst trees set the balance target (3.806 ns before
+the balance in ``tree15-13``), and the tree builder's root buffer below each gate takes about 0.4 ns
+of it at ss, a change that would also reach release 1.4's tree. In ``tree15-8`` the read gates of
+the message queue and the map on tap 0_4 took four balance stages at placement and ended latest on
+global routing.

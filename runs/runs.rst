@@ -750,3 +750,82 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - tree15-6
+     - late gates may move up from a tap's net to its branch; tree stage 4.970 / 1.672 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-7
+     - clkbuf_16 behind gates of three or four leaves, branch and axi_clk balances with offsets from
+       one global route; tree stage 4.294 / 1.203 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-8
+     - clkbuf_16 behind gates of three or four leaves; 3.201 to 3.956 ns; tree stage 4.137 / 0.843 ns,
+       axi_clk +0.139 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-9
+     - meant as tree15-12, ran the scripts of tree15-8; the flow's lines equal tree15-8's; tree stage not
+       run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-10
+     - tree15-8 with parts of fewer than 32 free sinks given to the nearest tap; stopped before the
+       branch balance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-11
+     - tree15-8 with axi_clk's gap on one global route; 3.226 to 4.006 ns; tree stage 4.224 / 0.933 ns,
+       axi_clk +0.200 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-12
+     - tree15-8 with the late-gate balance timing every gate before it changes any; 3.229 to 3.932 ns;
+       tree stage 4.380 / 1.052 ns, axi_clk +0.081 ns; not routed
+   * - tree15-13
+     - tree15-12 with parts of fewer than 8 free sinks given to the nearest tap; 3.228 to 3.921 ns;
+       tree stage 4.159 / 0.818 ns, axi_clk +0.081 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
