@@ -104,6 +104,13 @@ tree-stage figure ``make clock-tree-stage`` on global routing with the kit's cut
        (22 taps)
      - 3.228 to 3.921 ns
      - 4.159 ns, skew 0.818 ns, axi_clk +0.081 ns
+   * - ``tree15-lean``
+     - the RTL without the gates of 97 sinks and more, the tracking channels' gates and the
+       register bank's gate (viterbi_acs, viterbi_traceback, loop_filter, frame_sync, msg_queue,
+       power_unit, reg_bank and trk_channel as at 10da743), synthesized and placed again, with the
+       scripts of ``tree15-5``
+     - 3.327 to 4.375 ns
+     - 4.327 ns, skew 0.906 ns
 
 The latest sink at the tree stage is ``u_trk2/carrier_word[18]``, behind the tracking channel's word
 gate, and the earliest a correlator register of group 0. The word gate's path on global routing::
@@ -177,12 +184,21 @@ latest sink ``u_trk1/carrier_word[9]``, the earliest ``u_acq/search_start`` (3.3
 mean 0.081 ns after core_clk's. ``tree15-9`` was meant as ``tree15-12``, but the flow read the
 scripts of ``tree15-8``, which stood in the worktree for their commit at the time.
 
+The trial ``tree15-lean`` asked whether the gates that take branches or feed branches, and the
+tracking gates at the east end, are what makes the tree late. Without them the tree stage still
+read 4.327 / 0.906 ns: the latest sink became ``u_region/u_sram/clk0`` behind its SRAM gate, and the
+latest branches before the balance were the bank's group gates (3.950 and 3.881 ns, against
+3.569 ns for release 1.4's latest branch after its balance), whose roots carry the correlators'
+dump gates. axi_clk's mean was 0.108 ns after core_clk's. The gates that were taken out are
+therefore not the cause, and the trial's RTL was not kept.
+
 Not done
 --------
 
 The best tree, ``tree15-13``, misses release 1.4's figures (3.700 / 0.515 ns at hand-off, 3.802 /
 0.518 ns at the tree stage) by 0.357 ns of insertion and 0.300 ns of skew. It was not routed, and
-neither ECO nor the sign-off run of release 1.5 ran. The record holds no power figure of release 1.5.
+neither ECO nor the sign-off run of release 1.5 ran. ``tree15-5``'s tree was routed once without
+the ECOs to measure the gates' power (``route-11``, 73.02 mW, runs/power_release_1_5.rst).
 
 The three changes act only on late gates and on the parts that their registers leave, and release
 1.4's RTL has no late gate on core_clk and no part under 32 sinks, so its tree is unchanged by

@@ -829,3 +829,70 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - route-10
+     - clean-6: synthesis and the flow to GDS at 10da743, release 1.4's commit, on the new machine (77 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean.rst
+   * - eco-34
+     - clean-6: the closure ECO on route-10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean.rst
+   * - eco-35
+     - clean-6: release 1.4's ECO on eco-34; 36 branches, 3 root stages, 90 inverter pairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean.rst
+   * - power-1
+     - clean-6: the sign-off's power and IR checks alone on eco-35: 119.57 mW (clock network 31.02,
+       sequential 34.63, combinational 7.88, macros 46.04), IR 1.461 mV
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_release_1_5.rst
+   * - tree15-lean
+     - tree stage of the gated RTL without the gates of 97 sinks and more, the tracking gates and the
+       register bank's gate, placed again; 4.327 / 0.906 ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - route-11
+     - the tree of tree15-5 routed by the flow alone, no ECOs, 8 threads, 70 min; RTL one commit
+       short of the gate branches' last
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - power-2
+     - the sign-off's power, IR and routing checks alone on route-11: 73.02 mW (clock network 17.82,
+       sequential 15.37, combinational 7.75, macros 32.08), routing 5 of 5
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
