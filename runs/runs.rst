@@ -812,9 +812,6 @@ the keep-out. A record of each run that decided something follows the table.
    * - tree15-12
      - tree15-8 with the late-gate balance timing every gate before it changes any; 3.229 to 3.932 ns;
        tree stage 4.380 / 1.052 ns, axi_clk +0.081 ns; not routed
-   * - tree15-13
-     - tree15-12 with parts of fewer than 8 free sinks given to the nearest tap; 3.228 to 3.921 ns;
-       tree stage 4.159 / 0.818 ns, axi_clk +0.081 ns; not routed
      - 
      - 
      - 
@@ -822,6 +819,9 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - tree15-13
+     - tree15-12 with parts of fewer than 8 free sinks given to the nearest tap; 3.228 to 3.921 ns;
+       tree stage 4.159 / 0.818 ns, axi_clk +0.081 ns; not routed
      - 
      - 
      - 
