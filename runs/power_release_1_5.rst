@@ -424,5 +424,110 @@ not for a release.
    :alt: Clock gates of the trial route-11 by kind
 
 The picture is ``make flow-images-gates`` (flow/gate_image.tcl) on ``route-11``'s final database. The
-SRAM gates stand at their macros' clock and data pins, the correlator dump gates follow the bank's
-rows, and the unit gates sit among their units' registers.
+SRAM gates stand beside their macros, and the correlator dump gates lie over the bank. The 98 gates
+that join a tree stand a median of 64 um from the middle of their registers in this tree
+(runs/clock_tree_release_1_5.rst).
+
+Gates
+-----
+
+Each gate's open edges in the workload were counted on the present RTL by a probe bound into the
+``clock_gate`` wrapper (``make power-duty``), as a share of the edges at the gate's input. The
+savings are the estimate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Enable
+     - Open edges (%)
+     - Estimated saving (mW)
+   * - ``u_<sram>/u_macro_gate`` (7)
+     - the macro's clk0
+     - ``cs``
+     - 3.03
+     - 13.92
+   * - ``u_<sram>/u_read_gate`` (7)
+     - ``rdata``, 32 each
+     - ``read_issued``, registered from ``cs && !we``
+     - 2.79
+     - 0.72
+   * - ``.../u_correlator/u_dump_gate`` (64)
+     - ``chain_out_i``, ``chain_out_q``, 34 each
+     - ``dump || shift``
+     - 3.16 of the group clock's edges
+     - 6.68
+   * - ``u_trk<n>/u_word_gate`` (4)
+     - ``carrier_word``, ``code_word``
+     - ``channel_start || carrier_write || code_write``
+     - 0.003
+     - 0.90
+   * - ``u_trk<n>/u_dump_gate`` (4)
+     - ``epochs`` and the six dumped sums
+     - ``channel_start || epoch_end``
+     - 0.006 of the burst clock's edges
+     - 0.56
+   * - ``u_viterbi_acs/u_gate``
+     - the unit, metric ring included (679)
+     - a state other than idle, a symbol taken, a restart or a CRC pass
+     - 0.080
+     - 2.44
+   * - ``u_loop_filter/u_gate``
+     - integrators, stages, loop word (444)
+     - a slot running, a stage valid or a channel start
+     - 0.067
+     - 1.61
+   * - ``u_frame_sync/u_gate``
+     - window, CRC, counters, pending flags (349)
+     - a shift, a restart, a push, a CRC pass or a preamble found
+     - 0.009
+     - 1.25
+   * - ``u_power/u_datapath_gate``, ``u_map_gate``, ``u_peak_gate``
+     - datapath (248); map word and address (64); peak (35)
+     - busy; a dump start or map read or write; a search start or a larger pair in the same cycle
+     - 6.21; 2.93; 0.012
+     - 0.87; 0.22; 0.12
+   * - ``u_viterbi_traceback/u_gate``
+     - every register but the depth clamp (118)
+     - a state other than idle, a step offered or a restart
+     - 0.011
+     - 0.45
+   * - ``u_acq/u_shadow_gate``, ``line_group[g].u_gate`` (4), ``u_count_gate``
+     - shadow generator (56); shadow line, 16 each; bin and pass counts (96)
+     - their load conditions
+     - 13.71; 1.46; 0.054
+     - 0.17; 0.20; 0.34
+   * - ``u_snapshot/u_capture_gate``, ``u_msg_queue/u_gate``, ``u_region_match/u_gate``,
+       ``u_mem_window/u_read_gate``
+     - capture (94); queue port and counts (105); match stages (46); window read data (32)
+     - their load conditions
+     - 0.009; 0.009; 0.000; 12.60
+     - 0.34; 0.37; 0.16; 0.09
+   * - ``u_reg_bank/u_gate`` (axi_clk)
+     - the configuration words (476)
+     - a register write, and reset
+     - 0.025
+     - 0.86
+
+The gates whose registers have resets also open while the core reset is asserted, so that a
+simulation that starts in reset, where no reset edge comes, still resets them. The enables of the
+peak registers compare the power being written with the running peak in the same cycle, as review
+P4 asks, and the bench's acquisition and workload maps pass on the RTL.
+
+Checked and not checked
+-----------------------
+
+On the merged RTL every bench run passes, the four-state reset check passes, and the sign-off's RTL
+checks pass: lock, design, bench (16 of 16, 44 s), coverage (99.33% of lines, 98.94% of branches)
+and mutants (30 of 30, 18 of 20, survivors 91 and 99 in signoff/pending). CI passed on a clean clone.
+
+Release 1.5 is not built. Its core_clk tree misses release 1.4's at the tree stage (best 4.159 /
+0.818 ns against 3.802 / 0.518 ns, runs/clock_tree_release_1_5.rst), so the flow was not run past
+the tree except for ``route-11``, and neither ECO, the views nor the sign-off run has been run on
+it. Not measured for release 1.5 therefore: setup and hold in either mode at any corner, port
+budgets and port registers, core_clk and axi_clk insertion on the hand-off SPEF, fe_clk and the
+lanes, the distribution layers, SRAM pin transitions, slew, capacitance and fanout, DRC, LVS,
+antennas, utilization, the floorplan check, gate-level simulation and equivalence on its netlists.
+``route-11``'s power, IR and router checks are the only layout checks run. The power figure of the
+release must come from its own sign-off run on the ECOs' result.
