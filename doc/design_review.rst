@@ -323,8 +323,10 @@ changed.
      - high
      - The base is taken from the power run's own macro figure, and each SRAM's clk0 passes a clock
        gate at the macro, opened by its chip select.
-     - the breakdown of release 1.4's power run and release 1.5's power figure
-       (runs/power_release_1_5.rst); ``make power-estimate``: 13.92 mW from the SRAM gates
+     - the breakdown of release 1.4's power run ``power-1`` (46.04 mW of macros, 14.54 mW of it
+       clk0) and the routed trial's ``power-2`` (32.08 mW, 0.58 mW of clk0), runs/power_release_1_5.rst;
+       ``make power-estimate``: 13.92 mW from the SRAM gates. Release 1.5's own sign-off power run
+       has not been made
    * - P2
      - The broadcast buses already hold between samples and the bank takes a sample in 4,092 of
        4,095 cycles, so data gating saves nothing. Of the 3,359 flops outside the bank and channels,
@@ -336,7 +338,8 @@ changed.
        idle, the metric ring among them, are costed from the workload's duties and the Liberty
        before any RTL.
      - ``make power-estimate`` (scripts/power_estimate.py on the release 1.4 duties of
-       ``make power-duty-base``): 32.28 mW against 19.6 mW
+       ``make power-duty-base``): 32.28 mW against 19.6 mW; the routed trial ``power-2`` read
+       73.02 mW against release 1.4's 119.57 mW
    * - P3
      - flow/clock_trunk.tcl gives every clock gate on the mux net a clkbuf_16 branch of its own
        through the channel between u_pmap1 and u_msgq. At ss the mux adds about 1.75 ns per pF, so
@@ -346,8 +349,11 @@ changed.
      - A gate that serves fewer than 300 sinks joins the tap or gate tree that serves its registers,
        at the height of the stages it stands for. Each gated path is costed at ss before the build.
      - ``make clock-estimate`` on the gate paths (flow/estimate/gates/): every gated path 0.15 to
-       0.37 ns earlier than its plain neighbour, 30 gates on the mux 1.15 ns later on every sink;
-       the clock tree script at the tree stage and on the hand-off SPEF
+       0.37 ns earlier than its plain neighbour, 30 gates on the mux 1.15 ns later on every sink.
+       Open: the built trees read 4.159 / 0.818 ns at best at the tree stage (``tree15-13``)
+       against 3.802 / 0.518 ns, and the framer's, loop filter's and add-compare-select unit's
+       gates, of 300 sinks or more, still take branches from the mux
+       (runs/clock_tree_release_1_5.rst); the hand-off SPEF of release 1.5 does not exist yet
    * - P4
      - The peak registers in power_unit load under a comparison of the new power with the running
        peak. Registered, that enable opens the gate one edge late, so an even phase that wins is
@@ -357,4 +363,5 @@ changed.
      - Every gate's enable is its registers' present load condition, formed in the current cycle.
        An enable that must be registered, the SRAM wrappers' read-issued flag, is formed a cycle
        ahead from the read that loads the data.
-     - bench ``test=acq`` and ``test=workload`` on the RTL and both netlists
+     - bench ``test=acq`` and ``test=workload`` on the RTL, which pass; the netlists of release
+       1.5 have not been simulated, since its layout is not built

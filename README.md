@@ -17,7 +17,9 @@ seven SRAMs, the keep-out at the northwest corner and the signal and clock wires
 
 ## Targets and results
 
-Each figure names the run that made it, and the [runs table](runs/runs.rst) lists the runs. Release
+The table gives release 1.4, the hand-off. Release 1.5, which cuts the workload's power with clock
+gates, is not built yet (see Status). Each figure names the run that made it, and the
+[runs table](runs/runs.rst) lists the runs. Release
 1.4's figures come from `make signoff` in a clean checkout with an empty build folder (`clean-5`,
 [clean checkouts](runs/clean.rst)): the flow `route-9`, the closure ECO `eco-32`, release 1.4's ECO
 `eco-33`, the views, the sign-off run `signoff-10` on the ECO's configuration
@@ -63,57 +65,65 @@ final report on its extraction of `eco-33`.
 
 ## Status
 
-Release 1.4 is the hand-off. Its layout is `eco-33`, a scripted ECO (`make eco2`) on release 1.3's
-final database, which make rebuilds from the frozen design. It moves the eight core_clk branches
-that the router had lowered onto met2 back to met3 and met4 (the last of them with met2 closed
-beside it by temporary obstructions in a session of its own), balances them again at their roots,
-gives two SRAM clock pins leaves of their own, puts an inverter pair beside each of the 90 SRAM
-address and mask pins and repairs hold to 0.08 ns. It was built by `make signoff` in a clean checkout
-with an empty build folder (`clean-5`), where the flow and the closure ECO came out byte for byte
-equal to the earlier rebuild of release 1.3. The sign-off run `signoff-10` on the ECO's configuration
-ended in `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`, the lock and the
-frozen comparison with release 1.3 among the passes, and `make frozen-fails` showed that comparison
-failing on a moved register. Its release run `release-6` at 527499c, with the committed views, ended
-in `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels, faults`. The [release 1.4 record](runs/eco_release_1_4.rst) gives the trials, the before
-and after figures and what was not done. The first layout of release 1.4, `eco-27` (release run
-`release-5` at 817a0dd), and release 1.3 (`eco-12`, `release-4` at 7991857) stay recorded in
-[Releases](runs/releases.rst). The commit that records release 1.4 carries the tag v1.4; the earlier
-releases have no tags in this checkout and are identified by their commits.
+Release 1.4 is the hand-off, recorded at commit 10da743 (tag v1.4). Its layout is `eco-33`, a
+scripted ECO (`make eco2` at that commit) on release 1.3's final database, built by `make signoff`
+in a clean checkout with an empty build folder (`clean-5`). The sign-off run `signoff-10` on the
+ECO's configuration ended in `SIGNOFF PASS columbine_dcr: 32 passed; not applicable: levels,
+faults`, with the lock and the frozen comparison with release 1.3 among the passes, and so did the
+release run `release-6` at 527499c with the committed views. The
+[release 1.4 record](runs/eco_release_1_4.rst) gives its trials and figures, and
+[Releases](runs/releases.rst) compares the releases.
 
 The machine's `signoff` command is the project's sign-off. It passes on release 1.4 in both modes at
 ss, tt and ff, together with DRC, LVS, equivalence, gate-level simulation, coverage and the mutant
 bars. The targets that the command does not measure are checked by the project's scripts, and a miss
-among them stands in signoff/pending under a key without a colon, which the command leaves to the
-project. No row starts with `tool:`, which would mark a fault of the command and name the check of
-the project that stands in for it. On `eco-33` the scan shift simulation, the four-state reset check,
-the floorplan check (0 of 120 port registers beyond 50 um), the distribution layer check, the SRAM
-pin script, the utilization script, the lane skew script at ss and ff, the Liberty check and the
-clock tree script at ff pass.
+among them stands in signoff/pending under a key without a colon. No row starts with `tool:`, which
+would mark a fault of the command. On `eco-33` every project script passes but the clock tree script
+at ss, so the design is not signed off against every target of the specification:
 
-The design is not signed off against every target of the specification. The clock tree script fails
-at ss on release 1.4, with a row in signoff/pending, so `make signoff` exits with an error:
+| Open item of release 1.4 | Figure | Limit | Run |
+|---|---|---|---|
+| core_clk insertion at ss (`clock_tree_core_clk`) | 3.700 ns, skew 0.515 ns | 3.5 / 0.6 ns | eco-33 |
+| mutant 97 (`DECODED_BITS` bit 17) | survives | within the bar (95% of 20) | signoff-10 |
 
-| Open item | Release 1.4 | Release 1.3 | Limit | Run |
-|---|---|---|---|---|
-| core_clk insertion at ss (`clock_tree_core_clk`) | 3.700 ns, skew 0.515 ns | 3.987 ns, skew 0.802 ns | 3.5 / 0.6 ns | eco-33 |
-| mutant 97 (`DECODED_BITS` bit 17) | survives | survives | within the bar (95% of 20) | signoff-10 |
+Six attempts at the core_clk tree are recorded in the [core_clk trunk](runs/clock_trunk.rst) and
+release 1.4 records. At ss each clkbuf_16 stage costs 0.4 to 0.7 ns with this tree's loads, and the
+latest registers sit seven or eight stages from the port. Mutant 97 needs 23 million core cycles to
+reach the counter's bit 17, and the `bits` run of `make bench-long` kills it
+([surviving mutants](runs/mutants.rst)).
 
-Six attempts at the core_clk tree are recorded, five in the [core_clk trunk](runs/clock_trunk.rst)
-record and the sixth in the release 1.4 record. The cause given with the pending row is that at ss
-each clkbuf_16 stage costs 0.4 to 0.7 ns with this tree's loads and the latest registers sit seven or
-eight stages from the port. The fourth attempt's rework on top of the ECO's first layout (`eco-28`)
-read 3.576 ns, but it broke setup at ss by 0.467 ns and left axi_clk's mean 0.111 ns early, so it was
-not kept. Mutant 97 needs 23 million core cycles to reach the counter's bit 17, over twice the
-bench's 40 s, and the `bits` run of `make bench-long` kills it. The bench runs take 18.0 s of
-processor time in the sign-off check, against 29.7 s before the `select` run's reset sweep was
-thinned ([surviving mutants](runs/mutants.rst)).
+### Release 1.5: workload power
 
-Against release 1.3, three sign-off figures are worse by 8 ps at most: func hold at ss (+0.408
-against +0.409 ns), the core_clk port registers' spread at ss (0.272 against 0.264 ns) and the
-registers' clock-pin slew (131.3 against 131.2 ps). Shift register setup at ss, from the ECO's
-report, is 0.210 ns lower (+6.115 against +6.325 ns), because the shift-mode port budget follows
-scan_clk's mean arrival, which the rerouted and balanced branches moved. Every other figure is equal
-or better; the record gives each cause that was read.
+Release 1.5 must bring the bench's workload run from release 1.4's 119.57 mW, as the sign-off's
+power check measures it, to at most 100 mW. Release 1.4 was built again in a clean checkout on this
+machine for that figure (`clean-6`, power run `power-1`): the clock network draws 31.0 mW, the flops
+34.6 mW, combinational logic 7.9 mW and the SRAMs 46.0 mW, of which 14.5 mW is their clk0 pins. The
+RTL now has 104 more clock gates: one at each SRAM's clk0 and one for each SRAM wrapper's read data,
+one for each correlator's dump registers, two in each tracking channel and 18 in the other units.
+Each enable is its registers' load condition in the same cycle. The estimate made on release 1.4's
+RTL before the change (`make power-estimate`) gave 32.3 mW against the 19.6 mW needed. Every bench
+run passes on the new RTL, the mutants check catches 30 of 30 and 18 of 20, and coverage is 99.33% of
+lines and 98.94% of branches. The two survivors, 91 and 99, are gaps of the locked bench and stand
+in signoff/pending. The [power record](runs/power_release_1_5.rst) gives the breakdowns, the
+estimate, the gates and what was not checked.
+
+A trial route of the gated RTL by the flow alone, without either ECO (`route-11`), drew 73.02 mW in
+the sign-off's power check (`power-2`), with the routing and IR checks passing. Its core_clk tree
+misses release 1.4's, though. Through the same tree scripts, at the tree stage at ss, release 1.4's
+RTL reads 3.802 / 0.518 ns of insertion and skew, and the best tree of the gated RTL reads
+4.159 / 0.818 ns (`tree15-13`, [release 1.5 clock tree](runs/clock_tree_release_1_5.rst)). Release
+1.5's flow has therefore not been run past its tree except for that trial, and neither ECO, the
+views nor the sign-off of its configuration (signoff/columbine_dcr_power.toml, with the 100 mW goal)
+has run. Release 1.4 stays the hand-off. It is built by `make signoff` at its commit 10da743 (tag
+v1.4), and `make signoff` at later commits builds release 1.5.
+
+| Open item of release 1.5 | Figure | Limit | Run |
+|---|---|---|---|
+| core_clk tree at the tree stage, ss | 4.159 ns, skew 0.818 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-13 |
+| three new gates of 300 sinks or more on the clock mux | framer, loop filter, add-compare-select | no new gate on the mux | tree15-13 |
+| workload power of the released layout | 73.02 mW on a trial without the ECOs | 100 mW | power-2 |
+| mutants 91 and 99 (signoff/pending) | survive | within the bar (70% of 20) | make test |
+| sign-off, ECOs, views and project scripts of release 1.5 | not run | SIGNOFF PASS | |
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
