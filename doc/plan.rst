@@ -536,9 +536,12 @@ The cut comes from clock gates. Each is a ``clock_gate`` instance with ``scan_en
 placed at its registers. Its enable is the condition under which those registers load, formed in the
 current cycle from the current cycle's values, so a gated register takes exactly the values it took
 before. Where a gate serves several register groups, the enable is the union of their load
-conditions and each register keeps its own load condition behind the gate. Gated registers keep
-their resets. The correlator bank's four group gates and each channel's burst gate stay as they
-were.
+conditions and each group keeps its own load condition behind the gate. Where a gate serves one
+group, the gate alone picks the edges at which it loads (the correlators' dump and chain registers,
+the channels' dumps, the peak registers, the window's read data and the shadow line). Gated
+registers keep their resets, and a gate in front of registers with resets also opens while the core
+reset is asserted, so that a simulation that starts in reset resets them. The correlator bank's four
+group gates and each channel's burst gate stay as they were.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +571,7 @@ were.
      - a state other than idle, a symbol taken, a restart or a CRC pass
      - ``core_clk``
    * - one in ``u_viterbi_traceback``
-     - every register of the unit
+     - every register of the unit but the depth clamp
      - a state other than idle, a step offered or a restart
      - ``core_clk``
    * - one in ``u_loop_filter``
