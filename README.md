@@ -47,6 +47,7 @@ scripts on the hand-off SPEF of each corner (kit via resistances).
 | core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 0 of 97 nets over | eco-33 (make clock-layers) |
 | fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-33 (make clock-tree) |
 | axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.011 / -0.006 ns | eco-33 (make clock-tree) |
+| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 73.02 mW on a routed trial of release 1.5's RTL without its ECOs | power-1, power-2 |
 | static IR drop | 3% | 0.081% (1.461 mV), fed over every met5 pin shape, at 119.6 mW | signoff-10 |
 | DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-10 |
 | LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-10 |
