@@ -32,6 +32,7 @@ namespace eval trunk {
   variable feed_gate_sinks 97
   variable branch_gate_names {}
   variable gate_sinks {}
+  variable gate_levels {}
   variable sram_gates {}
 }
 
@@ -71,6 +72,20 @@ proc trunk::gated_sinks {gate} {
     }
   }
   return $count
+}
+
+# levels of clock gates from a gate down to its registers, itself included
+proc trunk::levels {gate} {
+  set deepest 0
+  set net [output_net $gate]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+        set deepest [expr {max($deepest, [levels [$iterm getInst]])}]
+      }
+    }
+  }
+  return [expr {1 + $deepest}]
 }
 
 # A gate on a branch of the trunk, reached from a branch buffer through buffers alone, roots a branch;
@@ -135,6 +150,7 @@ proc trunk::late_pins {} {
   variable feed_gate_sinks
   variable branch_gate_names
   variable gate_sinks
+  variable gate_levels
   variable sram_gates
   set block [ord::get_db_block]
   set pins {}
@@ -145,6 +161,7 @@ proc trunk::late_pins {} {
     if {[is_gate $inst]} {
       set sinks [gated_sinks $inst]
       dict set gate_sinks [$inst getName] $sinks
+      dict set gate_levels [$inst getName] [levels $inst]
       set input [clock_input $inst]
       if {$sinks >= $branch_gate_sinks || ($sinks >= $feed_gate_sinks && $input ne "NULL" && [$input getNet] eq $mux_net)} {
         lappend branch_gate_names [$inst getName]
@@ -380,6 +397,7 @@ proc trunk::build {} {
   variable branch_gate_names
   variable branch_gate_sinks
   variable gate_sinks
+  variable gate_levels
   set block [ord::get_db_block]
   set mux [core_clk_mux]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
@@ -437,6 +455,18 @@ proc trunk::build {} {
     lset gate_groups $best [concat [lindex $gate_groups $best] [list $gate]]
   }
 
+  # Of the gates with branch_gate_sinks, only those with the most levels of gates below them keep
+  # their branches on the mux. A gate of one level has a tree no deeper than a tap's and takes a branch
+  # from its quarter's feed. The review of the power plan allows no new gate on the mux, and release
+  # 1.4's RTL, whose gates all have one level, keeps every such branch on the mux.
+  set mux_levels 0
+  foreach gate $branch_gates {
+    set name [[[lindex $gate 2] getInst] getName]
+    if {[dict get $gate_sinks $name] >= $branch_gate_sinks} {
+      set mux_levels [expr {max($mux_levels, [dict get $gate_levels $name])}]
+    }
+  }
+
   set quarter_index 0
   foreach group $groups quarter_gates $gate_groups {
     set feed [buffer core_clk_trunk_$quarter_index $mx $my]
@@ -469,7 +499,8 @@ proc trunk::build {} {
     }
     foreach gate $quarter_gates {
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
-      set deep [expr {[dict get $gate_sinks [[[lindex $gate 2] getInst] getName]] >= $branch_gate_sinks}]
+      set name [[[lindex $gate 2] getInst] getName]
+      set deep [expr {[dict get $gate_sinks $name] >= $branch_gate_sinks && [dict get $gate_levels $name] == $mux_levels}]
       [$branch findITerm A] connect [expr {$deep ? $clock_net : $feed_net}]
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
       incr tap_index
