@@ -14,9 +14,12 @@ The rule
 --------
 
 A gate keeps a branch from the mux when it serves at least 300 sinks, counted through the gates
-below it: the bank's four group gates, the four tracking burst gates and three new gates (frame
-sync 349, loop filter 444, add-compare-select 679). A gate on the mux with 97 to 299 sinks takes a
-branch from its quarter's feed, as a tap does (traceback 126, message queue 105, power datapath 248).
+below it, and has the most levels of gates below it among such gates on the mux: the bank's four
+group gates and the four tracking burst gates, each with gates below. The three new gates of 300
+sinks or more have none (frame sync 349, loop filter 444, add-compare-select 679), and like a gate on
+the mux with 97 to 299 sinks they take a branch from their quarter's feed, as a tap does (traceback
+126, message queue 105, power datapath 248). Release 1.4's gates all have one level, so each of its
+gates of 300 sinks or more keeps its branch on the mux.
 Every other gate, every gate below another gate and every SRAM clock pin or the gate in front of it
 leaves its net before the tree builder runs (flow/cts_prepare.tcl), since the tree builder treats a
 gate's clock pin as a macro's and moves the registers beside it behind a buffer of their own; with
@@ -104,6 +107,20 @@ tree-stage figure ``make clock-tree-stage`` on global routing with the kit's cut
        (22 taps)
      - 3.228 to 3.921 ns
      - 4.159 ns, skew 0.818 ns, axi_clk +0.081 ns
+   * - ``tree15-14``
+     - ``tree15-13`` with the tree builder's root buffer taken out below every gate whose root buffer
+       drove at most two buffers (the four tracking burst gates and the power datapath gate)
+     - 3.419 to 4.152 ns
+     - 4.522 ns, skew 0.964 ns, axi_clk +0.166 ns, not kept
+   * - ``tree15-15``
+     - ``tree15-13`` with the frame sync, loop filter and add-compare-select gates on feed branches
+       (12 loads on the mux instead of 15)
+     - 3.174 to 3.880 ns
+     - 4.094 ns, skew 0.826 ns, axi_clk +0.170 ns
+   * - ``tree15-16``
+     - ``tree15-15`` with the correlator dump gates on the child nets of their group's root, two a net
+     - 3.097 to 4.013 ns
+     - 4.268 ns, skew 1.064 ns, axi_clk +0.113 ns, not kept
    * - ``tree15-lean``
      - the RTL without the gates of 97 sinks and more, the tracking channels' gates and the
        register bank's gate (viterbi_acs, viterbi_traceback, loop_filter, frame_sync, msg_queue,
@@ -192,26 +209,75 @@ latest branches before the balance were the bank's group gates (3.950 and 3.881 
 dump gates. axi_clk's mean was 0.108 ns after core_clk's. The gates that were taken out are
 therefore not the cause, and the trial's RTL was not kept.
 
+Below each tracking burst gate the tree builder starts the tree with a clkbuf_16 beside the gate,
+which drives the two buffers of the first level. With that buffer taken out (``tree15-14``) the gate
+drives them itself, about 160 um each way, and the dump gate 197 um off on the same net. On placement
+estimates the gate's output slew rose from 0.28 to 0.52 ns and its output came 0.17 ns later, so the
+first level came at most 0.08 ns earlier, while the dump gate, which now sees the slow edge, and the tree
+below it came 0.26 ns later. The burst branches then ended at 3.890 to 4.037 ns before the balance,
+against 3.806 ns, and the balance lifted the whole tree::
+
+    u_trk3/u_word_gate/u_icg (sdlclkp_4)   3.728   on tap 2_3, behind two balance stages
+    u_trk3_u_word_gate_u_icg_driver        4.099
+    u_trk3_u_word_gate_u_icg_leaf_2        4.513   latest sink u_trk3/code_word[8] at 4.522 ns
+
+The earliest sink stayed ``u_acq/search_start`` (3.558 ns). The sdlclkp_4 cannot drive the first
+level of a burst tree as fast as the root buffer does, so the change was taken back and not run on
+release 1.4's placement.
+
+The frame sync, loop filter and add-compare-select gates have no gate below them, and their trees are
+no deeper than a tap's. Giving them branches from their quarter's feed (``tree15-15``) takes three
+loads off the mux, whose output comes 0.054 ns earlier on global routing (0.794 against 0.848 ns).
+Before the balance the latest burst branch ended at 3.738 ns and the loop filter's, the latest, at
+3.772 ns, and the balance added 88 clkbuf_8. At the tree stage the latest sink was again
+``u_msgq/rdata[3]``, behind the message queue's read gate on tap 0_4::
+
+    core_clk_tap_0_4_delay_0 to _3 (clkbuf_8)  1.867 to 2.507   four balance stages
+    core_clk_tap_0_4 (clkbuf_16)               2.798
+    u_msgq/u_read_gate/u_icg (sdlclkp_4)       3.545   2 leaves, output slew 0.568 ns
+    u_msgq_u_read_gate_u_icg_leaf_0            4.089   latest sink at 4.094 ns
+
+and the earliest ``u_acq/search_start`` at 3.268 ns, behind tap 1_1's three balance stages. The flow
+put axi_clk's mean 0.013 ns before core_clk's, and global routing 0.170 ns after. The change was kept
+for the 0.065 ns of insertion, and because no new gate then hangs on the mux.
+
+Joining the correlator dump gates one level lower (``tree15-16``), two on each child net of their
+group's root, cut the root's load from 24 pins to 8 and its output slew at the tree stage from 0.56 to
+0.31 ns. The dump registers then end one stage after the group's own registers, and the late-gate
+balance may not move a gate back onto a root net, so the group branches were set by their dump
+registers (group 3 at 3.885 ns before the balance) and their own registers ended early::
+
+    core_clk_branch_1_8 (clkbuf_16)                 1.350
+    u_corr_bank_group_0_u_gate_u_icg_delay_0        1.701   one balance stage
+    u_corr_bank/group[0].u_gate/u_icg (sdlclkp_4)   2.029
+    clkbuf_0_u_corr_bank/group[0].group_clk         2.478   8 loads
+    clkbuf_leaf_18_u_corr_bank/group[0].group_clk   3.204   earliest sink, high_q[8] of lane 12
+
+The latest sink was ``u_msgq/rdata[3]`` at 4.268 ns, with five balance stages on tap 0_4. One level
+lower a dump gate is a stage more than the group's own path, about 0.5 ns at ss, so the dump gates
+stay on the root net.
+
 Not done
 --------
 
-The best tree, ``tree15-13``, misses release 1.4's figures (3.700 / 0.515 ns at hand-off, 3.802 /
-0.518 ns at the tree stage) by 0.357 ns of insertion and 0.300 ns of skew. It was not routed, and
-neither ECO nor the sign-off run of release 1.5 ran. ``tree15-5``'s tree was routed once without
-the ECOs to measure the gates' power (``route-11``, 73.02 mW, runs/power_release_1_5.rst).
+The best tree, ``tree15-15`` (the committed scripts), misses release 1.4's figures (3.700 / 0.515 ns
+at hand-off, 3.802 / 0.518 ns at the tree stage) by 0.292 ns of insertion and 0.308 ns of skew, and
+axi_clk's mean ends 0.170 ns after core_clk's. It was not routed, and neither ECO nor the sign-off
+run of release 1.5 ran. ``tree15-5``'s tree was routed once without the ECOs to measure the gates'
+power (``route-11``, 73.02 mW, runs/power_release_1_5.rst).
 
-The three changes act only on late gates and on the parts that their registers leave, and release
-1.4's RTL has no late gate on core_clk and no part under 32 sinks, so its tree is unchanged by
-reading. ``tree14-rule`` was not run again, since release 1.4's placement was not at hand. No gate
-was dropped. The latest sink of ``tree15-13`` is again a word register (``u_trk1/carrier_word[9]``,
-4.159 ns), and whether the word gates can stand anywhere on the tree without setting the latest sink
-was not settled.
+Release 1.4's RTL on its own placement (``r14place``) through the committed scripts gives 28 taps and
+8 gate branches on the mux, 53 balance stages, branches at 3.367 to 3.569 ns after the balance, and
+at the tree stage 3.802 / 0.518 ns at ss with axi_clk +0.013 ns (run ``tree14-rule-2``), the figures
+of ``tree14-rule``. Its tree's DEF and netlist equal byte for byte those that release 1.4's scripts
+(tag v1.4) built on the same placement. No gate was dropped.
 
 Three things remain, largest first. The tree stage moves by 0.2 to 0.3 ns on the east branches with
 the layers that global routing gives the distribution nets in the channel, so the distribution wants
 a fixed layer there (a non-default rule or a route of its own ahead of the signals) before the
-balance can be trusted to 0.1 ns. The tracking burst trees set the balance target (3.806 ns before
-the balance in ``tree15-13``), and the tree builder's root buffer below each gate takes about 0.4 ns
-of it at ss, a change that would also reach release 1.4's tree. In ``tree15-8`` the read gates of
-the message queue and the map on tap 0_4 took four balance stages at placement and ended latest on
-global routing.
+balance can be trusted to 0.1 ns. The latest sink of ``tree15-15`` and ``tree15-16`` is the message
+queue's read gate on tap 0_4, which drives its two leaves with a 0.57 ns slew and takes 0.75 ns at ss
+behind four or five balance stages, where a clkbuf_16 beside it, as gates of three or four leaves
+have, would take about 0.35 ns. The tracking burst trees still set the balance target among the
+deep branches, and without their root buffer (``tree15-14``) they ended later, since the gate, the
+kit's strongest at X4, drives the first level more slowly than the root buffer does.

@@ -896,3 +896,44 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - power_release_1_5.rst
+   * - tree15-14
+     - tree15-13 without the tree builder's root buffer below the tracking burst gates and the power
+       datapath gate; 3.419 to 4.152 ns; tree stage 4.522 / 0.964 ns, axi_clk +0.166 ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-15
+     - tree15-13 with the frame sync, loop filter and add-compare-select gates on feed branches;
+       3.174 to 3.880 ns; tree stage 4.094 / 0.826 ns, axi_clk +0.170 ns; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-16
+     - tree15-15 with the correlator dump gates on the child nets of their group's root; 3.097 to
+       4.013 ns; tree stage 4.268 / 1.064 ns, axi_clk +0.113 ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree14-rule-2
+     - tree14-rule again with the scripts of tree15-15 on release 1.4's placement of route-10; DEF and
+       netlist equal to those of release 1.4's scripts byte for byte, tree stage 3.802 / 0.518 ns,
+       axi_clk +0.013 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
