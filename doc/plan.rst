@@ -605,18 +605,18 @@ The wrapper's read data register loads at the edge after a read, under a flag re
 read's own edge, which is the one enable formed a cycle ahead. Every user of a wrapper's read data
 takes it in the cycle after the read, so holding it longer changes nothing that a user sees.
 
-The trunk keeps a branch from the clock mux for a gate that serves 300 sinks or more, counted
-through the gates below it. These are the bank's four group gates, the four tracking burst gates and
-three new gates, those of the framer (349), the loop filter (444) and the add-compare-select unit
-(679), against the rule that no new gate hangs on the mux. A gate on the mux with 97 to 299 sinks
-takes a branch from its quarter's feed, as a tap does. Every other gate, every gate below another
+The trunk keeps a branch from the clock mux only for the bank's four group gates and the four
+tracking burst gates: among the gates of 300 sinks or more, counted through the gates below them,
+these have the most levels of gates below them. Every other gate on the mux with 97 sinks or more,
+the framer's (349), the loop filter's (444) and the add-compare-select unit's (679) among them, takes
+a branch from its quarter's feed, as a tap does, so no new gate hangs on the mux. Every other gate, every gate below another
 gate and every SRAM gate leaves the tree builder and then joins the tap or gate tree that serves its
 registers, as many stages above the leaves as it puts there, since a gate hung on a tap as a leaf
 sink adds a stage and a gate on the mux loads the net that every sink passes. Costed at ss before
 the tree was built (``make clock-estimate``), each gated path came out 0.15 to 0.37 ns earlier than
 the plain register beside it. The built tree did not bear that out: at the tree stage the gated RTL
-reads well over release 1.4's 3.802 / 0.518 ns (runs/clock_tree_release_1_5.rst), so the tree of
-release 1.5 is not yet closed. The clock-gating setup checks are met at ss on placement estimates.
+reads 4.094 / 0.826 ns at best, against release 1.4's 3.802 / 0.518 ns
+(runs/clock_tree_release_1_5.rst), so the tree of release 1.5 is not yet closed. The clock-gating setup checks are met at ss on placement estimates.
 
 The estimate of each gate (``make power-estimate``) takes the release 1.4 RTL's workload duties of
 the load conditions, bound into the bench by probes (``make power-duty-base``), and the tt Liberty's

@@ -522,8 +522,8 @@ On the merged RTL every bench run passes, the four-state reset check passes, and
 checks pass: lock, design, bench (16 of 16, 44 s), coverage (99.33% of lines, 98.94% of branches)
 and mutants (30 of 30, 18 of 20, survivors 91 and 99 in signoff/pending). CI passed on a clean clone.
 
-Release 1.5 is not built. Its core_clk tree misses release 1.4's at the tree stage (best 4.159 /
-0.818 ns against 3.802 / 0.518 ns, runs/clock_tree_release_1_5.rst), so the flow was not run past
+Release 1.5 is not built. Its core_clk tree misses release 1.4's at the tree stage (best 4.094 /
+0.826 ns against 3.802 / 0.518 ns, runs/clock_tree_release_1_5.rst), so the flow was not run past
 the tree except for ``route-11``, and neither ECO, the views nor the sign-off run has been run on
 it. Not measured for release 1.5 therefore: setup and hold in either mode at any corner, port
 budgets and port registers, core_clk and axi_clk insertion on the hand-off SPEF, fe_clk and the

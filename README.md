@@ -112,7 +112,8 @@ A trial route of the gated RTL by the flow alone, without either ECO (`route-11`
 the sign-off's power check (`power-2`), with the routing and IR checks passing. Its core_clk tree
 misses release 1.4's, though. Through the same tree scripts, at the tree stage at ss, release 1.4's
 RTL reads 3.802 / 0.518 ns of insertion and skew, and the best tree of the gated RTL reads
-4.159 / 0.818 ns (`tree15-13`, [release 1.5 clock tree](runs/clock_tree_release_1_5.rst)). Release
+4.094 / 0.826 ns, with axi_clk's mean 0.170 ns after core_clk's (`tree15-15`,
+[release 1.5 clock tree](runs/clock_tree_release_1_5.rst)). Release
 1.5's flow has therefore not been run past its tree except for that trial, and neither ECO, the
 views nor the sign-off of its configuration (signoff/columbine_dcr_power.toml, with the 100 mW goal)
 has run. Release 1.4 stays the hand-off. It is built by `make signoff` at its commit 10da743 (tag
@@ -120,8 +121,8 @@ v1.4), and `make signoff` at later commits builds release 1.5.
 
 | Open item of release 1.5 | Figure | Limit | Run |
 |---|---|---|---|
-| core_clk tree at the tree stage, ss | 4.159 ns, skew 0.818 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-13 |
-| three new gates of 300 sinks or more on the clock mux | framer, loop filter, add-compare-select | no new gate on the mux | tree15-13 |
+| core_clk tree at the tree stage, ss | 4.094 ns, skew 0.826 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-15 |
+| axi_clk mean less core_clk mean at the tree stage, ss | +0.170 ns | within 0.1 ns | tree15-15 |
 | workload power of the released layout | 73.02 mW on a trial without the ECOs | 100 mW | power-2 |
 | mutants 91 and 99 (signoff/pending) | survive | within the bar (70% of 20) | make test |
 | sign-off, ECOs, views and project scripts of release 1.5 | not run | SIGNOFF PASS | |
