@@ -531,3 +531,9 @@ lanes, the distribution layers, SRAM pin transitions, slew, capacitance and fano
 antennas, utilization, the floorplan check, gate-level simulation and equivalence on its netlists.
 ``route-11``'s power, IR and router checks are the only layout checks run. The power figure of the
 release must come from its own sign-off run on the ECOs' result.
+
+``duplicates --change --base 10da743`` lists 49 pairs in which one side is new. The largest are the
+antenna loop that flow/eco2_met2.tcl already shared with flow/eco2_layers.tcl (recorded with release
+1.4), the two SRAM wrappers' new gate lines, which repeat because each macro size has its own
+wrapper, the estimate's path files, which share one shape by design, and register blocks of like
+shape in the framer, the queue and the FIFO. None was merged.
