@@ -345,7 +345,7 @@ Fourth clean checkout (clean-4)
 
 After the tree stage's scripts were changed to select the core_clk distribution (``CLOCK_TREE``) and
 the routing layers and cut resistances moved into shared files, ``make signoff`` was run once more
-from a clean clone of caa9e37 with an empty build folder, on a new machine, with no ``../shared``
+from a clean clone of caa9e37 with an empty build folder, on a new machine, with no lock folder
 beside the clone. It started at 14:12 and ended at 17:30, CI sharing the machine for its first
 12 minutes.
 
@@ -382,7 +382,7 @@ Fifth clean checkout (clean-5)
 ------------------------------
 
 ``make signoff`` was run from a clean clone with an empty build folder (a new folder under
-/var/cache, linked as build/), with ``../shared`` beside the clone so that the lock check applies,
+/var/cache, linked as build/), with the lock folder beside the clone so that the lock check applies,
 and with no variables set, so the ECO ran in its default variant ``eco2``. Trials of the ECO shared
 the machine until 01:11.
 
@@ -427,7 +427,7 @@ Sixth clean checkout (clean-6)
 
 Release 1.4 was built again on a new machine, to give the power run that the release 1.5 power work
 starts from. ``make signoff`` ran in a fresh clone at 10da743 (release 1.4's recording commit) with
-an empty build folder and ``../shared`` beside it, while the release 1.5 RTL and tree work shared
+an empty build folder and the lock folder beside it, while the release 1.5 RTL and tree work shared
 the machine (a load of 9 to 28 on 15 cores).
 
 - 04:07 to 05:24: synthesis and the flow to GDS (``route-10``, 77 min).
