@@ -30,9 +30,10 @@ namespace eval trunk {
   # that serves them once that tree is built (flow/cts.tcl), so that it loads neither the mux nor the
   # channel between u_pmap1 and u_msgq with a branch of its own.
   variable feed_gate_sinks 97
+  # the gates of release 1.4 (flow/clock_trunk.tcl keeps their branches on the mux)
+  variable mux_gate_pattern {^(u_corr_bank/group\\\[\d+\\\]\.u_gate|u_trk\d+/u_gate)/u_icg$}
   variable branch_gate_names {}
   variable gate_sinks {}
-  variable gate_levels {}
   variable sram_gates {}
 }
 
@@ -72,20 +73,6 @@ proc trunk::gated_sinks {gate} {
     }
   }
   return $count
-}
-
-# levels of clock gates from a gate down to its registers, itself included
-proc trunk::levels {gate} {
-  set deepest 0
-  set net [output_net $gate]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
-        set deepest [expr {max($deepest, [levels [$iterm getInst]])}]
-      }
-    }
-  }
-  return [expr {1 + $deepest}]
 }
 
 # A gate on a branch of the trunk, reached from a branch buffer through buffers alone, roots a branch;
@@ -150,7 +137,6 @@ proc trunk::late_pins {} {
   variable feed_gate_sinks
   variable branch_gate_names
   variable gate_sinks
-  variable gate_levels
   variable sram_gates
   set block [ord::get_db_block]
   set pins {}
@@ -161,7 +147,6 @@ proc trunk::late_pins {} {
     if {[is_gate $inst]} {
       set sinks [gated_sinks $inst]
       dict set gate_sinks [$inst getName] $sinks
-      dict set gate_levels [$inst getName] [levels $inst]
       set input [clock_input $inst]
       if {$sinks >= $branch_gate_sinks || ($sinks >= $feed_gate_sinks && $input ne "NULL" && [$input getNet] eq $mux_net)} {
         lappend branch_gate_names [$inst getName]
@@ -397,7 +382,6 @@ proc trunk::build {} {
   variable branch_gate_names
   variable branch_gate_sinks
   variable gate_sinks
-  variable gate_levels
   set block [ord::get_db_block]
   set mux [core_clk_mux]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
@@ -455,17 +439,12 @@ proc trunk::build {} {
     lset gate_groups $best [concat [lindex $gate_groups $best] [list $gate]]
   }
 
-  # Of the gates with branch_gate_sinks, only those with the most levels of gates below them keep
-  # their branches on the mux. A gate of one level has a tree no deeper than a tap's and takes a branch
-  # from its quarter's feed. The review of the power plan allows no new gate on the mux, and release
-  # 1.4's RTL, whose gates all have one level, keeps every such branch on the mux.
-  set mux_levels 0
-  foreach gate $branch_gates {
-    set name [[[lindex $gate 2] getInst] getName]
-    if {[dict get $gate_sinks $name] >= $branch_gate_sinks} {
-      set mux_levels [expr {max($mux_levels, [dict get $gate_levels $name])}]
-    }
-  }
+  # Of the gates with branch_gate_sinks, only the bank's group gates and the tracking channels' burst
+  # gates, the gates of release 1.4, keep their branches on the mux: their trees are the deepest, and
+  # the review of the power plan allows no new gate on the mux. A new gate of that size takes a branch
+  # from its quarter's feed, as a tap does. Release 1.4's RTL has no other gate of that size, so it
+  # keeps every such branch on the mux.
+  variable mux_gate_pattern
 
   set quarter_index 0
   foreach group $groups quarter_gates $gate_groups {
@@ -500,7 +479,7 @@ proc trunk::build {} {
     foreach gate $quarter_gates {
       set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
       set name [[[lindex $gate 2] getInst] getName]
-      set deep [expr {[dict get $gate_sinks $name] >= $branch_gate_sinks && [dict get $gate_levels $name] == $mux_levels}]
+      set deep [expr {[dict get $gate_sinks $name] >= $branch_gate_sinks && [regexp $mux_gate_pattern $name]}]
       [$branch findITerm A] connect [expr {$deep ? $clock_net : $feed_net}]
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
       incr tap_index

@@ -554,7 +554,6 @@ module columbine_dcr #(
   loop_filter u_loop_filter (
     .clk            (core_clk_root),
     .rst_n          (core_rst_n_logic),
-    .test_enable    (scan_en),
     .dump_valid     (dump_valid),
     .early_i        (ch_early_i),
     .early_q        (ch_early_q),

@@ -1,7 +1,6 @@
 module loop_filter (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_enable,
 
   input  logic [3:0]       dump_valid,
   input  logic [3:0][17:0] early_i,
@@ -109,23 +108,6 @@ module loop_filter (
     end
   end
 
-  // the datapath and the integrators are clocked only while a job is in flight or a channel starts.
-  // A job's first slots rewrite every stage register before its value is used.
-  logic gated_clk;
-  logic gate_enable;
-  logic shift_valid;
-  logic low_valid;
-
-  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
-  assign gate_enable = running_slots || shift_valid || low_valid || (channel_start != 4'd0) || !rst_n;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (test_enable),
-    .gated_clk   (gated_clk)
-  );
-
   // front: code error |EI| + |EQ| - |LI| - |LQ| over the slots, summed in two skewed halves, and
   // the carrier error in the last slot
   logic [17:0] error_input;
@@ -162,7 +144,7 @@ module loop_filter (
   assign front_low_next     = {1'b0, value_first ? 10'd0 : front_low} + {1'b0, value_addend[9:0]} + {10'd0, value_flip};
   assign front_high_next    = (high_first ? 10'd0 : front_high) + high_addend + {9'd0, front_low_carry};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     error_value     <= error_input;
     value_flip      <= error_flip;
     value_first     <= (slot == 2'd0);
@@ -186,7 +168,7 @@ module loop_filter (
   assign carrier_next  = prompt_negative[front_channel] ? 20'd0 - {{2{carrier_input[17]}}, carrier_input}
                                                         : {{2{carrier_input[17]}}, carrier_input};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (slot_last) begin
       carrier_error <= carrier_next;
     end
@@ -198,6 +180,7 @@ module loop_filter (
   logic signed [51:0] shift_wide;
   logic [31:0]        shift_output;
   logic [31:0]        shifted;
+  logic               shift_valid;
   logic [1:0]         shift_slot;
   logic [1:0]         shift_channel;
 
@@ -226,11 +209,12 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     shifted <= shift_output;
   end
 
   // add stage, low half: integrator slots read the store, word slots take the result just made
+  logic        low_valid;
   logic [1:0]  low_slot;
   logic [1:0]  low_channel;
   logic [15:0] low_result;
@@ -260,7 +244,7 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     low_result   <= low_total[15:0];
     low_carry    <= low_total[16];
     shifted_high <= shifted[31:16];
@@ -277,22 +261,16 @@ module loop_filter (
   assign result       = {high_total, low_result};
   assign write_back   = low_valid && !channel_start[low_channel];
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loop_word <= '0;
-    end else if (write_back) begin
-      loop_word <= result;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      loop_word     <= '0;
       carrier_write <= '0;
       code_write    <= '0;
     end else begin
       carrier_write <= '0;
       code_write    <= '0;
       if (write_back) begin
+        loop_word <= result;
         if (low_slot == 2'd1) begin
           carrier_write[low_channel] <= 1'b1;
         end
@@ -303,7 +281,7 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (channel_start[c]) begin
         carrier_integrator[c] <= carrier_init[c];

@@ -112,17 +112,8 @@ module trk_channel (
     end
   end
 
-  // words in use, gated off the free-running clock so that loop filter writes need no burst
-  logic word_clk;
-
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (channel_start || carrier_write || code_write),
-    .test_enable (test_enable),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk or negedge rst_n) begin
+  // words in use, on the free-running clock so that loop filter writes need no gate
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_word <= '0;
       code_word    <= '0;
@@ -320,23 +311,13 @@ module trk_channel (
     end
   end
 
-  // epoch count and dump registers, clocked only at a start or an epoch end
-  logic dump_clk;
-
-  clock_gate u_dump_gate (
-    .clk         (gated_clk),
-    .enable      (channel_start || epoch_end),
-    .test_enable (test_enable),
-    .gated_clk   (dump_clk)
-  );
-
   // the upper half counts on a carry formed from the lower half's register
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       epochs <= '0;
     end else if (channel_start) begin
       epochs <= '0;
-    end else begin
+    end else if (epoch_end) begin
       epochs[15:0]  <= epochs[15:0] + 16'd1;
       epochs[31:16] <= epochs[31:16] + {15'd0, &epochs[15:0]};
     end
@@ -355,7 +336,7 @@ module trk_channel (
     home_digit[11] = last_digit;
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_i  <= '0;
       early_q  <= '0;
@@ -363,7 +344,7 @@ module trk_channel (
       prompt_q <= '0;
       late_i   <= '0;
       late_q   <= '0;
-    end else if (!channel_start) begin
+    end else if (epoch_end && !channel_start) begin
       early_i  <= {home_digit[1],  home_digit[0]};
       early_q  <= {home_digit[3],  home_digit[2]};
       prompt_i <= {home_digit[5],  home_digit[4]};
