@@ -32,6 +32,8 @@ namespace eval trunk {
   variable feed_gate_sinks 97
   # the gates of release 1.4 (flow/clock_trunk.tcl keeps their branches on the mux)
   variable mux_gate_pattern {^(u_corr_bank/group\\\[\d+\\\]\.u_gate|u_trk\d+/u_gate)/u_icg$}
+  # each correlator group's dump gate, which shares its group gate's branch
+  variable companion_pattern {^u_corr_bank/group\\\[(\d+)\\\]\.u_dump_gate/u_icg$}
   variable branch_gate_names {}
   variable gate_sinks {}
   variable sram_gates {}
@@ -445,6 +447,8 @@ proc trunk::build {} {
   # from its quarter's feed, as a tap does. Release 1.4's RTL has no other gate of that size, so it
   # keeps every such branch on the mux.
   variable mux_gate_pattern
+  variable companion_pattern
+  set companions {}
 
   set quarter_index 0
   foreach group $groups quarter_gates $gate_groups {
@@ -477,8 +481,12 @@ proc trunk::build {} {
       incr tap_index
     }
     foreach gate $quarter_gates {
-      set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
       set name [[[lindex $gate 2] getInst] getName]
+      if {[regexp $companion_pattern $name]} {
+        lappend companions $gate
+        continue
+      }
+      set branch [buffer core_clk_branch_${quarter_index}_$tap_index $mx $my]
       set deep [expr {[dict get $gate_sinks $name] >= $branch_gate_sinks && [regexp $mux_gate_pattern $name]}]
       [$branch findITerm A] connect [expr {$deep ? $clock_net : $feed_net}]
       [lindex $gate 2] connect [[$branch findITerm X] getNet]
@@ -486,8 +494,23 @@ proc trunk::build {} {
     }
     incr quarter_index
   }
+  # A group's dump gate shares its group gate's branch, so that neither takes a branch of its own
+  # through the channel and both start their trees at the same height.
+  foreach gate $companions {
+    set name [[[lindex $gate 2] getInst] getName]
+    regexp $companion_pattern $name -> group
+    set partner [$block findInst "u_corr_bank/group\\\[$group\\\].u_gate/u_icg"]
+    if {$partner eq "NULL"} {
+      error "trunk: no group gate beside $name"
+    }
+    set partner_net [[clock_input $partner] getNet]
+    if {$partner_net eq "NULL" || ![regexp {^core_clk_branch_\d+_\d+$} [[[$partner_net getFirstOutput] getInst] getName]]} {
+      error "trunk: the group gate beside $name has no branch"
+    }
+    [lindex $gate 2] connect $partner_net
+  }
   puts [format "core_clk trunk: %d sinks on %d taps, %d clock gates, %d feed and %d branch buffers" \
-    [expr {[llength $sinks] - $served}] [llength $taps] [llength $branch_gates] [llength $quarters] [expr {[llength $taps] + [llength $branch_gates]}]]
+    [expr {[llength $sinks] - $served}] [llength $taps] [llength $branch_gates] [llength $quarters] [expr {[llength $taps] + [llength $branch_gates] - [llength $companions]}]]
   if {$served} {
     puts "core_clk trunk: the taps also stand among the $served registers of the gates that join their trees"
   }

@@ -620,7 +620,6 @@ module columbine_dcr #(
   viterbi_acs u_viterbi_acs (
     .clk           (core_clk_root),
     .rst_n         (core_rst_n_logic),
-    .test_enable   (scan_en),
     .dec_restart   (dec_restart),
     .crc_pass      (crc_pass),
     .flip_symbols  (flip_symbols),

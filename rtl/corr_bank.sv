@@ -28,6 +28,7 @@ module corr_bank #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     logic       group_clk;
+    logic       dump_clk;
     logic [5:0] group_i;
     logic [5:0] group_q;
     logic       group_restart;
@@ -39,6 +40,16 @@ module corr_bank #(
       .enable      (bank_enable),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
+    );
+
+    // the dump and chain registers of the group's 16 correlators load only to dump or shift. Their
+    // gate stands beside the group gate on the same clock, and passes the edges that the group gate
+    // passes while the group's dump or shift is set.
+    clock_gate u_dump_gate (
+      .clk         (clk),
+      .enable      (bank_enable && (group_dump || group_shift)),
+      .test_enable (test_enable),
+      .gated_clk   (dump_clk)
     );
 
     // second broadcast stage, one copy a group
@@ -62,13 +73,12 @@ module corr_bank #(
     for (genvar l = 0; l < 16; l++) begin : lane
       correlator u_correlator (
         .clk         (group_clk),
-        .test_enable (test_enable),
+        .dump_clk    (dump_clk),
         .wiped_i     (group_i),
         .wiped_q     (group_q),
         .code        (code_taps[16*g+l]),
         .restart     (group_restart),
         .dump        (group_dump),
-        .shift       (group_shift),
         .chain_in_i  (link_i[16*g+l+1]),
         .chain_in_q  (link_q[16*g+l+1]),
         .chain_out_i (link_i[16*g+l]),

@@ -1,13 +1,13 @@
 module correlator (
   input  logic        clk,
-  input  logic        test_enable,
+  // the group's dump clock, which passes only the edges at which dump or shift is set
+  input  logic        dump_clk,
 
   input  logic [5:0]  wiped_i,
   input  logic [5:0]  wiped_q,
   input  logic        code,
   input  logic        restart,
   input  logic        dump,
-  input  logic        shift,
 
   input  logic [16:0] chain_in_i,
   input  logic [16:0] chain_in_q,
@@ -58,16 +58,7 @@ module correlator (
     end
   end
 
-  // dump register and chain, clocked only to dump or shift
-  logic dump_clk;
-
-  clock_gate u_dump_gate (
-    .clk         (clk),
-    .enable      (dump || shift),
-    .test_enable (test_enable),
-    .gated_clk   (dump_clk)
-  );
-
+  // dump register and chain, clocked only to dump or shift by the group's dump gate
   always_ff @(posedge dump_clk) begin
     if (dump) begin
       chain_out_i <= {high_sum_i, low_i};

@@ -1,7 +1,6 @@
 module viterbi_acs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
 
   input  logic        dec_restart,
   input  logic        crc_pass,
@@ -55,22 +54,7 @@ module viterbi_acs (
   assign branch_done     = take_symbol && !flip && held_valid;
   assign branch_offset   = flips[0];
 
-  // the clock stops while the unit idles between branches. The ring, phase and branch registers
-  // stop together, so every metric keeps its slot, and a step may start at any phase.
-  logic gated_clk;
-  logic gate_enable;
-
-  // also open in reset, since a two-state simulation that starts in reset sees no reset edge
-  assign gate_enable = (state != IDLE) || take_symbol || dec_restart || crc_pass || !rst_n;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (test_enable),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_count <= '0;
       flips      <= '0;
@@ -111,7 +95,7 @@ module viterbi_acs (
   // sequencing
   assign pass_last = (pass_count == 6'd63);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= CLEAR;
       pass_count <= '0;
@@ -238,7 +222,7 @@ module viterbi_acs (
   assign expect_second = ^(next_state & 6'b011010);
   assign next_same     = {1'b0, next_a ^ {3{!expect_first}}} + {1'b0, next_b ^ {3{!expect_second}}};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     branch_same  <= next_same;
     branch_other <= 4'd14 - next_same;
     branch_skew  <= {next_same, 1'b0} - 5'd14;
@@ -268,8 +252,8 @@ module viterbi_acs (
   assign low_metric      = low_decision ? low_from_odd : low_from_even;
   assign high_metric     = high_decision ? high_from_odd : high_from_even;
 
-  // metric ring: rotates one slot a gated edge, written back in place
-  always_ff @(posedge gated_clk) begin
+  // metric ring: rotates one slot a cycle, written back in place
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 63; q++) begin
       metric[q] <= metric[q + 1];
     end
@@ -291,7 +275,7 @@ module viterbi_acs (
   end
 
   // decision bits in state order
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (butterfly) begin
       decisions[{1'b0, pair_index}] <= low_decision;
       decisions[{1'b1, pair_index}] <= high_decision;
@@ -307,7 +291,7 @@ module viterbi_acs (
                           || ((search_difference != 8'd0) && !search_difference[7])
                           || ((search_difference == 8'd0) && (head_state < best_state));
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if ((state == SEARCH) && search_better) begin
       best_metric <= head_metric;
       best_state  <= head_state;
