@@ -36,6 +36,44 @@ if {[info commands ::grt_global_route] eq ""} {
   }
 }
 
+# inputs of untouchable cells
+# The repairs after global routing may split a net's loads behind a new buffer, and with a dont_touch
+# SRAM pin driver among those loads the resizer stops (RSZ-3006 on u_region/net5328 in a trial of
+# release 1.5's RTL). Each input net of such a driver is marked dont_touch for the repairs alone, so
+# the repairs leave it as placement's repair left it, and the mark is taken off after each repair.
+proc ::held_inputs {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+foreach command {repair_design repair_timing} {
+  if {[info commands ::rsz_$command] eq ""} {
+    rename ::$command ::rsz_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set nets [::held_inputs]
+      foreach net $nets {
+        $net setDoNotTouch 1
+      }
+      puts "[llength $nets] input nets of dont_touch cells held for COMMAND"
+      set status [catch {uplevel 1 [list ::rsz_COMMAND {*}$args]} result options]
+      foreach net $nets {
+        $net setDoNotTouch 0
+      }
+      return -options $options $result
+    }]
+  }
+}
+
 # clock tree rules
 # Global routing stopped in repair on a tree's root net (GRT-0183, heap underflow in 3D maze
 # routing) while the tree builder's non-default rule was on it, so the rules are taken off.
