@@ -461,10 +461,11 @@ total                                                                    55,418 
 The smaller modules, with their instances, are ``clock_gate`` (8), ``clock_mux`` (3), ``fe_capture``
 (1), ``reset_delay`` (1), ``reset_sync`` (3), ``reset_sync_async`` (2), ``sync_2ff`` (2).
 
-The table is release 1.4's. Release 1.5's RTL has 112 ``clock_gate`` instances in place of 8 and
-synthesizes to 55,446 cells and 2,354,138 um2 with the SRAMs, against 55,501 cells and 2,375,613 um2
+The table is release 1.4's. Release 1.5's RTL has 42 ``clock_gate`` instances in place of 8 and
+synthesizes to 55,052 cells and 2,354,102 um2 with the SRAMs, against 55,501 cells and 2,375,613 um2
 for release 1.4's RTL in ``route-10``, because the correlators' chain flops lose their load
-multiplexers to the new gates.
+multiplexers to the new gates. With the 112 gates first built it gave 55,446 cells and
+2,354,138 um2.
 
 A correlator has 356 cells, 70 of them flops, so the bank with its four clock gates has 22,849 cells
 and the rest of the design 32,569. Within the estimate, the rest leaves room for 12 correlators before
@@ -538,7 +539,7 @@ current cycle from the current cycle's values, so a gated register takes exactly
 before. Where a gate serves several register groups, the enable is the union of their load
 conditions and each group keeps its own load condition behind the gate. Where a gate serves one
 group, the gate alone picks the edges at which it loads (the correlators' dump and chain registers,
-the channels' dumps, the peak registers, the window's read data and the shadow line). Gated
+the peak registers, the window's read data and the shadow line). Gated
 registers keep their resets, and a gate in front of registers with resets also opens while the core
 reset is asserted, so that a simulation that starts in reset resets them. The correlator bank's four
 group gates and each channel's burst gate stay as they were.
@@ -558,25 +559,13 @@ group gates and each channel's burst gate stay as they were.
      - the 32-bit read data register
      - a read issued at the previous edge
      - ``core_clk``
-   * - one in each correlator
-     - the 34 dump and chain flops
-     - dump or shift
-     - the group's gated clock
-   * - two in each channel
-     - carrier and code words; epoch count and the six dumped sums
-     - start or loop filter write; start or epoch end
-     - ``core_clk``; the burst clock
-   * - one in ``u_viterbi_acs``
-     - the metric ring, step and pairing registers
-     - a state other than idle, a symbol taken, a restart or a CRC pass
+   * - one in each correlator group, beside the group gate
+     - the 544 dump and chain flops of its 16 correlators
+     - the bank enable, and the group's dump or shift
      - ``core_clk``
    * - one in ``u_viterbi_traceback``
      - every register of the unit but the depth clamp
      - a state other than idle, a step offered or a restart
-     - ``core_clk``
-   * - one in ``u_loop_filter``
-     - integrators, stages and the loop word
-     - a slot running, a stage valid or a channel start
      - ``core_clk``
    * - one in ``u_frame_sync``
      - the 250-bit window, CRC, counters and pending flags
@@ -605,26 +594,40 @@ The wrapper's read data register loads at the edge after a read, under a flag re
 read's own edge, which is the one enable formed a cycle ahead. Every user of a wrapper's read data
 takes it in the cycle after the read, so holding it longer changes nothing that a user sees.
 
-The trunk keeps a branch from the clock mux only for the bank's four group gates and the four
-tracking burst gates: among the gates of 300 sinks or more, counted through the gates below them,
-these have the most levels of gates below them. Every other gate on the mux with 97 sinks or more,
-the framer's (349), the loop filter's (444) and the add-compare-select unit's (679) among them, takes
-a branch from its quarter's feed, as a tap does, so no new gate hangs on the mux. Every other gate, every gate below another
-gate and every SRAM gate leaves the tree builder and then joins the tap or gate tree that serves its
-registers, as many stages above the leaves as it puts there, since a gate hung on a tap as a leaf
-sink adds a stage and a gate on the mux loads the net that every sink passes. Costed at ss before
-the tree was built (``make clock-estimate``), each gated path came out 0.15 to 0.37 ns earlier than
-the plain register beside it. The built tree did not bear that out: at the tree stage the gated RTL
-reads 4.094 / 0.826 ns at best, against release 1.4's 3.802 / 0.518 ns
-(runs/clock_tree_release_1_5.rst), so the tree of release 1.5 is not yet closed. The clock-gating setup checks are met at ss on placement estimates.
+The trunk keeps a branch from the clock mux only for the gates of release 1.4, the bank's four group
+gates and the four tracking burst gates, whose trees are the deepest. Every other gate on the mux
+with 97 sinks or more, the framer's (349) and the power datapath's (248) among them, takes a
+branch from its quarter's feed, as a tap does, so no new gate hangs on the mux. Every other gate,
+every gate below another gate and every SRAM gate leaves the tree builder and then joins the tap or
+gate tree that serves its registers, as many stages above the leaves as it puts there, since a gate
+hung on a tap as a leaf sink adds a stage and a gate on the mux loads the net that every sink
+passes. Costed at ss before the tree was built (``make clock-estimate``), each gated path came out
+0.15 to 0.37 ns earlier than the plain register beside it. The built tree did not bear that out for
+every gate: the kit's strongest gate, an sdlclkp_4, takes 0.4 to 0.8 ns at ss where the clkbuf_16
+that it stands for takes 0.3 to 0.6 ns, and the paths that are already the deepest set the balance
+target for every sink. The clock-gating setup checks are met at ss on placement estimates.
+
+Four kinds of gate were therefore taken back after the tree trials (runs/clock_tree_release_1_5.rst),
+since each sat on a path that set the tree's balance target: the tracking channels' word gates, a gate
+below a tap at the east end where release 1.4's latest registers already were; the channels' dump
+gates, nested on the burst gates, whose trees are the deepest in the design; and the loop filter's and
+the add-compare-select unit's gates, whose three-level trees hung on feed branches. Without them those
+units are clocked as in release 1.4. Their estimate was 5.51 mW of the 32.3 mW. The correlators' dump
+gates, first one a correlator on the group tree's root net, became one a group on the free clock,
+enabled by the bank enable and the group's dump or shift, which passes the same edges. It hangs on its
+group gate's branch, so it takes no branch through the channel and its tree starts at the group
+tree's height, where one a correlator loaded the group's root with 16 more pins and added a gate
+stage to the dump registers.
 
 The estimate of each gate (``make power-estimate``) takes the release 1.4 RTL's workload duties of
 the load conditions, bound into the bench by probes (``make power-duty-base``), and the tt Liberty's
 clock-pin energies. It charges each gate its own clock pin, 10 fF of input wire in every cycle and
 10 fF of enable net twice for each open edge. It counts no clock-tree buffer below a gate, so the
-tree's share comes on top. The 104 gates save 32.3 mW against the 19.6 mW needed: 13.9 mW from the
-SRAM clocks, 0.7 mW from their read data registers, 6.7 mW from the correlator dumps, 1.5 mW from
-the channels and 9.5 mW from the other units.
+tree's share comes on top. The 104 gates first built save 32.3 mW against the 19.6 mW needed: 13.9 mW from
+the SRAM clocks, 0.7 mW from their read data registers, 6.7 mW from the correlator dumps, 1.5 mW
+from the channels and 9.5 mW from the other units. The 34 new gates that stay save 26.9 mW in the same
+estimate, with nothing from the channels, 5.4 mW from the other units, and 0.16 mW more from the
+correlator dumps for the 60 gates fewer.
 
 Power grid
 ----------

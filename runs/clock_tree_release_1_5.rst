@@ -257,27 +257,93 @@ The latest sink was ``u_msgq/rdata[3]`` at 4.268 ns, with five balance stages on
 lower a dump gate is a stage more than the group's own path, about 0.5 ns at ss, so the dump gates
 stay on the root net.
 
+Deepest paths
+-------------
+
+The tree stage was read once more, sink by sink, with each sink's path of clock cells (a local
+reading on the same global route and cut resistances as ``make clock-tree-stage``). Taking each
+branch's balance stages out of its sinks' latencies gives the depth that each path has of itself,
+which is what sets the balance target. On ``tree15-15`` the deepest were the loop filter's gate
+(3.926 ns, a three-level tree on a feed branch), the tracking word gate of ``u_trk2`` (3.881 ns, a
+gate below tap 3_4), and ``u_trk2``'s burst tree (3.821 ns) and dump gate (3.813 ns), the burst gate
+slowed by the dump gate on its output (0.845 ns against 0.587 ns in release 1.4). On release 1.4's
+RTL through the same scripts (``tree14-rule-2``) the deepest was ``u_trk3``'s burst tree at 3.572 ns.
+The histogram told the same: release 1.4's sinks peak at 3.5 ns and the gated RTL's at 3.8 to 3.9 ns,
+with means of 3.498 and 3.793 ns. The kit's strongest gate, an sdlclkp_4, takes 0.4 to 0.8 ns at ss
+where the clkbuf_16 that it stands for takes 0.3 to 0.6 ns, so a gate on a path that is already among
+the deepest moves every sink later.
+
+``tree15-15b`` is the committed scripts on the final RTL (12d207d) placed afresh: 4.124 / 0.854 ns,
+axi_clk +0.171 ns, the figures of ``tree15-15``.
+
+Gates taken back
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow's estimate at ss
+     - Tree stage at ss
+   * - ``tree15-17``
+     - the tracking word gates, the burst-clock dump gates and the loop filter's gate taken back
+       (5f81ae2), synthesized and placed again; the trunk names release 1.4's gates (the bank's group
+       gates and the burst gates) as the ones that keep mux branches
+     - branches before the balance up to 3.717 ns (add-compare-select), 3.614 to 3.819 ns after
+     - 4.178 ns, skew 0.839 ns, axi_clk +0.278 ns, no distribution net below met3
+   * - ``tree15-18``
+     - the add-compare-select gate taken back, and one dump gate a correlator group beside the group
+       gate on the group's branch in place of one a correlator on the group tree's root net (e8298fc)
+     - branches before the balance up to 3.479 ns (``u_trk2``'s burst gate; 3.469 ns on release 1.4's
+       RTL), 3.378 to 3.581 ns after
+     - 4.092 ns, skew 1.075 ns, mean 3.527 ns, axi_clk +0.223 ns, 16 of 44 distribution nets below met3
+   * - ``tree15-19``
+     - ``tree15-18`` with the branch balance's stages ahead of each branch buffer beside the mux
+       instead of at the tap
+     - 3.394 to 3.565 ns after the balance
+     - 4.058 ns, skew 0.837 ns, axi_clk +0.145 ns, 33 of 44 distribution nets below met3; not kept
+   * - ``tree14-rule-3``
+     - release 1.4's placement through the scripts of ``tree15-17``, whose trunk names release 1.4's gates (the
+       dump-gate rule of ``tree15-18`` has no gate to act on there)
+     - 3.367 to 3.569 ns after the balance
+     - DEF and netlist equal byte for byte to those of release 1.4's scripts (tag v1.4)
+   * - ``tree14-rule-4``
+     - release 1.4's placement through the scripts of ``tree15-19``
+     - 3.368 to 3.552 ns after the balance
+     - 3.957 ns, skew 0.662 ns, against 3.802 / 0.518 ns, so the change of ``tree15-19`` was taken back
+
+In ``tree15-17`` the deepest paths were the add-compare-select gate's (3.782 ns, a three-level tree on
+a feed branch) and group 3's dump registers (3.782 ns): the group tree's root buffer drove 24 loads in
+0.59 ns and each dump gate took 0.75 ns, against 3.509 ns for group 3 in release 1.4. The latest sink
+was ``u_trk3/carrier_word[9]`` on tap 3_2, behind two balance stages of which the first, at the far
+end of the 2 mm branch, took 0.705 ns.
+
+In ``tree15-18`` no gate path is deeper than release 1.4's: the deepest is ``u_trk2``'s burst tree
+(3.699 ns on this placement), and the sinks peak at 3.5 to 3.6 ns as release 1.4's do. The miss is the
+balance: branch 2_6 (193 sinks) ends at 4.04 to 4.09 ns behind one balance stage at the tap that took
+0.863 ns on the global route, with the branch's wire edge at its input, and branch 2_0 at 3.016 ns.
+Release 1.4's latest sink at the tree stage was on the same tap, 0.23 ns over its target. Global
+routing put 16 distribution nets below met3 in this tree and none in ``tree15-17``. Moving the stages
+to the mux end (``tree15-19``) cut the skew but lowered 33 nets, and on release 1.4's RTL it was
+worse than the committed scripts, so it was not kept.
+
+The flow of ``tree15-18`` was started to global routing. On the trial ``tree15-15b``'s layout the
+repair after global routing had stopped on RSZ-3006 (a buffer in front of loads that held a
+dont_touch SRAM address driver); with the input nets of dont_touch cells held for the repairs
+(ecb4cb8) both repairs passed, and the antenna repair then found 814 violations, inserted 2,605
+diodes and stopped on congestion (GRT-0232) in its own route. That cause was not read further.
+
 Not done
 --------
 
-The best tree, ``tree15-15`` (the committed scripts), misses release 1.4's figures (3.700 / 0.515 ns
-at hand-off, 3.802 / 0.518 ns at the tree stage) by 0.292 ns of insertion and 0.308 ns of skew, and
-axi_clk's mean ends 0.170 ns after core_clk's. It was not routed, and neither ECO nor the sign-off
-run of release 1.5 ran. ``tree15-5``'s tree was routed once without the ECOs to measure the gates'
-power (``route-11``, 73.02 mW, runs/power_release_1_5.rst).
-
-Release 1.4's RTL on its own placement (``r14place``) through the committed scripts gives 28 taps and
-8 gate branches on the mux, 53 balance stages, branches at 3.367 to 3.569 ns after the balance, and
-at the tree stage 3.802 / 0.518 ns at ss with axi_clk +0.013 ns (run ``tree14-rule-2``), the figures
-of ``tree14-rule``. Its tree's DEF and netlist equal byte for byte those that release 1.4's scripts
-(tag v1.4) built on the same placement. No gate was dropped.
-
-Three things remain, largest first. The tree stage moves by 0.2 to 0.3 ns on the east branches with
-the layers that global routing gives the distribution nets in the channel, so the distribution wants
-a fixed layer there (a non-default rule or a route of its own ahead of the signals) before the
-balance can be trusted to 0.1 ns. The latest sink of ``tree15-15`` and ``tree15-16`` is the message
-queue's read gate on tap 0_4, which drives its two leaves with a 0.57 ns slew and takes 0.75 ns at ss
-behind four or five balance stages, where a clkbuf_16 beside it, as gates of three or four leaves
-have, would take about 0.35 ns. The tracking burst trees still set the balance target among the
-deep branches, and without their root buffer (``tree15-14``) they ended later, since the gate, the
-kit's strongest at X4, drives the first level more slowly than the root buffer does.
+The best tree of the gated RTL is now ``tree15-18`` (commit e8298fc with the scripts of ecb4cb8):
+4.092 / 1.075 ns at the tree stage against 3.802 / 0.518 ns for release 1.4's RTL, with axi_clk's mean
+0.223 ns after core_clk's. Its gate paths are no deeper than release 1.4's, so what is left is the
+balance: the distribution's layers in global routing change from tree to tree (0 to 33 nets below met3
+in these trials), and a balance stage at the far end of a long branch costs up to four times its
+placement estimate. Fixing the distribution's layers (a non-default rule, or a route of the
+distribution ahead of the signals) is the next step, and then a balance timed on that route. The
+register bank's gate on axi_clk makes axi_clk's mean later than core_clk's, which the flow's axi_clk
+balance, which only adds delay, cannot correct. Neither ECO, the views nor the sign-off run of release
+1.5 has run, and the antenna repair's congestion stop on ``tree15-15b`` is open.

@@ -431,9 +431,14 @@ that join a tree stand a median of 64 um from the middle of their registers in t
 Gates
 -----
 
-Each gate's open edges in the workload were counted on the present RTL by a probe bound into the
-``clock_gate`` wrapper (``make power-duty``), as a share of the edges at the gate's input. The
-savings are the estimate's.
+Each gate's open edges in the workload were counted on the RTL of the 112 gates by a probe bound
+into the ``clock_gate`` wrapper (``make power-duty``), as a share of the edges at the gate's input. The
+savings are the estimate's. After the tree trials (runs/clock_tree_release_1_5.rst) the tracking
+word and dump gates and the loop filter's and add-compare-select unit's gates were taken back, 5.51
+mW of the estimate, since each stood on a path that set the tree's balance target, and the 64
+correlator dump gates became one a group beside the group gate (commit e8298fc), with the same
+edges and 60 gates' own clock pins fewer. The RTL now has 42 gates, 34 of them new, estimated at
+26.9 mW. Its power has not been measured: its flow stopped in global routing (below).
 
 .. list-table::
    :header-rows: 1
@@ -518,19 +523,25 @@ P4 asks, and the bench's acquisition and workload maps pass on the RTL.
 Checked and not checked
 -----------------------
 
-On the merged RTL every bench run passes, the four-state reset check passes, and the sign-off's RTL
-checks pass: lock, design, bench (16 of 16, 44 s), coverage (99.33% of lines, 98.94% of branches)
-and mutants (30 of 30, 18 of 20, survivors 91 and 99 in signoff/pending). CI passed on a clean clone.
+On the merged RTL of the 112 gates every bench run passes, the four-state reset check passes, and
+the sign-off's RTL checks pass: lock, design, bench (16 of 16, 44 s), coverage (99.33% of lines,
+98.94% of branches) and mutants (30 of 30, 18 of 20, survivors 91 and 99). On the RTL of 42 gates
+(e8298fc) the same command (``signoff run signoff/columbine_dcr.toml --only
+lock,design,bench,mutants,coverage``) passes with bench 16 of 16 (40 s), coverage 99.33% and
+98.94%, and mutants 30 of 30 and 19 of 20, the survivor 98 in signoff/pending. CI passed on a clean
+clone of the earlier commit.
 
-Release 1.5 is not built. Its core_clk tree misses release 1.4's at the tree stage (best 4.094 /
-0.826 ns against 3.802 / 0.518 ns, runs/clock_tree_release_1_5.rst), so the flow was not run past
-the tree except for ``route-11``, and neither ECO, the views nor the sign-off run has been run on
-it. Not measured for release 1.5 therefore: setup and hold in either mode at any corner, port
-budgets and port registers, core_clk and axi_clk insertion on the hand-off SPEF, fe_clk and the
-lanes, the distribution layers, SRAM pin transitions, slew, capacitance and fanout, DRC, LVS,
-antennas, utilization, the floorplan check, gate-level simulation and equivalence on its netlists.
-``route-11``'s power, IR and router checks are the only layout checks run. The power figure of the
-release must come from its own sign-off run on the ECOs' result.
+Release 1.5 is not built. Its best core_clk tree misses release 1.4's at the tree stage (4.092 /
+1.075 ns against 3.802 / 0.518 ns, ``tree15-18``, runs/clock_tree_release_1_5.rst). The flow of that
+tree stopped in global routing: the antenna repair found 793 violations, inserted 2,537 diodes and
+stopped on congestion (GRT-0232) in its own route, as the layout of the 112 gates did
+(``tree15-15b``, 814 and 2,605). ``route-11`` had routed the gated RTL with an earlier tree and
+scripts; the cause of the difference was not read. Neither ECO, the views nor the sign-off run has
+been run. Not measured for release 1.5 therefore: power on its own layout, setup and hold in either
+mode at any corner, port budgets and port registers, core_clk and axi_clk insertion on the hand-off
+SPEF, fe_clk and the lanes, the distribution layers, SRAM pin transitions, slew, capacitance and
+fanout, DRC, LVS, antennas, utilization, the floorplan check, gate-level simulation and equivalence
+on its netlists. ``route-11``'s power, IR and router checks are the only layout checks run.
 
 ``duplicates --change --base 10da743`` lists 49 pairs in which one side is new. The largest are the
 antenna loop that flow/eco2_met2.tcl already shared with flow/eco2_layers.tcl (recorded with release

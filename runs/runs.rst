@@ -937,3 +937,63 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - tree15-15b
+     - tree stage of the committed scripts on the final RTL (12d207d) placed afresh: 4.124 / 0.854 ns, axi_clk
+       +0.171 ns; global route with the repair stopped on RSZ-3006, then, with the inputs of dont_touch
+       cells held, on congestion after 2,605 antenna diodes (GRT-0232)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55,446 synthesized
+     - clock_tree_release_1_5.rst
+   * - tree15-17
+     - tree stage, tracking and loop filter gates taken back (5f81ae2): 4.178 / 0.839 ns, axi_clk +0.278 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55,299 synthesized
+     - clock_tree_release_1_5.rst
+   * - tree15-18
+     - tree stage, add-compare-select gate taken back and one dump gate a correlator group (e8298fc): 4.092 /
+       1.075 ns, mean 3.527 ns, axi_clk +0.223 ns; its flow stopped in global routing on congestion
+       after 2,537 antenna diodes (GRT-0232)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 55,052 synthesized
+     - clock_tree_release_1_5.rst
+   * - tree15-19
+     - tree stage, tree15-18 with the balance stages at the branch buffers: 4.058 / 0.837 ns, axi_clk +0.145
+       ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree14-rule-3
+     - release 1.4's placement through the scripts of tree15-17; DEF and netlist equal to those of release
+       1.4's scripts byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree14-rule-4
+     - release 1.4's placement through the scripts of tree15-19: 3.957 / 0.662 ns at the tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst

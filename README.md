@@ -47,7 +47,7 @@ scripts on the hand-off SPEF of each corner (kit via resistances).
 | core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 0 of 97 nets over | eco-33 (make clock-layers) |
 | fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-33 (make clock-tree) |
 | axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.011 / -0.006 ns | eco-33 (make clock-tree) |
-| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 73.02 mW on a routed trial of release 1.5's RTL without its ECOs | power-1, power-2 |
+| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 73.02 mW on a routed trial of the first gated RTL without the ECOs; release 1.5 not measured | power-1, power-2 |
 | static IR drop | 3% | 0.081% (1.461 mV), fed over every met5 pin shape, at 119.6 mW | signoff-10 |
 | DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-10 |
 | LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-10 |
@@ -99,32 +99,37 @@ Release 1.5 must bring the bench's workload run from release 1.4's 119.57 mW, as
 power check measures it, to at most 100 mW. Release 1.4 was built again in a clean checkout on this
 machine for that figure (`clean-6`, power run `power-1`): the clock network draws 31.0 mW, the flops
 34.6 mW, combinational logic 7.9 mW and the SRAMs 46.0 mW, of which 14.5 mW is their clk0 pins. The
-RTL now has 104 more clock gates: one at each SRAM's clk0 and one for each SRAM wrapper's read data,
-one for each correlator's dump registers, two in each tracking channel and 18 in the other units.
-Each enable is its registers' load condition in the same cycle. The estimate made on release 1.4's
-RTL before the change (`make power-estimate`) gave 32.3 mW against the 19.6 mW needed. Every bench
-run passes on the new RTL, the mutants check catches 30 of 30 and 18 of 20, and coverage is 99.33% of
-lines and 98.94% of branches. The two survivors, 91 and 99, are gaps of the locked bench and stand
-in signoff/pending. The [power record](runs/power_release_1_5.rst) gives the breakdowns, the
-estimate, the gates and what was not checked.
+gated RTL first had 104 more clock gates (one at each SRAM's clk0 and read data, one for each
+correlator's dump registers, two in each tracking channel and 18 in the other units), which the
+estimate made on release 1.4's RTL before the change (`make power-estimate`) put at 32.3 mW against
+the 19.6 mW needed. A trial route of that RTL by the flow alone, without either ECO (`route-11`),
+drew 73.02 mW in the sign-off's power check (`power-2`).
 
-A trial route of the gated RTL by the flow alone, without either ECO (`route-11`), drew 73.02 mW in
-the sign-off's power check (`power-2`), with the routing and IR checks passing. Its core_clk tree
-misses release 1.4's, though. Through the same tree scripts, at the tree stage at ss, release 1.4's
-RTL reads 3.802 / 0.518 ns of insertion and skew, and the best tree of the gated RTL reads
-4.094 / 0.826 ns, with axi_clk's mean 0.170 ns after core_clk's (`tree15-15`,
-[release 1.5 clock tree](runs/clock_tree_release_1_5.rst)). Release
-1.5's flow has therefore not been run past its tree except for that trial, and neither ECO, the
-views nor the sign-off of its configuration (signoff/columbine_dcr_power.toml, with the 100 mW goal)
-has run. Release 1.4 stays the hand-off. It is built by `make signoff` at its commit 10da743 (tag
-v1.4), and `make signoff` at later commits builds release 1.5.
+Its core_clk tree missed release 1.4's: at the tree stage at ss, release 1.4's RTL reads
+3.802 / 0.518 ns through the same scripts, and the gated RTL 4.094 / 0.826 ns at best. Read sink by
+sink, the gates that set the tree's balance target were the tracking channels' word and dump gates,
+the loop filter's and the add-compare-select unit's, and the correlator dump gates on their group
+trees' roots. The first four kinds were taken back (5.51 mW of the estimate) and the correlator dump
+gates became one a group beside the group gate, so the RTL at commit e8298fc has 42 gates, 34 of
+them new, estimated at 26.9 mW. Every bench run passes on it, the mutants check catches 30 of 30 and
+19 of 20 (survivor 98, a gap of the locked bench, in signoff/pending), and coverage is 99.33% of lines
+and 98.94% of branches. Its gate paths are now no deeper than release 1.4's, but its best tree,
+`tree15-18`, reads 4.092 / 1.075 ns, since the balance misjudges branches whose layers global routing
+changes from tree to tree. Its flow then stopped in global routing, on congestion after the antenna
+repair's 2,537 diodes. Neither ECO, the views nor the sign-off of release 1.5's configuration
+(signoff/columbine_dcr_power.toml, with the 100 mW goal) has run, and its power on its own layout is
+not measured. Release 1.4 stays the hand-off. It is built by `make signoff` at its commit 10da743
+(tag v1.4). The [power record](runs/power_release_1_5.rst) and the
+[release 1.5 clock tree](runs/clock_tree_release_1_5.rst) give the breakdowns, the estimate, the
+gates, the trials and what was not checked.
 
 | Open item of release 1.5 | Figure | Limit | Run |
 |---|---|---|---|
-| core_clk tree at the tree stage, ss | 4.094 ns, skew 0.826 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-15 |
-| axi_clk mean less core_clk mean at the tree stage, ss | +0.170 ns | within 0.1 ns | tree15-15 |
-| workload power of the released layout | 73.02 mW on a trial without the ECOs | 100 mW | power-2 |
-| mutants 91 and 99 (signoff/pending) | survive | within the bar (70% of 20) | make test |
+| core_clk tree at the tree stage, ss | 4.092 ns, skew 1.075 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-18 |
+| axi_clk mean less core_clk mean at the tree stage, ss | +0.223 ns | within 0.1 ns | tree15-18 |
+| global routing of release 1.5 | stops on congestion after 2,537 antenna diodes (GRT-0232) | routes | tree15-18 |
+| workload power of the released layout | not measured; 73.02 mW on a trial of the first gated RTL without the ECOs | 100 mW | power-2 |
+| mutant 98 (signoff/pending) | survives | within the bar (70% of 20) | make test |
 | sign-off, ECOs, views and project scripts of release 1.5 | not run | SIGNOFF PASS | |
 
 The history of each release and the narrative of the clock attempts are in
