@@ -351,9 +351,10 @@ changed.
      - ``make clock-estimate`` on the gate paths (flow/estimate/gates/): every gated path 0.15 to
        0.37 ns earlier than its plain neighbour, 30 gates on the mux 1.15 ns later on every sink.
        No new gate hangs on the mux since ``tree15-15``, which took the mux from 15 loads to
-       12. Open: the built trees read 4.094 / 0.826 ns at best at the tree stage against
-       3.802 / 0.518 ns (runs/clock_tree_release_1_5.rst), and the hand-off SPEF of release 1.5
-       does not exist yet
+       12. The gates whose paths set the balance target were taken back or, for the correlator
+       dumps, made one a group on the group gate's branch (e8298fc). Open: the built trees read
+       4.092 / 1.075 ns at best at the tree stage (``tree15-18``) against 3.802 / 0.518 ns
+       (runs/clock_tree_release_1_5.rst), and the hand-off SPEF of release 1.5 does not exist yet
    * - P4
      - The peak registers in power_unit load under a comparison of the new power with the running
        peak. Registered, that enable opens the gate one edge late, so an even phase that wins is

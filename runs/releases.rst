@@ -57,8 +57,10 @@ first trials are in the `release 1.5 power record <power_release_1_5.rst>`_ and 
 `release 1.5 clock tree record <clock_tree_release_1_5.rst>`_. A routed trial of the gated RTL without
 the ECOs (``route-11``) drew 73.02 mW in the sign-off's power run, against release 1.4's 119.57 mW
 (``power-1``, release 1.4 rebuilt in ``clean-6``), but the tree of the gated RTL misses release 1.4's
-at the tree stage (best ``tree15-15``, 4.094 / 0.826 ns at ss against 3.802 / 0.518 ns), so the
-flow, its ECOs and the sign-off of release 1.5 have not run, and release 1.4 stays the hand-off. Its
+at the tree stage (best ``tree15-15``, 4.094 / 0.826 ns at ss against 3.802 / 0.518 ns). With the
+gates that set the tree's balance target taken back (42 gates, e8298fc) the best tree reads 4.092 /
+1.075 ns (``tree15-18``) and its flow stops in global routing on congestion after the antenna repair,
+so the ECOs and the sign-off of release 1.5 have not run, and release 1.4 stays the hand-off. Its
 layout is built by ``make signoff`` at its commit 10da743, where the variants base, eco and eco2
 hold it; later commits build release 1.5 in the variants power, power_eco and power_eco2.
 
