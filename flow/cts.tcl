@@ -437,25 +437,94 @@ set latest [branch_latest]
 puts [format "core_clk branch balance: %d branches, %d clkbuf_8 added, latest %.3f to %.3f ns at ss" \
   [dict size $latest] $added [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 
-# axi_clk balance
-# axi_clk is timed with core_clk both ways, so clock buffers go in at its root until its mean insertion
-# at the slow corner is within half a buffer of core_clk's. The first buffer measures the step.
+# gates on the axi_clk tree
+# The tree builder hangs a clock gate that it keeps among the sinks of a tree of its own, beside the
+# registers' tree. In tree15-18 the register bank's gate stood two clkbuf_16 stages below axi_clk's
+# root buffer, and its 476 registers, three levels below the gate, ended 0.8 ns after the bus's free
+# registers at the tree stage, which put axi_clk's mean 0.223 ns after core_clk's, where the balance
+# below can only add delay. So a gate on the axi_clk tree whose registers end more than half a stage
+# after the clock's free registers at ss moves up a net, one a round, short of the root buffer's own
+# net, and a buffer left without a load goes.
+proc gates_below {net} {
+  set found {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[trunk::is_gate $inst]} {
+      lappend found $inst
+    } elseif {[is_repeater $inst]} {
+      set output [trunk::output_net $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[gates_below $output]
+      }
+    }
+  }
+  return $found
+}
+
 set axi_net [[[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst] findITerm X]
 set axi_mux [[lindex [lmap iterm [[$axi_net getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set axi_root_net [trunk::output_net [[lindex [clock_loads [[$axi_mux findITerm X] getNet]] 0] getInst]]
+set raised 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set free_latest [latest_of [registers_below $axi_root_net 0]]
+  set moves {}
+  foreach gate [gates_below $axi_root_net] {
+    set pin [trunk::clock_input $gate]
+    set net [$pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set latest [latest_of [registers_below [trunk::output_net $gate]]]
+    if {$net ne $axi_root_net && [is_repeater $driver] && $free_latest ne "" && $latest ne "" &&
+        $latest > $free_latest + 0.5 * $step} {
+      lappend moves $pin
+    }
+  }
+  if {![llength $moves]} {
+    break
+  }
+  foreach pin $moves {
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    incr raised
+    while {$net ne $axi_root_net && ![llength [clock_loads $net]]} {
+      set driver [[$net getFirstOutput] getInst]
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+}
+estimate_parasitics -placement
+puts [format "axi_clk gates: %d moves up a net, free registers' latest %.3f ns at ss" $raised \
+  [latest_of [registers_below $axi_root_net 0]]]
+
+# axi_clk balance
+# axi_clk is timed with core_clk both ways, so clock buffers go in at its root, one at a time, while
+# its mean insertion at the slow corner is earlier than core_clk's, and a buffer that leaves the
+# means further apart than before, axi_clk now late, comes out again. With the first buffer
+# measuring the step for the rest, tree15-20 took two, and the second put axi_clk's mean 0.104 ns
+# after core_clk's on placement estimates. axi_mux is the clock mux found above.
 lassign [centre $axi_mux] x y
 set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 set inserted 0
-set wanted 1
-while {$inserted < $wanted && $gap > 0} {
+while {$gap > 0 && $inserted < 8} {
   set root_pin [lindex [lmap iterm [[[$axi_mux findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   insert_ahead $root_pin axi_clk_balance_$inserted $x $y
-  incr inserted
-  if {$inserted == 1} {
-    estimate_parasitics -placement
-    set first_gap $gap
-    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-    set wanted [expr {1 + round($gap / max($first_gap - $gap, 0.05))}]
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+  if {-$new_gap > $gap} {
+    set buffer [$block findInst axi_clk_balance_$inserted]
+    set delayed [[$buffer findITerm X] getNet]
+    $root_pin disconnect
+    $root_pin connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    break
   }
+  incr inserted
+  set gap $new_gap
 }
 global_connect
 estimate_parasitics -placement
