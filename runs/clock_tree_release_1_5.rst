@@ -334,6 +334,41 @@ dont_touch SRAM address driver); with the input nets of dont_touch cells held fo
 (ecb4cb8) both repairs passed, and the antenna repair then found 814 violations, inserted 2,605
 diodes and stopped on congestion (GRT-0232) in its own route. That cause was not read further.
 
+The register bank's gate
+------------------------
+
+Read sink by sink at the tree stage of ``tree15-18``, axi_clk's 476 register bank sinks ended at a mean
+of 3.885 ns and the bus's 113 free registers at 3.188 ns. The tree builder had put the gate among the
+sinks of a tree of its own beside the registers' tree, two clkbuf_16 stages below the root buffer
+(2.051 ns at the gate's clock pin, against 1.236 ns at the root buffer), with three levels of its own
+below it. flow/cts.tcl now moves such a gate up a net while its registers end more than half a stage
+after the clock's free registers at ss, short of the root buffer's net, and a buffer left without a
+load goes. Its axi_clk balance took two root buffers in ``tree15-20`` with the first measuring the step,
+and the second put axi_clk's mean 0.104 ns after core_clk's on placement estimates; the balance now
+inserts one buffer at a time and takes back one that leaves the means further apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow's lines
+     - Tree stage at ss
+   * - ``tree15-20``
+     - ``tree15-18`` with the gate moves
+     - 2 moves; free registers' latest 3.603 ns; 2 root buffers, axi_clk 0.104 ns late
+     - core_clk 3.775 ns, skew 0.717 ns; axi_clk 3.560 to 3.932 ns, mean 3.689 ns, +0.157 ns
+   * - ``tree15-21``
+     - ``tree15-20`` with the one-at-a-time balance (19ab10d)
+     - 2 moves; 1 root buffer, axi_clk 0.085 ns early
+     - core_clk 3.969 ns, skew 0.918 ns; axi_clk 3.319 to 3.683 ns, mean 3.460 ns, -0.078 ns
+
+core_clk's tree is the same in both trials and in ``tree15-18``: the flow's branch balance reads the
+same 44 branches, 68 stages and 3.378 to 3.581 ns in all three. Its figure at the tree stage moved
+from 4.092 to 3.775 and 3.969 ns with nothing changed but axi_clk's few buffers, which says how much
+the one global route decides: the latest sink is on the long branches whose layers it picks. The
+flow of ``tree15-21`` was routed (``route-14``, 0 router and 0 antenna violations).
+
 Not done
 --------
 

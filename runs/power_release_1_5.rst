@@ -428,6 +428,102 @@ SRAM gates stand beside their macros, and the correlator dump gates lie over the
 that join a tree stand a median of 64 um from the middle of their registers in this tree
 (runs/clock_tree_release_1_5.rst).
 
+The 42-gate RTL on its own layout
+---------------------------------
+
+The flow of the 42-gate RTL (e8298fc) with the tree of ``tree15-18`` stopped in the antenna
+repair's own reroute with four global-routing cells one track over at u_region's pin edge, where the
+pin-edge blockages had been taken off before the repair. With the blockages kept through the repair
+two such cells were left and it stopped again (``route-12``). It was routed once the repair's reroute
+also left its overflow to the detailed router, as the flow's other reroutes do (flow/antennas.tcl; ``route-13``: 12 threads; five rounds of repair inserted 3,972 diodes and left
+2 nets over the ratio at global routing; after detailed routing and its own repair, 0 router
+violations and 0 antenna violations). Its tree puts axi_clk's
+mean 0.223 ns after core_clk's at the tree stage, so it is not a release candidate, and neither ECO
+ran on it. The sign-off's power, IR and routing checks ran on its final database alone
+(``power-3``, ``signoff run signoff/columbine_dcr_power.toml --only power,ir,routing -D
+flow=power -D variant=power``)::
+
+    PASS  power        5 of 5 items passed, 248 s
+    PASS  routing      5 of 5 items passed, 318 s
+    PASS  ir           2 of 2 items passed, 393 s
+    figures: wire_length_um=2.9285e+06 power_mw=81.523
+
+The workload draws 81.52 mW, 38.05 mW below release 1.4 and 18.48 mW within the goal, where the
+estimate of the 34 new gates was 26.9 mW without the tree below them. By kind and by unit, from
+``python3 scripts/power_breakdown.py`` on the run's folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4 (``power-1``), mW
+     - ``power-3``, mW
+   * - clock network
+     - 31.02
+     - 20.93
+   * - sequential
+     - 34.63
+     - 20.89
+   * - combinational
+     - 7.88
+     - 7.63
+   * - macros (31.50 fixed and clk0)
+     - 46.04
+     - 32.08
+   * - total
+     - 119.57
+     - 81.52
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4, mW
+     - ``power-3``, mW
+   * - clock tree
+     - 30.87
+     - 20.70
+   * - ``u_corr_bank``
+     - 22.71
+     - 15.15
+   * - the seven SRAM wrappers
+     - 15.41
+     - 0.80
+   * - ``u_viterbi_acs`` (gate taken back)
+     - 2.63
+     - 2.62
+   * - ``u_acq``
+     - 2.26
+     - 1.51
+   * - ``u_loop_filter`` (gate taken back)
+     - 1.97
+     - 2.05
+   * - ``u_power``
+     - 1.42
+     - 0.26
+   * - ``u_frame_sync``
+     - 1.35
+     - 0.02
+   * - ``u_trk0`` to ``u_trk3`` (gates taken back)
+     - 3.76
+     - 3.72
+   * - ``u_reg_bank``
+     - 0.87
+     - 0.01
+   * - ``u_snapshot``, ``u_mem_window``, ``u_msg_queue``, ``u_symbol_select``,
+       ``u_viterbi_traceback``, ``u_region_match``
+     - 3.29
+     - 1.66
+   * - front end, AXI slave, clock muxes, reset synchronizers and top-level cells
+     - 1.56
+     - 1.53
+   * - instances in all
+     - 88.07
+     - 50.02
+
+The 42 gates draw 0.13 mW together. The units whose gates were taken back draw what they drew in
+release 1.4, and the clock tree saves 10.17 mW where the 112 gates of ``route-11`` saved 13.48 mW.
+
 Gates
 -----
 
@@ -438,7 +534,7 @@ word and dump gates and the loop filter's and add-compare-select unit's gates we
 mW of the estimate, since each stood on a path that set the tree's balance target, and the 64
 correlator dump gates became one a group beside the group gate (commit e8298fc), with the same
 edges and 60 gates' own clock pins fewer. The RTL now has 42 gates, 34 of them new, estimated at
-26.9 mW. Its power has not been measured: its flow stopped in global routing (below).
+26.9 mW. On its own layout without the ECOs it draws 81.52 mW (``power-3``, above).
 
 .. list-table::
    :header-rows: 1

@@ -997,3 +997,64 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - route-12
+     - the flow of tree15-18 with the SRAM pin-edge blockages kept through the antenna repair: stopped
+       again in the repair's reroute (GRT-0232), two global-routing cells one track over at u_region's
+       dout0 pins, where four had been without the blockages; reached global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - power_release_1_5.rst
+   * - route-13
+     - route-12 with the antenna repair's reroute leaving its overflow to the detailed router; 12
+       threads, detailed routing 22 min; 3,972 diodes at global routing, 0 antenna violations after
+       detailed routing; no ECOs; reached filler cells and GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - power-3
+     - the sign-off's power, IR and routing checks alone on route-13: 81.52 mW (clock network 20.93,
+       sequential 20.89, combinational 7.63, macros 32.08), routing 5 of 5, IR 2 of 2
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - tree15-20
+     - tree stage, tree15-18 with the register bank's gate moved up two nets of axi_clk's tree and two
+       root buffers from the balance: 3.775 / 0.717 ns, axi_clk +0.157 ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - tree15-21
+     - tree stage, tree15-20 with the axi_clk balance taking back the buffer that overshot: 3.969 /
+       0.918 ns, axi_clk -0.078 ns (19ab10d)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
+   * - route-14
+     - the flow of tree15-21 (19ab10d), 12 threads, detailed routing 21 min, 0 antenna violations; reached filler cells and GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - clock_tree_release_1_5.rst
