@@ -367,7 +367,10 @@ core_clk's tree is the same in both trials and in ``tree15-18``: the flow's bran
 same 44 branches, 68 stages and 3.378 to 3.581 ns in all three. Its figure at the tree stage moved
 from 4.092 to 3.775 and 3.969 ns with nothing changed but axi_clk's few buffers, which says how much
 the one global route decides: the latest sink is on the long branches whose layers it picks. The
-flow of ``tree15-21`` was routed (``route-14``, 0 router and 0 antenna violations).
+flow of ``tree15-21`` was routed (``route-14``, 0 router and 0 antenna violations). Release 1.4's
+placement through these scripts (``tree14-rule-5``) gives a DEF and netlist equal byte for byte to
+those of release 1.4's scripts: release 1.4 has no gate on axi_clk, and its axi_clk mean was already
+0.010 ns after core_clk's, where the balance adds nothing.
 
 Not done
 --------

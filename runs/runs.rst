@@ -1058,3 +1058,13 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - clock_tree_release_1_5.rst
+   * - tree14-rule-5
+     - release 1.4's placement through the scripts of tree15-21 (19ab10d); DEF and netlist equal to
+       those of release 1.4's scripts byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_release_1_5.rst
