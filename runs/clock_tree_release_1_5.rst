@@ -375,13 +375,14 @@ those of release 1.4's scripts: release 1.4 has no gate on axi_clk, and its axi_
 Not done
 --------
 
-The best tree of the gated RTL is now ``tree15-18`` (commit e8298fc with the scripts of ecb4cb8):
-4.092 / 1.075 ns at the tree stage against 3.802 / 0.518 ns for release 1.4's RTL, with axi_clk's mean
-0.223 ns after core_clk's. Its gate paths are no deeper than release 1.4's, so what is left is the
-balance: the distribution's layers in global routing change from tree to tree (0 to 33 nets below met3
-in these trials), and a balance stage at the far end of a long branch costs up to four times its
-placement estimate. Fixing the distribution's layers (a non-default rule, or a route of the
-distribution ahead of the signals) is the next step, and then a balance timed on that route. The
-register bank's gate on axi_clk makes axi_clk's mean later than core_clk's, which the flow's axi_clk
-balance, which only adds delay, cannot correct. Neither ECO, the views nor the sign-off run of release
-1.5 has run, and the antenna repair's congestion stop on ``tree15-15b`` is open.
+The flow of ``tree15-21`` was built through both ECOs (``route-14``, ``eco-36``, ``eco-37``). After the
+second ECO's reroute of the lowered distribution nets its own timing read core_clk's sinks at 2.856 to
+3.838 ns at ss, 0.982 ns apart, with the latest branches taps 0_10 (3.838 ns), 0_7 and 1_1 (3.739 ns),
+and the balance at the roots added nothing, since it only delays early branches below the latest.
+The clock tree script on the hand-off SPEF reads 4.031 ns with 1.031 ns of skew at ss (``signoff-11``)
+against release 1.4's 3.700 / 0.515 ns, and one distribution net of 113 stays on met2
+(``core_clk_branch_0_13_clk``, 194 um). axi_clk's mean is 0.057 ns before core_clk's at ss and
+0.060 ns at ff, which the gate rule above closed. Why taps 0_10, 0_7 and 1_1 end late on the routed
+layout, when the flow's balance put every branch within 3.378 to 3.581 ns on placement estimates, was
+not read; a balance timed on the routed distribution, or the distribution routed ahead of the
+signals, remains the next step.

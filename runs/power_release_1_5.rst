@@ -524,6 +524,45 @@ estimate of the 34 new gates was 26.9 mW without the tree below them. By kind an
 The 42 gates draw 0.13 mW together. The units whose gates were taken back draw what they drew in
 release 1.4, and the clock tree saves 10.17 mW where the 112 gates of ``route-11`` saved 13.48 mW.
 
+Release 1.5's first complete build
+----------------------------------
+
+With the register bank's gate moved up axi_clk's tree (``tree15-21``, 19ab10d), ``make signoff``
+ran in the working checkout from the flow's route onwards: the flow ``route-14``, the closure ECO
+``eco-36``, release 1.4's ECO ``eco-37``, the views, the sign-off run ``signoff-11`` on release 1.5's
+configuration and the project's scripts. A clean-checkout run of the same commit was started beside
+it and stopped once ``eco-37`` showed the tree's skew, since it would repeat the same figures. The
+sign-off ended::
+
+    SIGNOFF FAIL columbine_dcr (not signed off): 27 passed; failed: structure, slack, rebuilt, record;
+    not applicable: frozen, levels, faults
+    figures: ... power_mw=81.845 period_ns=12.82 setup_slack_ns=-0.57004 hold_slack_ns=0.080945
+
+- **power**: 81.85 mW, the goal of 100 mW met (goals 3 of 3). Clock network 21.19 mW, sequential
+  20.89 mW, combinational 7.69 mW, macros 32.08 mW.
+- **slack**: setup in func at ss misses by 0.570 ns from ``scan_in[2]`` to
+  ``u_power/pair_pipe[5]``'s scan input, 4 endpoints in all. The closure ECO left func setup at 0.000
+  (registers +0.179 ns) and func hold at ff at +0.031 ns; in release 1.4's ECO the shift session's hold
+  repair added 4 cells, after which func setup at ss read -0.540 ns, and the last session's setup
+  repair stopped on GRT-0703. Hold is +0.081 ns at its worst (shift, ff). The paths were not read
+  further.
+- **structure**: one undriven cell, ``hold9834`` (a dlymetal6s4s_1 with neither pin connected), in
+  the final database. Which session left it was not read.
+- **rebuilt**: the committed views are release 1.4's, so the rebuilt views differ; they were not
+  committed again, since this layout is not released.
+- **record**: the figures differ from release 1.4's recorded ones (power, setup slack, endpoints).
+- Passed: lock, design, size, equiv, bench, crossings, coverage, placement, grid, antenna, gatesim,
+  electrical, parasitics, corners, macros, constrained, clocks, exceptions, sdc, power, routing, ir,
+  mutants, lvs, rtl, drc, goals.
+
+The project's scripts: scan simulation, X check, the floorplan check, SRAM pins and the lanes at ss
+and ff pass; the distribution layer check fails on one of 113 nets (``core_clk_branch_0_13_clk``,
+194 um below met3), and the clock tree script at ss reads core_clk at 4.031 ns with 1.031 ns of skew
+(ff 1.481 / 0.360 ns, within the specification), against release 1.4's 3.700 / 0.515 ns. axi_clk's
+mean is 0.057 ns before core_clk's at ss and 0.060 ns at ff, within 0.1 ns. Release 1.5 is therefore
+not released: power is met, and the tree, func setup at ss, the one distribution net and the
+undriven cell are worse than release 1.4 or broken.
+
 Gates
 -----
 
@@ -627,17 +666,10 @@ lock,design,bench,mutants,coverage``) passes with bench 16 of 16 (40 s), coverag
 98.94%, and mutants 30 of 30 and 19 of 20, the survivor 98 in signoff/pending. CI passed on a clean
 clone of the earlier commit.
 
-Release 1.5 is not built. Its best core_clk tree misses release 1.4's at the tree stage (4.092 /
-1.075 ns against 3.802 / 0.518 ns, ``tree15-18``, runs/clock_tree_release_1_5.rst). The flow of that
-tree stopped in global routing: the antenna repair found 793 violations, inserted 2,537 diodes and
-stopped on congestion (GRT-0232) in its own route, as the layout of the 112 gates did
-(``tree15-15b``, 814 and 2,605). ``route-11`` had routed the gated RTL with an earlier tree and
-scripts; the cause of the difference was not read. Neither ECO, the views nor the sign-off run has
-been run. Not measured for release 1.5 therefore: power on its own layout, setup and hold in either
-mode at any corner, port budgets and port registers, core_clk and axi_clk insertion on the hand-off
-SPEF, fe_clk and the lanes, the distribution layers, SRAM pin transitions, slew, capacitance and
-fanout, DRC, LVS, antennas, utilization, the floorplan check, gate-level simulation and equivalence
-on its netlists. ``route-11``'s power, IR and router checks are the only layout checks run.
+Release 1.5's first complete build (``signoff-11``, above) is the only one: its sign-off fails on
+func setup at ss, one undriven cell, the committed views and the recorded figures, and its tree at ss
+is worse than release 1.4's. No clean-checkout ``make signoff`` of release 1.5 has finished, no
+release run was made and no views were committed.
 
 ``duplicates --change --base 10da743`` lists 49 pairs in which one side is new. The largest are the
 antenna loop that flow/eco2_met2.tcl already shared with flow/eco2_layers.tcl (recorded with release

@@ -1068,3 +1068,35 @@ the keep-out. A record of each run that decided something follows the table.
      - 
      - 
      - clock_tree_release_1_5.rst
+   * - eco-36
+     - the closure ECO on route-14: func setup 0.000 at a lockup latch (registers +0.179 at ss), func
+       hold +0.031 at ff, shift hold +0.017 at ff, 64 SRAM address and mask pins over 0.06 ns at ss
+     - 0.000
+     - 0
+     - +0.017 (shift ff)
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - eco-37
+     - release 1.4's ECO on eco-36: 1 of 113 distribution nets left on met2, core_clk 2.856 to 3.838 ns
+       at ss by the ECO's timing, 90 inverter pairs; shift hold repair then func setup -0.540 at ss,
+       setup repair stopped on GRT-0703
+     - -0.573 (func ss)
+     - 
+     - +0.081 (shift ff)
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - signoff-11
+     - make signoff in the working checkout at 19ab10d on eco-37 with release 1.5's configuration:
+       SIGNOFF FAIL, 27 passed, failed structure, slack, rebuilt, record; 81.85 mW; clock tree at ss
+       4.031 / 1.031 ns, layers 1 of 113 nets
+     - -0.570 (func ss)
+     - 
+     - +0.081 (shift ff)
+     - 
+     - 0
+     - 55,045 synthesized, 47.3%
+     - power_release_1_5.rst

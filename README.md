@@ -18,7 +18,7 @@ seven SRAMs, the keep-out at the northwest corner and the signal and clock wires
 ## Targets and results
 
 The table gives release 1.4, the hand-off. Release 1.5, which cuts the workload's power with clock
-gates, is not built yet (see Status). Each figure names the run that made it, and the
+gates, is built but not released (see Status). Each figure names the run that made it, and the
 [runs table](runs/runs.rst) lists the runs. Release
 1.4's figures come from `make signoff` in a clean checkout with an empty build folder (`clean-5`,
 [clean checkouts](runs/clean.rst)): the flow `route-9`, the closure ECO `eco-32`, release 1.4's ECO
@@ -47,7 +47,7 @@ scripts on the hand-off SPEF of each corner (kit via resistances).
 | core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 0 of 97 nets over | eco-33 (make clock-layers) |
 | fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-33 (make clock-tree) |
 | axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.011 / -0.006 ns | eco-33 (make clock-tree) |
-| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 73.02 mW on a routed trial of the first gated RTL without the ECOs; release 1.5 not measured | power-1, power-2 |
+| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 81.85 mW on release 1.5's first complete build, not released | power-1, signoff-11 |
 | static IR drop | 3% | 0.081% (1.461 mV), fed over every met5 pin shape, at 119.6 mW | signoff-10 |
 | DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-10 |
 | LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-10 |
@@ -113,24 +113,31 @@ trees' roots. The first four kinds were taken back (5.51 mW of the estimate) and
 gates became one a group beside the group gate, so the RTL at commit e8298fc has 42 gates, 34 of
 them new, estimated at 26.9 mW. Every bench run passes on it, the mutants check catches 30 of 30 and
 19 of 20 (survivor 98, a gap of the locked bench, in signoff/pending), and coverage is 99.33% of lines
-and 98.94% of branches. Its gate paths are now no deeper than release 1.4's, but its best tree,
-`tree15-18`, reads 4.092 / 1.075 ns, since the balance misjudges branches whose layers global routing
-changes from tree to tree. Its flow then stopped in global routing, on congestion after the antenna
-repair's 2,537 diodes. Neither ECO, the views nor the sign-off of release 1.5's configuration
-(signoff/columbine_dcr_power.toml, with the 100 mW goal) has run, and its power on its own layout is
-not measured. Release 1.4 stays the hand-off. It is built by `make signoff` at its commit 10da743
-(tag v1.4). The [power record](runs/power_release_1_5.rst) and the
+and 98.94% of branches. The register bank's gate on axi_clk now moves up the tree that the tree builder hangs it on
+(19ab10d), which brought axi_clk's mean within 0.1 ns of core_clk's. The antenna repair after global
+routing now keeps the SRAM pin-edge blockages and leaves its overflow to the detailed router, which
+cleared the global-routing stop.
+
+At 19ab10d, `make signoff` ran in the working checkout from the route onwards (`route-14`, the two
+ECOs `eco-36` and `eco-37`, the views and `signoff-11` on signoff/columbine_dcr_power.toml). The
+workload draws 81.85 mW, within the goal, and DRC, LVS, antennas, IR drop, equivalence, gate-level
+simulation and the floorplan check pass. The sign-off fails on func setup at ss (-0.570 ns at
+`u_power/pair_pipe[5]`'s scan input, after release 1.4's ECO's shift hold repair), on one undriven
+delay cell left in the final database, and on the committed views and recorded figures, which are
+release 1.4's. The clock tree script reads core_clk at 4.031 ns with 1.031 ns of skew at ss, and one
+distribution net stays on met2. Release 1.4 stays the hand-off. It is built by `make signoff` at its
+commit 10da743 (tag v1.4). The [power record](runs/power_release_1_5.rst) and the
 [release 1.5 clock tree](runs/clock_tree_release_1_5.rst) give the breakdowns, the estimate, the
 gates, the trials and what was not checked.
 
 | Open item of release 1.5 | Figure | Limit | Run |
 |---|---|---|---|
-| core_clk tree at the tree stage, ss | 4.092 ns, skew 1.075 ns | no worse than release 1.4 (3.802 / 0.518 ns at this stage, 3.700 / 0.515 ns at hand-off) | tree15-18 |
-| axi_clk mean less core_clk mean at the tree stage, ss | +0.223 ns | within 0.1 ns | tree15-18 |
-| global routing of release 1.5 | stops on congestion after 2,537 antenna diodes (GRT-0232) | routes | tree15-18 |
-| workload power of the released layout | not measured; 73.02 mW on a trial of the first gated RTL without the ECOs | 100 mW | power-2 |
+| core_clk insertion and skew at ss | 4.031 ns, skew 1.031 ns | no worse than release 1.4 (3.700 / 0.515 ns) | signoff-11 |
+| setup, func, ss | -0.570 ns, 4 endpoints, scan inputs | 0 | signoff-11 |
+| undriven cell in the final database | 1 (`hold9834`) | 0 | signoff-11 |
+| core_clk distribution on met3 and met4 | 1 of 113 nets over | 0 | signoff-11 |
 | mutant 98 (signoff/pending) | survives | within the bar (70% of 20) | make test |
-| sign-off, ECOs, views and project scripts of release 1.5 | not run | SIGNOFF PASS | |
+| clean-checkout `make signoff`, release run, views | not run to the end | SIGNOFF PASS | |
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
