@@ -334,16 +334,55 @@ dont_touch SRAM address driver); with the input nets of dont_touch cells held fo
 (ecb4cb8) both repairs passed, and the antenna repair then found 814 violations, inserted 2,605
 diodes and stopped on congestion (GRT-0232) in its own route. That cause was not read further.
 
+The register bank's gate
+------------------------
+
+Read sink by sink at the tree stage of ``tree15-18``, axi_clk's 476 register bank sinks ended at a mean
+of 3.885 ns and the bus's 113 free registers at 3.188 ns. The tree builder had put the gate among the
+sinks of a tree of its own beside the registers' tree, two clkbuf_16 stages below the root buffer
+(2.051 ns at the gate's clock pin, against 1.236 ns at the root buffer), with three levels of its own
+below it. flow/cts.tcl now moves such a gate up a net while its registers end more than half a stage
+after the clock's free registers at ss, short of the root buffer's net, and a buffer left without a
+load goes. Its axi_clk balance took two root buffers in ``tree15-20`` with the first measuring the step,
+and the second put axi_clk's mean 0.104 ns after core_clk's on placement estimates; the balance now
+inserts one buffer at a time and takes back one that leaves the means further apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow's lines
+     - Tree stage at ss
+   * - ``tree15-20``
+     - ``tree15-18`` with the gate moves
+     - 2 moves; free registers' latest 3.603 ns; 2 root buffers, axi_clk 0.104 ns late
+     - core_clk 3.775 ns, skew 0.717 ns; axi_clk 3.560 to 3.932 ns, mean 3.689 ns, +0.157 ns
+   * - ``tree15-21``
+     - ``tree15-20`` with the one-at-a-time balance (19ab10d)
+     - 2 moves; 1 root buffer, axi_clk 0.085 ns early
+     - core_clk 3.969 ns, skew 0.918 ns; axi_clk 3.319 to 3.683 ns, mean 3.460 ns, -0.078 ns
+
+core_clk's tree is the same in both trials and in ``tree15-18``: the flow's branch balance reads the
+same 44 branches, 68 stages and 3.378 to 3.581 ns in all three. Its figure at the tree stage moved
+from 4.092 to 3.775 and 3.969 ns with nothing changed but axi_clk's few buffers, which says how much
+the one global route decides: the latest sink is on the long branches whose layers it picks. The
+flow of ``tree15-21`` was routed (``route-14``, 0 router and 0 antenna violations). Release 1.4's
+placement through these scripts (``tree14-rule-5``) gives a DEF and netlist equal byte for byte to
+those of release 1.4's scripts: release 1.4 has no gate on axi_clk, and its axi_clk mean was already
+0.010 ns after core_clk's, where the balance adds nothing.
+
 Not done
 --------
 
-The best tree of the gated RTL is now ``tree15-18`` (commit e8298fc with the scripts of ecb4cb8):
-4.092 / 1.075 ns at the tree stage against 3.802 / 0.518 ns for release 1.4's RTL, with axi_clk's mean
-0.223 ns after core_clk's. Its gate paths are no deeper than release 1.4's, so what is left is the
-balance: the distribution's layers in global routing change from tree to tree (0 to 33 nets below met3
-in these trials), and a balance stage at the far end of a long branch costs up to four times its
-placement estimate. Fixing the distribution's layers (a non-default rule, or a route of the
-distribution ahead of the signals) is the next step, and then a balance timed on that route. The
-register bank's gate on axi_clk makes axi_clk's mean later than core_clk's, which the flow's axi_clk
-balance, which only adds delay, cannot correct. Neither ECO, the views nor the sign-off run of release
-1.5 has run, and the antenna repair's congestion stop on ``tree15-15b`` is open.
+The flow of ``tree15-21`` was built through both ECOs (``route-14``, ``eco-36``, ``eco-37``). After the
+second ECO's reroute of the lowered distribution nets its own timing read core_clk's sinks at 2.856 to
+3.838 ns at ss, 0.982 ns apart, with the latest branches taps 0_10 (3.838 ns), 0_7 and 1_1 (3.739 ns),
+and the balance at the roots added nothing, since it only delays early branches below the latest.
+The clock tree script on the hand-off SPEF reads 4.031 ns with 1.031 ns of skew at ss (``signoff-11``)
+against release 1.4's 3.700 / 0.515 ns, and one distribution net of 113 stays on met2
+(``core_clk_branch_0_13_clk``, 194 um). axi_clk's mean is 0.057 ns before core_clk's at ss and
+0.060 ns at ff, which the gate rule above closed. Why taps 0_10, 0_7 and 1_1 end late on the routed
+layout, when the flow's balance put every branch within 3.378 to 3.581 ns on placement estimates, was
+not read; a balance timed on the routed distribution, or the distribution routed ahead of the
+signals, remains the next step.
