@@ -232,7 +232,8 @@ of the reset pin.
      - ``awready``, ``wready`` and ``arready`` fall at the first ``axi_clk`` edge after ``core_clk``
        edge 2. Core logic is in reset from ``core_clk`` edge 6, and ``wake_irq`` falls then.
      - Core logic leaves reset at ``core_clk`` edge 6. The ready outputs rise at the first
-       ``axi_clk`` edge after it (``core_clk`` edge 7 or 8).
+       ``axi_clk`` edge after it (``core_clk`` edge 7 or 8). The first sample written afterwards
+       takes its I at the third ``FE_CLK`` rising edge after core logic leaves reset.
    * - ``axi_rst_n``
      - Bus logic is in reset from ``axi_clk`` edge 2. The ready outputs, ``bvalid`` and ``rvalid``
        fall then, and the configuration registers take their reset values.

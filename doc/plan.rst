@@ -218,6 +218,9 @@ with its 32-bit carrier phase at 0, its code phase at chip 0 with a 32-bit fract
 ``CH_EPOCHS`` at 0, its carrier word ``F`` and integrator at ``CH_CARRIER``, and its code word ``R``
 and integrator at ``CH_CODE_RATE``.
 
+A running channel whose ``TRK_ENABLE`` bit is 0 stops at its next decimated sample and stays stopped
+until ``CH_START`` arms it again.
+
 Software links acquisition to tracking with the sample count. A peak at phase ``phi`` in a snapshot
 taken from count ``SNAP_T0`` puts code chip 0 at the sample of count ``(SNAP_T0 + phi) mod 2046``, so
 that value is the channel's ``START_COUNT``.
