@@ -30,7 +30,8 @@ $(ECO2_STAMPS)/eco2.digest: FORCE $(ECO_STAMPS)/eco.done
 
 # Each session reads the wires of the one before as extracted. The layers and met2 sessions change
 # only wires, so both time with the input's extraction. The shift session and the last route are the
-# closure ECO's own scripts.
+# closure ECO's own scripts; between them the delay cells on the scan input paths are sized again in
+# shift mode (flow/eco2_scan_in.tcl), so that shift hold keeps no more of the func budget than it needs.
 $(ECO2_STAMPS)/eco2.done: $(ECO2_STAMPS)/eco2.digest
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_WORK)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_WORK)
@@ -54,7 +55,10 @@ endif
 	ECO_ODB=$(ECO2_WORK)/func.odb ECO_SPEF_DIR=$(ECO2_WORK)/func ECO_SDC=constraints/shift.sdc ECO_OUTPUT=$(ECO2_WORK)/shift.odb \
 	  $(call eco2_run,flow/eco_shift.tcl,6_0_eco2_shift,$(ECO_THREADS))
 	$(call eco_extract,$(ECO2_WORK)/shift.odb,$(ECO2_WORK)/shift)
-	ECO_ODB=$(ECO2_WORK)/shift.odb ECO_SPEF_DIR=$(ECO2_WORK)/shift ECO_SDC=constraints/func.sdc \
+	ECO_ODB=$(ECO2_WORK)/shift.odb ECO_SPEF_DIR=$(ECO2_WORK)/shift ECO_SDC=constraints/shift.sdc ECO_OUTPUT=$(ECO2_WORK)/scan_in.odb \
+	  $(call eco2_run,flow/eco2_scan_in.tcl,6_0_eco2_scan_in,$(ECO_THREADS))
+	$(call eco_extract,$(ECO2_WORK)/scan_in.odb,$(ECO2_WORK)/scan_in)
+	ECO_ODB=$(ECO2_WORK)/scan_in.odb ECO_SPEF_DIR=$(ECO2_WORK)/scan_in ECO_SDC=constraints/func.sdc \
 	  $(call eco2_run,flow/eco_route.tcl,6_0_eco2_route,$(FLOW_ROUTE_CORES))
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO2_LOGS)/6_eco2_final.log || { tail -30 $(ECO2_LOGS)/6_eco2_final.log; exit 1; }
@@ -63,7 +67,7 @@ endif
 	  ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO2_WORK)/final ECO_SDC=constraints/$$mode.sdc \
 	    $(call eco2_run,flow/eco_report.tcl,6_eco2_report_$$mode,$(ECO_THREADS)); \
 	done
-	grep -h '^eco: \(input\|repaired\|final\|distribution\|core_clk\|sram\|[0-9]* clkbuf\)' $(ECO2_LOGS)/6_0_eco2_*.log $(ECO2_LOGS)/6_eco2_report_*.log | tee $(ECO2_REPORTS)/6_eco2_summary.txt
+	grep -h '^eco: \(input\|repaired\|final\|distribution\|core_clk\|sram\|[0-9]* clkbuf\|[0-9]* delay cells\|.* from scan_in\)' $(ECO2_LOGS)/6_0_eco2_*.log $(ECO2_LOGS)/6_eco2_report_*.log | tee $(ECO2_REPORTS)/6_eco2_summary.txt
 	cp $< $@
 
 eco2: $(ECO2_STAMPS)/eco2.done
