@@ -443,3 +443,36 @@ The views, the rest of the sign-off and the project's scripts were not run in th
 file was compared byte for byte with ``clean-5``, whose build did not survive the move to the new
 machine. The ECO summaries were read against the release 1.4 record, and the power and IR figures
 are the comparison.
+
+Seventh clean checkout (clean-7)
+--------------------------------
+
+``make signoff`` ran in a fresh clone of c0910e1 with an empty build folder, which builds release 1.5
+(the gated RTL through both ECOs) and signs off signoff/columbine_dcr_power.toml. From 22:35 to 01:07
+(152 min), with short timing probes beside it and, from 00:14, the second ECO of ``signoff-13``:
+
+- 22:35 to 23:23: synthesis and the flow to GDS (``route-15``, 48 min).
+- 23:23 to 00:06: the closure ECO (``eco-38``). Its final report reads func setup 0.000 ns at a
+  lockup latch with the registers at +0.179 ns at ss and shift hold +0.017 ns at ff, the figures of
+  ``eco-36``.
+- 00:06 to 00:37: release 1.4's ECO (``eco-39``).
+- 00:37 to 01:07: the views, the sign-off run ``signoff-12`` and the project's scripts.
+
+::
+
+    SIGNOFF FAIL columbine_dcr (not signed off): 27 passed; failed: structure, slack, rebuilt, record;
+    not applicable: frozen, levels, faults
+    fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": hold9834.A
+    fail setup/func/ss_100C_1v60: -0.57004 ns (at least 0), scan_in[2] to u_power/pair_pipe[5]$_DFF_PN0_/SCD; 4 of 22525 endpoints miss, by 1.724 ns in all
+    clock layers: FAIL 1 of 113 distribution nets over their pin access on li1/met1/met2: core_clk_branch_0_13_clk 194 um
+    clock tree: FAIL core_clk insertion 4.031 ns, more than 3.5 ns                      (ss)
+    clock tree: FAIL core_clk skew 1.031 ns, more than 0.6 ns                           (ss)
+
+rebuilt failed on the two Liberty models and record on power, setup slack and excepted endpoints,
+since views/ and runs/signoff.csv held release 1.4's. The figures equal those of ``signoff-11``,
+which ran in the working checkout at 19ab10d. The cause of the first two failures and the change
+that removed them (bbadcd1, ``eco-40``) are in Workload power (release 1.5), section The clean checkout and the scan input paths.
+The second ECO and what follows it ran again at bbadcd1 (``signoff-13``) and 52c5f9f
+(``signoff-14``) in another clone, on copies of this checkout's flow and closure ECO, which make took
+as built since their input digests were unchanged. No clean checkout of those commits ran from an
+empty build folder.

@@ -563,6 +563,108 @@ mean is 0.057 ns before core_clk's at ss and 0.060 ns at ff, within 0.1 ns. Rele
 not released: power is met, and the tree, func setup at ss, the one distribution net and the
 undriven cell are worse than release 1.4 or broken.
 
+The clean checkout and the scan input paths
+-------------------------------------------
+
+``make signoff`` ran at c0910e1 in a clean checkout with an empty build folder (``clean-7``, in
+The clean-checkout make signoff, section Seventh clean checkout): the flow ``route-15``, the closure ECO ``eco-38``, release 1.4's ECO ``eco-39``, the
+views and ``signoff-12``. It gave ``signoff-11``'s figures and verdict: func setup at ss -0.570 ns
+from ``scan_in[2]`` to ``u_power/pair_pipe[5]``'s scan input (4 of 22,525 endpoints, 1.724 ns in
+all), ``hold9834`` undriven, the views and the record (power 81.845 mW, setup slack -0.570 ns and 88
+excepted endpoints against release 1.4's 119.41 mW, 0 and 68); the clock tree at ss read 4.031 /
+1.031 ns and the layer script 1 of 113 nets.
+
+The logs of ``eco-39`` give the cause. Each scan input port reaches the scan input of its chain's
+head, and that one path is timed for hold in shift mode and for setup in func mode, where the port's
+budget leaves 2.42 ns of the cycle. The shift session found shift hold at ff at +0.018 ns on four
+heads, below its 0.05 ns margin, and its repair put a dlygate4sd3_1 on each, ahead of the
+dlymetal6s4s_1 that the flow's repair had left there; the route session then read func setup at ss
+at -0.540 ns. Its setup repair took up five endpoints and stopped in the incremental global router::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    eco: setup repair stopped: GRT-0703
+
+and left ``hold9834``, the flow's delay cell on the path from ``scan_in[4]`` to
+``u_symbol_select/bit_index[1]``, with neither pin connected, while the path itself had been joined
+around it. The final report read func setup at ss -0.573 ns at ``u_power/pair_pipe[5]``.
+
+The second ECO now runs flow/eco2_scan_in.tcl between its shift and route sessions, in shift mode on
+the shift session's extraction. Each delay cell or hold buffer on a scan input path takes the master,
+of buf_1, buf_2, the dlygate4sd and the dlymetal6s cells, that keeps its endpoint's shift hold at
+the repair's 0.05 ns margin at every corner with the least delay at ss, and is then dont_touch, so
+that the route session's func repair cannot take it off. Run on ``eco-38`` at bbadcd1 (``eco-40``),
+it gave, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan input, head
+     - Cells
+     - Shift hold, worst corner
+     - Arrival at ss
+   * - ``scan_in[0]``, ``u_power/pair_pipe[4]``
+     - dlygate4sd3_1 to buf_1, dlymetal6s4s_1 to dlygate4sd1_1
+     - +0.361 to +0.060 ns
+     - 1.086 ns earlier
+   * - ``scan_in[2]``, ``u_power/pair_pipe[5]``
+     - the same
+     - +0.362 to +0.061 ns
+     - 1.087 ns earlier
+   * - ``scan_in[3]``, ``u_symbol_select/bit_index[0]``
+     - the same
+     - +0.361 to +0.060 ns
+     - 1.086 ns earlier
+   * - ``scan_in[4]``, ``u_symbol_select/bit_index[1]``
+     - the same (``hold9834`` to dlygate4sd1_1)
+     - +0.363 to +0.061 ns
+     - 1.087 ns earlier
+   * - ``scan_in[7]``, ``u_loop_filter/carrier_error[3]``
+     - dlymetal6s4s_1 to buf_1
+     - +0.132 to +0.070 ns
+     - 0.391 ns earlier
+   * - ``scan_in[1]``, ``scan_in[5]``, ``scan_in[6]``
+     - kept (no shorter master holds the margin)
+     - +0.198 to +0.201 ns
+     - unchanged
+
+Twelve cells were kept from repair. The route session then read func setup at ss 0.000 ns at a
+lockup latch, its setup repair changed nothing, and its incremental route left 0 violations. The
+final report of ``eco-40``::
+
+    eco: final func slow register setup 0.176 (u_mem_window/pmap_high_issued$_DFFE_PP_/SCD)
+    eco: final func fast setup 0.000 (scan_lockup_5_6/D) hold 0.079 (u_power/pair_pipe[4]$_DFF_PN0_/SCD)
+    eco: final shift fast setup 0.000 (scan_lockup_5_6/D) hold 0.065 (u_power/pair_pipe[4]$_DFF_PN0_/SCD)
+
+The sign-off run on it (``signoff-13``, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout
+of bbadcd1 whose flow and closure ECO were copied from ``clean-7``, with equal input digests) ended::
+
+    SIGNOFF FAIL columbine_dcr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen,
+    levels, faults, record
+    figures: ... power_mw=81.845 period_ns=12.82 setup_slack_ns=0 hold_slack_ns=0.064239 ...
+
+with structure and slack passing and the record written. rebuilt failed on the two Liberty models,
+whose clock arrivals are release 1.4's in views/. The views and runs/signoff.csv were then committed
+from ``eco-40`` (52c5f9f), and ``signoff-14``, ``make signoff`` in the same checkout at that commit,
+ran the views, the sign-off and the scripts again without rebuilding any stage::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  slack        42 of 42 items passed, 290 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=81.845 period_ns=12.82 setup_slack_ns=0 hold_slack_ns=0.064239 ...
+    SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults
+
+It took 36 minutes, drc the longest at 1,657 s. ``make signoff`` exits with an error all the same,
+for the two project scripts below.
+
+The project's scripts gave the same figures in ``signoff-13`` and ``signoff-14``: scan simulation, X
+check, floorplan check, SRAM pins, lanes, Liberty check and utilization (45.47%) pass; the clock tree
+script reads core_clk at 4.031 / 1.031 ns at ss (ff passes) with axi_clk's mean 0.057 ns before
+core_clk's, and the layer script fails on ``core_clk_branch_0_13_clk`` (194 um below met3). Both
+misses are in signoff/pending. Release 1.5 is not released: its core_clk tree at ss is worse than
+release 1.4's.
+
 Gates
 -----
 
@@ -666,10 +768,11 @@ lock,design,bench,mutants,coverage``) passes with bench 16 of 16 (40 s), coverag
 98.94%, and mutants 30 of 30 and 19 of 20, the survivor 98 in signoff/pending. CI passed on a clean
 clone of the earlier commit.
 
-Release 1.5's first complete build (``signoff-11``, above) is the only one: its sign-off fails on
-func setup at ss, one undriven cell, the committed views and the recorded figures, and its tree at ss
-is worse than release 1.4's. No clean-checkout ``make signoff`` of release 1.5 has finished, no
-release run was made and no views were committed.
+Release 1.5's build is ``eco-40`` (above), signed off in ``signoff-14``; its tree at ss is worse
+than release 1.4's and one distribution net stays on met2. ``clean-7`` ran ``make signoff`` from an
+empty build folder at c0910e1; at the present commit the flow and the closure ECO were reused from
+it and only the second ECO, the views, the sign-off and the scripts ran again. No release run was
+made and no tag was set.
 
 ``duplicates --change --base 10da743`` lists 49 pairs in which one side is new. The largest are the
 antenna loop that flow/eco2_met2.tcl already shared with flow/eco2_layers.tcl (recorded with release

@@ -1100,3 +1100,78 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 55,045 synthesized, 47.3%
      - power_release_1_5.rst
+   * - route-15
+     - clean-7: synthesis and the flow to GDS at c0910e1 in a clean checkout with an empty build
+       folder (48 min)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 55,045 synthesized
+     - clean.rst
+   * - eco-38
+     - clean-7: the closure ECO on route-15 (43 min): func setup 0.000 at a lockup latch (registers
+       +0.179 at ss), shift hold +0.017 at ff
+     - 0.000
+     - 0
+     - +0.017 (shift ff)
+     - 
+     - 0
+     - 
+     - clean.rst
+   * - eco-39
+     - clean-7: release 1.4's ECO on eco-38 (31 min): the shift session's 4 delay cells on scan
+       input paths, func setup -0.540 at ss, setup repair stopped on GRT-0703 and left hold9834
+       with no connection
+     - -0.573 (func ss)
+     - 
+     - +0.081 (shift ff)
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - signoff-12
+     - clean-7: the sign-off run of make signoff at c0910e1 on eco-39: SIGNOFF FAIL, 27 passed,
+       failed structure, slack, rebuilt, record, the figures of signoff-11; clock tree at ss
+       4.031 / 1.031 ns, layers 1 of 113 nets
+     - -0.570 (func ss)
+     - 
+     - +0.081 (shift ff)
+     - 
+     - 0
+     - 45.47% at the floorplan
+     - clean.rst
+   * - eco-40
+     - release 1.4's ECO at bbadcd1 on eco-38, with the scan input session (flow/eco2_scan_in.tcl):
+       9 delay cells resized, 12 kept from repair; func registers +0.176 at ss, shift hold +0.065 at
+       ff; 1 of 113 distribution nets on met2
+     - 0.000
+     - 0
+     - +0.065 (shift ff)
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - signoff-13
+     - make signoff SIGNOFF_FLAGS=--record at bbadcd1 on eco-40, flow and closure ECO copied from
+       clean-7: SIGNOFF FAIL, 29 passed, failed rebuilt (release 1.4's Liberty models in views/);
+       81.85 mW; the record written
+     - 0.000
+     - 0
+     - +0.064
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst
+   * - signoff-14
+     - make signoff at 52c5f9f on eco-40, with the views and record from eco-40: SIGNOFF PASS, 31
+       passed, not applicable frozen, levels, faults; 81.85 mW; clock tree at ss 4.031 / 1.031 ns,
+       layers 1 of 113 nets (both in signoff/pending)
+     - 0.000
+     - 0
+     - +0.064
+     - 
+     - 0
+     - 
+     - power_release_1_5.rst

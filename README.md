@@ -47,7 +47,7 @@ scripts on the hand-off SPEF of each corner (kit via resistances).
 | core_clk distribution on met3 and met4 | no wire on li1, met1 or met2 beyond 15 um a pin (the plan's) | 0 of 97 nets over | eco-33 (make clock-layers) |
 | fe_clk insertion, ss / ff | 3.0 ns | 2.654 / 0.975 ns | eco-33 (make clock-tree) |
 | axi_clk mean less core_clk mean, ss / ff | within 0.1 ns | -0.011 / -0.006 ns | eco-33 (make clock-tree) |
-| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 81.85 mW on release 1.5's first complete build, not released | power-1, signoff-11 |
+| workload power (sign-off power check, tt) | at most 100 mW, release 1.5's goal | 119.57 mW (release 1.4); 81.85 mW on release 1.5's build, not released | power-1, signoff-13 |
 | static IR drop | 3% | 0.081% (1.461 mV), fed over every met5 pin shape, at 119.6 mW | signoff-10 |
 | DRC | 0 | 0 (the kit's KLayout deck, SRAMs as black boxes, density not checked) | signoff-10 |
 | LVS | clean | clean, 11 of 11 items (SRAMs as the kit's black boxes) | signoff-10 |
@@ -118,26 +118,32 @@ and 98.94% of branches. The register bank's gate on axi_clk now moves up the tre
 routing now keeps the SRAM pin-edge blockages and leaves its overflow to the detailed router, which
 cleared the global-routing stop.
 
-At 19ab10d, `make signoff` ran in the working checkout from the route onwards (`route-14`, the two
-ECOs `eco-36` and `eco-37`, the views and `signoff-11` on signoff/columbine_dcr_power.toml). The
-workload draws 81.85 mW, within the goal, and DRC, LVS, antennas, IR drop, equivalence, gate-level
-simulation and the floorplan check pass. The sign-off fails on func setup at ss (-0.570 ns at
-`u_power/pair_pipe[5]`'s scan input, after release 1.4's ECO's shift hold repair), on one undriven
-delay cell left in the final database, and on the committed views and recorded figures, which are
-release 1.4's. The clock tree script reads core_clk at 4.031 ns with 1.031 ns of skew at ss, and one
-distribution net stays on met2. Release 1.4 stays the hand-off. It is built by `make signoff` at its
-commit 10da743 (tag v1.4). The [power record](runs/power_release_1_5.rst) and the
-[release 1.5 clock tree](runs/clock_tree_release_1_5.rst) give the breakdowns, the estimate, the
-gates, the trials and what was not checked.
+At 19ab10d, `make signoff` ran in the working checkout from the route onwards (`signoff-11`), and
+at c0910e1 in a clean checkout with an empty build folder (`clean-7`: `route-15`, the two ECOs
+`eco-38` and `eco-39`, the views and `signoff-12`), with the same figures. Both failed on func setup
+at ss (-0.570 ns at `u_power/pair_pipe[5]`'s scan input, 4 endpoints), on one undriven delay cell
+(`hold9834`) and on the committed views and recorded figures, which were release 1.4's. The second
+ECO now sizes the delay cells on the scan input paths again in shift mode after its shift session and
+keeps them from the func session's repair (flow/eco2_scan_in.tcl). Its run on `eco-38` (`eco-40`)
+ended with func setup at ss +0.176 ns at the registers (0.000 ns at a lockup latch) and shift hold
+at ff +0.065 ns, and the sign-off run on it (`signoff-13`) failed on the committed views alone. The
+views and runs/signoff.csv now come from `eco-40`. `signoff-14`, `make signoff` at the commit that
+holds them, reusing `clean-7`'s flow and closure ECO (their input digests are unchanged), ended in
+`SIGNOFF PASS columbine_dcr: 31 passed; not applicable: frozen, levels, faults`, with structure,
+slack, rebuilt and record among the passes; `make signoff` itself exits with an error for the two
+project scripts below. The workload draws 81.85 mW, within the goal. The clock tree script reads
+core_clk at 4.031 ns with 1.031 ns of skew at ss, and one distribution net stays on met2; both are
+listed in signoff/pending. Release 1.5 is not released, so release 1.4 stays the hand-off. It is
+built by `make signoff` at its commit 10da743 (tag v1.4). The [power record](runs/power_release_1_5.rst)
+and the [release 1.5 clock tree](runs/clock_tree_release_1_5.rst) give the breakdowns, the estimate,
+the gates, the trials and what was not checked.
 
 | Open item of release 1.5 | Figure | Limit | Run |
 |---|---|---|---|
-| core_clk insertion and skew at ss | 4.031 ns, skew 1.031 ns | no worse than release 1.4 (3.700 / 0.515 ns) | signoff-11 |
-| setup, func, ss | -0.570 ns, 4 endpoints, scan inputs | 0 | signoff-11 |
-| undriven cell in the final database | 1 (`hold9834`) | 0 | signoff-11 |
-| core_clk distribution on met3 and met4 | 1 of 113 nets over | 0 | signoff-11 |
+| core_clk insertion and skew at ss (`clock_tree_core_clk`) | 4.031 ns, skew 1.031 ns | 3.5 / 0.6 ns, and no worse than release 1.4 (3.700 / 0.515 ns) | signoff-14 |
+| core_clk distribution on met3 and met4 (`clock_layers_core_clk`) | 1 of 113 nets over (`core_clk_branch_0_13_clk`, 194 um) | 0 | signoff-14 |
 | mutant 98 (signoff/pending) | survives | within the bar (70% of 20) | make test |
-| clean-checkout `make signoff`, release run, views | not run to the end | SIGNOFF PASS | |
+| `make signoff` from an empty build folder at the present commit, release run | not run; `signoff-14` reused `clean-7`'s first two stages | SIGNOFF PASS | |
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
@@ -183,6 +189,6 @@ database runs beside the flow checks (`make ci-flow`, `make ci-flow-fails`) and 
 (`make check-floorplan`, `make check-floorplan-fails`). Each step keeps a log of its own. CI took 749 s on
 this machine with other runs beside it, and 385 s on a clean clone of 817a0dd beside the sign-off run.
 
-The committed views are the LEF and the Liberty models at ss_100C_1v60 and ff_n40C_1v95 of `eco-33`. The [integration notes](doc/integration.rst) give the clock arrivals,
+The committed views are the LEF and the Liberty models at ss_100C_1v60 and ff_n40C_1v95 of `eco-40`, the layout that `make signoff` builds (release 1.5, not released). Release 1.4's views, of `eco-33`, are those at tag v1.4, and the integration notes describe the released layouts, not `eco-40`. The [integration notes](doc/integration.rst) give the clock arrivals,
 port budgets, resets, scan chains, supplies and keep-out, and runs/lane_skew_ss.rpt and
 runs/lane_skew_ff.rpt give the lane skew of `clean-2`.
