@@ -474,5 +474,20 @@ which ran in the working checkout at 19ab10d. The cause of the first two failure
 that removed them (bbadcd1, ``eco-40``) are in Workload power (release 1.5), section The clean checkout and the scan input paths.
 The second ECO and what follows it ran again at bbadcd1 (``signoff-13``) and 52c5f9f
 (``signoff-14``) in another clone, on copies of this checkout's flow and closure ECO, which make took
-as built since their input digests were unchanged. No clean checkout of those commits ran from an
-empty build folder.
+as built since their input digests were unchanged.
+
+Eighth clean checkout (clean-8)
+-------------------------------
+
+``make signoff`` ran in a fresh clone of 52c5f9f with an empty build folder, from 01:28, beside
+``signoff-14`` until 02:04 and CI for 8 minutes:
+
+- 01:28 to 02:18: synthesis and the flow to GDS (``route-16``). Its netlist and final database equal
+  ``route-15``'s byte for byte; the GDS differs in its bytes and was not compared further.
+- 02:18 to 03:14: the closure ECO (``eco-41``), whose final netlist and database equal ``eco-38``'s.
+- 03:14 to 03:40: release 1.4's ECO with the scan input session (``eco-42``). Its final netlist,
+  final database and summary equal ``eco-40``'s byte for byte.
+
+The views, the sign-off run and the project's scripts of this checkout were still running when the
+session's time ran out, and they were stopped. Its layout is ``eco-40``'s, which ``signoff-14``
+signed off (SIGNOFF PASS, 31 passed).

@@ -770,8 +770,10 @@ clone of the earlier commit.
 
 Release 1.5's build is ``eco-40`` (above), signed off in ``signoff-14``; its tree at ss is worse
 than release 1.4's and one distribution net stays on met2. ``clean-7`` ran ``make signoff`` from an
-empty build folder at c0910e1; at the present commit the flow and the closure ECO were reused from
-it and only the second ECO, the views, the sign-off and the scripts ran again. No release run was
+empty build folder at c0910e1; at 52c5f9f the flow and the closure ECO were reused from it and only
+the second ECO, the views, the sign-off and the scripts ran again. ``clean-8``, ``make signoff`` at
+52c5f9f from an empty build folder, rebuilt ``eco-40``'s final netlist and database byte for byte;
+its own sign-off run was stopped unfinished. No release run was
 made and no tag was set.
 
 ``duplicates --change --base 10da743`` lists 49 pairs in which one side is new. The largest are the

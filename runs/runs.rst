@@ -1175,3 +1175,32 @@ the keep-out. A record of each run that decided something follows the table.
      - 0
      - 
      - power_release_1_5.rst
+   * - route-16
+     - clean-8: the flow at 52c5f9f from an empty build folder; netlist and final database equal
+       route-15's byte for byte
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 55,045 synthesized
+     - clean.rst
+   * - eco-41
+     - clean-8: the closure ECO on route-16; final netlist and database equal eco-38's
+     - 0.000
+     - 0
+     - +0.017 (shift ff)
+     - 
+     - 0
+     - 
+     - clean.rst
+   * - eco-42
+     - clean-8: release 1.4's ECO with the scan input session on eco-41; final netlist, database and
+       summary equal eco-40's byte for byte; the sign-off run after it was stopped unfinished
+     - 0.000
+     - 0
+     - +0.065 (shift ff)
+     - 
+     - 0
+     - 
+     - clean.rst

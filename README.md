@@ -143,7 +143,7 @@ the gates, the trials and what was not checked.
 | core_clk insertion and skew at ss (`clock_tree_core_clk`) | 4.031 ns, skew 1.031 ns | 3.5 / 0.6 ns, and no worse than release 1.4 (3.700 / 0.515 ns) | signoff-14 |
 | core_clk distribution on met3 and met4 (`clock_layers_core_clk`) | 1 of 113 nets over (`core_clk_branch_0_13_clk`, 194 um) | 0 | signoff-14 |
 | mutant 98 (signoff/pending) | survives | within the bar (70% of 20) | make test |
-| `make signoff` from an empty build folder at the present commit, release run | not run; `signoff-14` reused `clean-7`'s first two stages | SIGNOFF PASS | |
+| `make signoff` from an empty build folder at the present commit, release run | `clean-8` rebuilt `eco-40` byte for byte, its sign-off run stopped unfinished; no release run | SIGNOFF PASS | clean-8 |
 
 The history of each release and the narrative of the clock attempts are in
 [Releases](runs/releases.rst).
